@@ -264,7 +264,8 @@ Where requests meet
        buffer behind the older flits of that source
    * - round-robin order
      - after a packet from source ``s`` ends, the search for the next packet
-       starts at source ``s + 1`` (modulo 8)
+       starts at source ``s + 1`` (modulo 8); after a core reset it starts at
+       source 0
    * - ``m_axis_tready`` low in mid-packet
      - the egress holds its flit; later flits of the held packet wait in the
        crosspoint buffer and leave from there, still before any other packet

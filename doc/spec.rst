@@ -413,6 +413,233 @@ and ``clk`` trees. No chain ends on a synchronizer's first stage, and
 ``scan_en`` has a buffer tree. Chains are stitched by location after the first
 global placement.
 
+Protocol models
+---------------
+
+The egress side of a tile keeps three pieces of shared state: the crosspoint
+buffers with their pointers and tags, the output hold with its round-robin
+pointer, and the credits that each source holds for the buffer. The bypass,
+the retire by tag, the packet hold and the credit return all read this state
+in one cycle and write it in the same edge. We checked that protocol in Murphi
+before the egress RTL was written, with two small models at the smallest size
+at which requests collide: two sources, one output, crosspoint depth 2, packets
+of one or two flits, and the two-entry egress skid of the design.
+
+``model/murphi/run.sh`` builds both models with rumur (the Debian package of
+that name), compiles the generated checker with ``cc -O2 -mcx16``, and runs
+each on one thread with a limit of five minutes. It exits non-zero on a failed
+assertion or invariant, a deadlock, a liveness failure, a cover point that is
+never reached, a checker that gives no result, or a model that runs out of
+time. Build products go to ``build/model/``. An optional argument names
+another folder holding the two model files, which is how a changed copy of a
+model is checked.
+
+Message model
+~~~~~~~~~~~~~
+
+``xbar_messages.m`` describes the protocol as messages between the two sources,
+their crosspoint buffers at the output and the output arbiter. A source sends a
+flit on its row bus when it holds a credit. The buffer writes every arriving
+flit and raises a bypass request only if the flit found the buffer empty. Any
+other head of a buffer is offered as a buffered request. The arbiter answers
+each request with a grant or, for a bypass request that does not win, with a
+denial, after which the buffer offers the same flit as a buffered request. A
+grant names the tag of the flit, and the buffer retires its head only if that
+tag matches. The retired flit enters the egress skid and a credit travels back
+to the source. The arbiter holds the output for the source that won until the
+granted flit carries ``tlast``.
+
+Every message is checked against the state of its receiver. A flit that finds
+no free entry, a grant whose tag is not at the head of the buffer, a credit
+that arrives while every credit is home, and a bypass request raised while the
+buffer has a request open all stop the checker.
+
+The message model allows one open grant at a time. In the tile, grant, select
+and retire are one cycle, so a second grant cannot be issued before the first
+flit has reached the skid.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``xbar_pipeline.m`` follows the E0 to E1 pipeline edge by edge. Every register
+of the table below takes its next value from the values before the edge. The
+inputs of each cycle are chosen freely: each source may offer a flit to its I2
+register (a first or a last flit) and ``m_axis_tready`` may be low in any cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - modelled as
+   * - I2 register and credit counter, per source
+     - a flit moves to the repeater only with a credit, and the counter takes
+       the ``credit_out`` pulse one edge after it is loaded
+   * - repeater register and E0 register, per source
+     - one flit each, no stall
+   * - crosspoint buffer, per source
+     - two entries with read and write pointers and a tag per entry
+   * - output hold and round-robin pointer
+     - held for the winning source until ``tlast``, search from ``s + 1``
+   * - egress skid
+     - two entries and the registered room flag
+   * - ``credit_out``, per source
+     - loaded on the edge that retires or reads an entry
+
+A credit spent at the I2 to repeater edge is back in the counter three edges
+later and can be spent again at the fourth, which is the four-edge loop of the
+specification. Bypass request ``s`` is raised by a valid E0
+flit when the room flag is set and either the output is idle with every buffer
+empty or source ``s`` holds the output with buffer ``s`` empty. Buffered request
+``s`` is raised when buffer ``s`` holds a flit and the room flag is set. The
+arbiter serves only the holding source while a packet is open, and searches
+round-robin from the last holder plus one when it is idle.
+
+Properties
+~~~~~~~~~~
+
+Both models check the same properties. The pipeline model adds the room flag
+and the DR-1 case of the design review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - checked as
+   * - ownership of the output
+     - the skid never changes packet except after a ``tlast`` flit, its newest
+       flit belongs to the holding source, and packets never interleave on
+       the egress
+   * - ownership of a buffer entry
+     - valid entries lie exactly between the pointers, no two hold the same
+       tag, a write never lands on a valid entry and a retire by tag always
+       finds the flit at the head
+   * - data
+     - every flit that leaves carries the sequence number, tag and ``tlast``
+       that its source gave it
+   * - order
+     - per source, flits leave in the order sent, none lost or repeated
+   * - credits
+     - a source's credits, its flits in flight, its buffered flits and its
+       credit pulses always add up to the depth, so no counter exceeds it
+   * - deadlock
+     - from every reachable state the output can drain (liveness), and no
+       state is stuck
+   * - room flag (pipeline)
+     - the registered flag always equals "the skid holds at most one flit"
+   * - DR-1 (pipeline)
+     - a cover point reaches a cut-through packet whose last flit waits in
+       its buffer after a one-cycle egress stall, and the liveness property
+       shows that it always completes
+
+Each model also has two cover points, which must be reached. They show that
+two first flits meet at an idle output and that an open packet falls back to
+its buffer.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - run time
+     - result
+   * - ``xbar_messages.m``
+     - 285,600
+     - 1,166,000
+     - 14 s
+     - no error, liveness proved, both covers reached
+   * - ``xbar_pipeline.m``
+     - 456,104
+     - 3,343,064
+     - 90 s
+     - no error, liveness proved, both covers reached
+
+Run times are with rumur 2025.02.02 on one thread of the project machine.
+
+Rules decided with the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol as the specification states it passed both models. To see that
+the models can fail, and to settle the points that the specification leaves to
+the RTL, we changed one rule at a time in a copy of a model. Every change gave
+a counterexample, so each rule below is binding for the egress RTL. Each
+counterexample is kept in ``tests/cases/`` as a directed test for the
+top-level testbench, with the stimulus at the ports of the block, edge by
+edge, and the expected egress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - counterexample with the rule changed
+     - directed test
+   * - The output is held for the winning source, not for its request line.
+     - A cut-through packet whose last flit falls back to its buffer after a
+       one-cycle stall is never finished. The buffers fill and the output
+       deadlocks (both models).
+     - ``model_dr1_stall_in_cut_through.txt``
+   * - The room flag is loaded from the skid occupancy after the edge, so that
+       it always equals "the skid holds at most one flit".
+     - A flag loaded from the occupancy before the edge stays set for one
+       cycle after the skid fills during a two-cycle stall, and the next
+       packet is granted into a full skid.
+     - ``model_room_flag_two_cycle_stall.txt``
+   * - A buffered grant needs the room flag, like a bypass grant.
+     - A flit that waited in its buffer is granted into a full skid when a
+       packet ends during a two-cycle stall.
+     - ``model_buffered_grant_needs_room.txt``
+   * - The holding source bypasses only when its own buffer is empty before
+       the E1 write.
+     - The next flit overtakes the last flit of the packet, which waits in
+       the buffer after a stall. The retire by tag misses the head.
+     - ``model_bypass_behind_buffer.txt``
+   * - A source that does not hold the output never bypasses while a packet
+       is open, even with every buffer empty.
+     - A single-flit packet cuts into a packet whose next flit is still on
+       the row bus.
+     - ``model_bypass_during_hold.txt``
+   * - Grant, select and retire stay in one cycle, or the skid takes flits in
+       grant order.
+     - With a second grant issued before the first flit reached the skid, a
+       single-flit packet lands inside a packet of the other source (message
+       model).
+     - ``model_grant_select_one_cycle.txt``
+
+Modelling choices
+~~~~~~~~~~~~~~~~~
+
+Sequence numbers and tags count from the next flit that the egress expects.
+When a flit leaves, every flit of its source moves down by one. The design
+compares tags only for equality, so the shift changes no behaviour, and it
+keeps the state count from growing with the absolute tag values. The models
+use 2-bit tags and a 3-bit sequence number for the scoreboard, which covers
+the five flits of one source that can be alive at once in the pipeline model
+(I2, the depth and the skid).
+
+Idle fields are undefined. A buffer entry, a skid entry, a request or a stage
+register that holds no flit has no tag, data or ``tlast``, and the ghost
+``tlast`` record of a flit is cleared when the flit leaves.
+
+Packets are one or two flits long. With two-flit packets the DR-1 fallback
+inside a cut-through packet needs a flit of the previous packet in the skid,
+which the cover point reaches.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models cover one output, two sources and depth 2. Eight sources, depth 6,
+7-bit tags and tag wrap are not modelled. A source's traffic to other outputs
+is left out, so the blocking of an ingress behind a full buffer is not
+checked. The ingress stages I0 and I1, ``s_axis_tready``, the destination
+hold, ``PORT_ENABLE`` drops, resets, clock gating and the idle detector (the
+DR-4 and DR-5 cases) are outside both models. Neither latency nor
+throughput is measured, and depth 2 could not show line rate anyway, because
+it is shorter than the four-edge credit loop. The top-level testbench covers
+these in its latency, permutation, backpressure and clock-gating runs.
+
 Derived sizes
 -------------
 
