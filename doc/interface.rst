@@ -116,7 +116,7 @@ Stream ports are packed arrays with one row per port, so that
      - out
      - [7:0]
      - ``clk``
-     - egress flit valid, from a register
+     - egress flit valid, from a register, low in reset
    * - ``m_axis_tready``
      - in
      - [7:0]
@@ -408,8 +408,9 @@ again.
      - ends
      - what it clears
    * - ``rst_n``
-     - no stream transfer is accepted from edge ``X0 + 4``; the tiles' state
-       clears at ``X0 + 4``; counters read 0 from ``X0 + 3``
+     - no stream transfer completes, at ingress or egress, from edge
+       ``X0 + 4``; the tiles' state clears at ``X0 + 4``; counters read 0
+       from ``X0 + 3``
      - ``s_axis_tready`` rises after edge ``Y0 + 4``, so the first transfer can
        complete at ``Y0 + 5``
      - tiles, repeaters, counters, idle controllers; the clock gates are held
