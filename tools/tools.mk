@@ -1,0 +1,4 @@
+# Tool invocations of the flow, by step
+include tools/bench.mk
+include tools/synth.mk
+include tools/layout.mk
