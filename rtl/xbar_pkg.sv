@@ -11,7 +11,7 @@ package xbar_pkg;
   localparam int FLIT_W = TAG_W + 1 + KEEP_W + DATA_W;
 
   // crosspoint buffer entries per source, set from trial synthesis (4 to 8)
-  localparam int XP_DEPTH = 6;
+  localparam int XP_DEPTH = 8;
 
   localparam int CHAINS_PER_TILE = 4;
   localparam int CHAINS = PORTS * CHAINS_PER_TILE;
