@@ -17,7 +17,7 @@ synth-equiv: synth-equiv-tile synth-equiv-top
 synth-early: synth-early-tile synth-early-top
 
 # netlist
-$(SYNTH_DIR)/%/synth.v: tools/synth.tcl constraints/%_func.sdc constraints/%_ports.sdc $(wildcard rtl/*.sv)
+$(SYNTH_DIR)/%/synth.v: $(call hashed,tools/synth.tcl constraints/%_func.sdc constraints/%_ports.sdc $(wildcard rtl/*.sv))
 	@mkdir -p $(@D)
 	$(GATESYN) --run-record $(@D)/run.json tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(@D)/synth.log; exit 1; }
@@ -27,7 +27,7 @@ $(SYNTH_DIR)/%/synth.v: tools/synth.tcl constraints/%_func.sdc constraints/%_por
 # Equivalence with the RTL. The checker refuses paths through a link and
 # inputs in its own folder, so it runs in the real folder with its inputs in
 # in/. Only exit 0 counts as a pass.
-$(SYNTH_DIR)/%/equiv/passed: $(SYNTH_DIR)/%/synth.v tools/eqcheck/%.yaml
+$(SYNTH_DIR)/%/equiv/passed: $(SYNTH_DIR)/%/synth.v $(call hashed,tools/eqcheck/%.yaml)
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	$(GATESYN) ref --top $* $(SYNTH_BOXES_$*) `sed 's/^/--lib /' $(SYNTH_DIR)/$*/libraries.txt` \
