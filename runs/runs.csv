@@ -1,0 +1,14 @@
+run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+001a,2026-12-20,xbar_tile,5_scan_stitch,ebc74a8,68.8,0.0,-10.3,21,,2313.6,10332,depth 6; pins clustered by the pin placer
+001b,2026-12-20,xbar_tile,5_scan_stitch,ebc74a8,10.6,0.0,-10.3,7821,,2302.0,10249,crosspoint column regions; rejected
+001c,2026-12-20,xbar_tile,5_scan_stitch,ebc74a8,88.5,0.0,-10.3,6,,2314.2,10397,row-bus and stream pins spread; kept
+002a,2026-12-20,xbar_top,5_scan_stitch,ebc74a8,-194.6,-6039.5,12.0,,,2239.4,18679,edge strips open; spine 19.98 um
+002b,2026-12-20,xbar_top,5_scan_stitch,ebc74a8,-153.8,-3441.3,3.9,,,2209.7,18203,no edge strips
+002c,2026-12-20,xbar_top,5_scan_stitch,ebc74a8,-85.0,-1626.4,12.2,,,2244.2,18705,strips blocked but for a window at each ready pin; kept
+002d,2026-12-20,xbar_top,5_scan_stitch,ebc74a8,-343.8,-6966.0,11.7,,,2256.5,18829,idle controllers held opposite their tiles; rejected
+003a,2026-12-20,xbar_top,5_scan_stitch,ebc74a8,-53.9,-143.7,12.0,1566,,2206.4,18244,tile 001c; spine 19.98 um at 50% of tracks
+003b,2026-12-20,xbar_top,5_scan_stitch,ebc74a8,-109.5,-137.0,12.2,26,,2251.4,18769,spine 28.08 um at 35%
+003c,2026-12-20,xbar_top,5_scan_stitch,ebc74a8,-84.5,-121.3,12.3,46,,2233.0,18472,spine 24.84 um at 40%
+003d,2026-12-20,xbar_top,5_scan_stitch,ebc74a8,45.6,0.0,12.3,224,,2231.0,18406,ready gates held in their windows; kept
+004a,2026-12-20,xbar_tile,5_scan_stitch,e3f1026,65.4,0.0,-10.4,5,,2845.3,12249,crosspoint depth 8
+004b,2026-12-20,xbar_top,5_scan_stitch,e3f1026,16.3,0.0,18.4,44,,2240.0,18796,tile at depth 8; top netlist from the depth-6 RTL
