@@ -44,3 +44,8 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports axil_rst_n]
 # A hold check has no meaning on a pin without a clock.
 set_false_path -hold -from [get_ports axil_rst_n]
+# A zero input delay on each reset gives the placement timer a launch clock,
+# so it counts the synchronizer's first stage as constrained; the bound above
+# still sets the limit, and both pins stay asynchronous crossings.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]

@@ -24,6 +24,7 @@ module xbar_idle_ctrl (
   logic        idle;
   logic [15:0] idle_run;
   logic [16:0] idle_run_next;
+  logic [15:0] threshold_less_two;
   logic        limit_reached;
   logic        hold_open;
 
@@ -33,13 +34,27 @@ module xbar_idle_ctrl (
 
   // consecutive idle cycles, saturating
   assign idle_run_next = {1'b0, idle_run} + 17'd1;
-  assign limit_reached = idle_run_next >= {1'b0, idle_threshold};
 
   always_ff @(posedge clk) begin
     if (!rst_n || !idle)
       idle_run <= '0;
     else if (!idle_run_next[16])
       idle_run <= idle_run_next[15:0];
+  end
+
+  // The comparison with the threshold is made a cycle ahead, against the
+  // threshold less two, so that no adder or comparator lies between the run
+  // counter and the enable register. limit_reached then equals
+  // idle_run + 1 >= threshold. The threshold is at least 4, so a run that
+  // restarts never reaches it, and a new threshold takes two more edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      threshold_less_two <= 16'd2;
+      limit_reached <= 1'b0;
+    end else begin
+      threshold_less_two <= idle_threshold - 16'd2;
+      limit_reached <= idle & (idle_run >= threshold_less_two);
+    end
   end
 
   // The synchronizer output forces the gate open one edge before the spine

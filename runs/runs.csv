@@ -12,3 +12,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 003d,2026-12-20,xbar_top,5_scan_stitch,ebc74a8,45.6,0.0,12.3,224,,2231.0,18406,ready gates held in their windows; kept
 004a,2026-12-20,xbar_tile,5_scan_stitch,e3f1026,65.4,0.0,-10.4,5,,2845.3,12249,crosspoint depth 8
 004b,2026-12-20,xbar_top,5_scan_stitch,e3f1026,16.3,0.0,18.4,44,,2240.0,18796,tile at depth 8; top netlist from the depth-6 RTL
+005a,2026-12-20,xbar_top,5_scan_stitch,519f6fc,-52.3,-52.6,18.6,,,2283.8,19289,depth 8 top netlist; idle run compare on the enable path
+005b,2026-12-20,xbar_top,5_scan_stitch,519f6fc,18.7,0.0,19.2,,,2283.8,19289,idle compare a cycle ahead
