@@ -28,7 +28,7 @@ endef
 SHELL = /bin/bash
 
 # tile stages, each from the one before
-$(TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(call hashed,flow/tile/1_floorplan.tcl flow/common.tcl $(TILE_SDC) constraints/xbar_tile_ports.sdc)
+$(TILE_DIR)/1_floorplan.odb: $(call hashed,$(TILE_NETLIST) flow/tile/1_floorplan.tcl flow/common.tcl $(TILE_SDC) constraints/xbar_tile_ports.sdc)
 	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/1_floorplan.tcl)
 $(TILE_DIR)/2_pdn.odb: $(TILE_DIR)/1_floorplan.odb $(call hashed,flow/tile/2_pdn.tcl)
 	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/2_pdn.tcl)
@@ -81,7 +81,7 @@ layout-abstract: $(ABSTRACT_DIR)/xbar_tile.lef
 
 # top stages, with the tile as a block
 TOP_BLOCKS = BLOCK_LEFS=$(ABSTRACT_DIR)/xbar_tile.lef BLOCK_LIBS_SS=$(ABSTRACT_DIR)/xbar_tile_SS.lib
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(ABSTRACT_DIR)/xbar_tile.lef $(call hashed,flow/top/1_floorplan.tcl flow/common.tcl $(TOP_SDC) constraints/xbar_top_ports.sdc)
+$(TOP_DIR)/1_floorplan.odb: $(call hashed,$(TOP_NETLIST) $(ABSTRACT_DIR)/xbar_tile.lef flow/top/1_floorplan.tcl flow/common.tcl $(TOP_SDC) constraints/xbar_top_ports.sdc)
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/1_floorplan.tcl,$(TOP_BLOCKS))
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb $(call hashed,flow/top/2_pdn.tcl)
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/2_pdn.tcl,$(TOP_BLOCKS))
