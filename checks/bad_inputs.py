@@ -1,0 +1,119 @@
+"""Broken copies of the layout's outputs, on which each check must fail."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist  # noqa: E402
+import scan_shift  # noqa: E402
+import slvt_share  # noqa: E402
+
+
+def instance_statement(text, name):
+    """Start and end of an instance's statement in a netlist."""
+    escaped = re.escape("\\" + name) if re.search(r"[^\w$]", name) else re.escape(name)
+    match = re.search(r"(?m)^\s*\w+\s+" + escaped + r"\s+\(", text)
+    if not match:
+        raise ValueError(f"no instance {name} in the netlist")
+    return match.start(), text.index(";", match.end())
+
+
+def break_chain(args):
+    """Ties the scan input of the middle flop of one chain low."""
+    modules = netlist.read(args.netlist)
+    _, elements = scan_shift.trace_all(modules, args.top)
+    flops = [name for kind, name in elements[(args.top, args.chain)] if kind == "flop"]
+    if not flops:
+        raise ValueError(f"chain {args.chain} of {args.top} has no flop of its own")
+    victim = flops[len(flops) // 2]
+    text = Path(args.netlist[0]).read_text()
+    start, end = instance_statement(text, victim)
+    statement, count = re.subn(r"\.SI\([^()]*\)", ".SI(1'b0)", text[start:end])
+    if count != 1:
+        raise ValueError(f"{victim} has no SI pin")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text[:start] + statement + text[end:])
+    print(f"bad input: SI of {victim}, flop {len(flops) // 2 + 1} of {len(flops)} in chain {args.chain} "
+          f"of {args.top}, tied low in {args.out}")
+
+
+def close_gate(args):
+    """Ties the test enable of the first clock gate low, so that shift depends on its functional enable."""
+    text = Path(args.netlist).read_text()
+    match = re.search(r"(?m)^\s*ICG\w+\s+(\S+)\s+\(", text)
+    if not match:
+        raise ValueError("no clock gate in the netlist")
+    end = text.index(";", match.end())
+    statement, count = re.subn(r"\.SE\([^()]*\)", ".SE(1'b0)", text[match.start():end])
+    if count != 1:
+        raise ValueError(f"{match.group(1)} has no SE pin")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text[:match.start()] + statement + text[end:])
+    print(f"bad input: test enable of clock gate {match.group(1).lstrip(chr(92))} tied low in {args.out}")
+
+
+def substitute_slvt(args):
+    """Moves logic cells to SLVT, evenly spread, until the share passes the target."""
+    classes = slvt_share.lef_classes(args.lef)
+    text = Path(args.def_file).read_text()
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{args.def_file} has no COMPONENTS section")
+    body = section.group(1)
+    pattern = re.compile(r"^(\s*-\s+\S+\s+)(\S+)_ASAP7_75t_(R|L|SL)\b", re.M)
+    logic = [match for match in pattern.finditer(body)
+             if f"{match.group(2)}_ASAP7_75t_{match.group(3)}" in classes
+             and classes[f"{match.group(2)}_ASAP7_75t_{match.group(3)}"] not in slvt_share.LEFT_OUT]
+    slvt = sum(1 for match in logic if match.group(3) == "SL")
+    wanted = int(len(logic) * args.share / 100.0) + 1 - slvt
+    others = [match for match in logic if match.group(3) != "SL"]
+    if wanted <= 0 or wanted > len(others):
+        raise ValueError("cannot reach the requested share")
+    step = len(others) / wanted
+    chosen = {others[int(index * step)].start() for index in range(wanted)}
+    pieces = []
+    last = 0
+    for match in others:
+        if match.start() in chosen:
+            pieces.append(body[last:match.start()])
+            pieces.append(f"{match.group(1)}{match.group(2)}_ASAP7_75t_SL")
+            last = match.end()
+    pieces.append(body[last:])
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text[:section.start(1)] + "".join(pieces) + text[section.end(1):])
+    print(f"bad input: {wanted} of {len(logic)} cells moved to SLVT in {args.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    broken = commands.add_parser("break-chain")
+    broken.add_argument("--netlist", action="append", required=True, help="the netlist to break first")
+    broken.add_argument("--top", required=True)
+    broken.add_argument("--chain", type=int, required=True)
+    broken.add_argument("--out", required=True)
+    gate = commands.add_parser("close-gate")
+    gate.add_argument("--netlist", required=True)
+    gate.add_argument("--out", required=True)
+    slvt = commands.add_parser("slvt")
+    slvt.add_argument("--def", dest="def_file", required=True)
+    slvt.add_argument("--lef", action="append", required=True)
+    slvt.add_argument("--share", type=float, required=True, help="share to exceed, in percent")
+    slvt.add_argument("--out", required=True)
+    args = parser.parse_args()
+    try:
+        if args.command == "break-chain":
+            break_chain(args)
+        elif args.command == "close-gate":
+            close_gate(args)
+        else:
+            substitute_slvt(args)
+    except (OSError, ValueError, netlist.NetlistError, scan_shift.ChainError) as error:
+        print(f"bad input: cannot make it: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
