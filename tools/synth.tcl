@@ -47,7 +47,7 @@ if {$level eq "xbar_top"} {
 }
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
-# Port budgets count from the clock edge at the registers, as the SDC's helper
+# Port budgets count from the clock edge at the registers, as the SDC's at_mean_arrival
 # sets them once the tree is built. A zero latency makes synthesis count them
 # so too, rather than from the clock port with its estimated tree charged to
 # every output.
