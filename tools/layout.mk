@@ -1,4 +1,4 @@
-# Layout through global placement with laypnr, tile and top.
+# Layout with laypnr, tile and top, from the floorplan to the final GDS.
 # Included from the project's root; every target runs from there.
 
 LAYPNR ?= laypnr
@@ -27,6 +27,9 @@ endef
 
 SHELL = /bin/bash
 
+# settings and scripts of every stage from the clock tree on
+BACKEND = flow/common.tcl flow/backend.tcl flow/merge_gds.py
+
 # tile stages, each from the one before
 $(TILE_DIR)/1_floorplan.odb: $(call hashed,$(TILE_NETLIST) flow/tile/1_floorplan.tcl flow/common.tcl $(TILE_SDC) constraints/xbar_tile_ports.sdc)
 	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/1_floorplan.tcl)
@@ -39,8 +42,24 @@ $(TILE_DIR)/4_place.odb: $(TILE_DIR)/3_scan_swap.odb $(call hashed,flow/tile/4_p
 $(TILE_DIR)/5_scan_stitch.odb: $(TILE_DIR)/4_place.odb $(call hashed,flow/tile/5_scan_stitch.tcl flow/scan.tcl)
 	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/5_scan_stitch.tcl)
 
+$(TILE_DIR)/6_cts.odb: $(TILE_DIR)/5_scan_stitch.odb $(call hashed,flow/tile/6_cts.tcl $(BACKEND))
+	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/6_cts.tcl)
+$(TILE_DIR)/7_route.odb: $(TILE_DIR)/6_cts.odb $(call hashed,flow/tile/7_route.tcl $(BACKEND))
+	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/7_route.tcl)
+$(TILE_DIR)/8_finish.odb: $(TILE_DIR)/7_route.odb $(call hashed,flow/tile/8_finish.tcl $(BACKEND))
+	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/8_finish.tcl)
+$(TILE_DIR)/9_eco.odb: $(TILE_DIR)/8_finish.odb $(call hashed,flow/tile/9_eco.tcl $(BACKEND))
+	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/9_eco.tcl)
+
 .PHONY: layout-tile layout-top layout-ci-tile layout-ci-top layout-pictures layout-abstract
-layout-tile: $(TILE_DIR)/5_scan_stitch.odb
+.PHONY: layout-tile-placed layout-tile-routed signoff-xbar-tile
+layout-tile-placed: $(TILE_DIR)/5_scan_stitch.odb
+layout-tile-routed: $(TILE_DIR)/7_route.odb
+layout-tile: $(TILE_DIR)/9_eco.odb
+
+# whole sign-off of the final tile, one run at a time
+signoff-xbar-tile: $(TILE_DIR)/9_eco.odb
+	$(SIGNOFF) run signoff/xbar_tile.toml -j $(LAYOUT_THREADS) --out build/signoff/xbar_tile_full
 
 # Fails on an SDC object that matches nothing in any stage, on errors in the
 # logs, and on unconstrained endpoints after the last stage. An unconnected
@@ -56,7 +75,7 @@ define check_logs
 	  cat $(1)/reports/5_scan_stitch_unconstrained.rpt; echo "layout: unconstrained endpoints"; exit 1; fi
 endef
 
-layout-ci-tile: layout-tile
+layout-ci-tile: layout-tile-placed
 	$(call check_logs,$(TILE_DIR))
 	$(LAYOUT_PYTHON) flow/check_floorplan.py --level xbar_tile --def $(TILE_DIR)/5_scan_stitch.def
 
@@ -67,14 +86,51 @@ early-xbar-tile-placed: $(TILE_DIR)/5_scan_stitch.odb
 early-xbar-top-placed: $(TOP_DIR)/5_scan_stitch.odb
 	$(SIGNOFF) run signoff/xbar_top.toml -j $(LAYOUT_THREADS) --early $(TOP_DIR)/5_scan_stitch.def
 
+# Placed tile netlist, without taps, and its functional copy without the scan
+# outputs
+PLACED_DIR ?= build/equiv_placed/xbar_tile
+$(PLACED_DIR)/placed_func.v: $(TILE_DIR)/5_scan_stitch.odb $(call hashed,flow/tile/write_netlist.tcl flow/common.tcl)
+	rm -f $(@D)/placed.v $(@D)/placed_func.v $(@D)/libraries.txt
+	@mkdir -p $(@D)
+	set -o pipefail; DESIGN=xbar_tile RESULTS_DIR=$(TILE_DIR) THREADS=$(LAYOUT_THREADS) NETLIST_DIR=$(@D) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/tile/write_netlist.tcl 2>&1 | tee $(@D)/write_netlist.log
+
+# Equivalence of the placed tile with its RTL, with scan_en held at 0 and the
+# scan outputs off both sides. As for synthesis, the checker runs in the real
+# folder with its inputs in in/, and only exit 0 counts as a pass.
+# PLACED_CANDIDATE and PLACED_CHECK_DIR take another netlist through the same
+# recipe.
+PLACED_CANDIDATE ?= $(PLACED_DIR)/placed_func.v
+PLACED_CHECK_DIR ?= $(PLACED_DIR)/equiv
+$(PLACED_CHECK_DIR)/passed: $(PLACED_CANDIDATE) $(PLACED_DIR)/placed_func.v $(SYNTH_DIR)/xbar_tile/synth.v \
+    $(call hashed,tools/eqcheck/xbar_tile_placed.yaml $(wildcard rtl/*.sv))
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(GATESYN) ref --top xbar_tile --threads $(LAYOUT_THREADS) --remove-port scan_out \
+	  `sed 's/^/--lib /' $(PLACED_DIR)/libraries.txt` \
+	  -y rtl -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt rtl/xbar_pkg.sv rtl/xbar_tile.sv
+	cp $(PLACED_CANDIDATE) $(@D)/in/placed.v
+	cp -r $(SYNTH_DIR)/xbar_tile/stages $(@D)/in/stages
+	sed "s|@LIBERTY@|[`sed "s/.*/'&'/" $(PLACED_DIR)/libraries.txt | paste -sd, -`]|" \
+	  tools/eqcheck/xbar_tile_placed.yaml > $(@D)/job.yaml
+	cd `realpath $(@D)` && $(EQCHECK) --config job.yaml > run.out 2>&1 \
+	  || { status=$$?; tail -n 20 run.out; echo "equiv-tile-placed: exit $$status"; exit 1; }
+	grep 'Verdict: EQUIVALENT (exit 0)' $(@D)/run.out
+	touch $@
+
+.PHONY: equiv-tile-placed
+equiv-tile-placed: $(PLACED_CHECK_DIR)/passed
+
 # Tile views for the top: abstract LEF, and one Liberty model per corner,
-# each in a session of its own.
-$(ABSTRACT_DIR)/xbar_tile.lef: $(TILE_DIR)/5_scan_stitch.odb $(call hashed,flow/tile/6_abstract.tcl)
+# each in a session of its own. They come from the final tile; a stage
+# before it (TILE_ABSTRACT_SOURCE=5_scan_stitch) lets the top start early.
+TILE_ABSTRACT_SOURCE ?= 9_eco
+$(ABSTRACT_DIR)/xbar_tile.lef: $(TILE_DIR)/$(TILE_ABSTRACT_SOURCE).odb $(call hashed,flow/tile/10_abstract.tcl $(BACKEND))
 	@mkdir -p $(ABSTRACT_DIR)/logs
 	for corner in SS TT FF; do \
 	  set -o pipefail; DESIGN=xbar_tile RESULTS_DIR=$(TILE_DIR) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) \
-	    THREADS=$(LAYOUT_THREADS) ABSTRACT_DIR=$(ABSTRACT_DIR) CORNER=$$corner \
-	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/tile/6_abstract.tcl \
+	    THREADS=$(LAYOUT_THREADS) ABSTRACT_DIR=$(ABSTRACT_DIR) CORNER=$$corner ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
+	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/tile/10_abstract.tcl \
 	    2>&1 | tee $(ABSTRACT_DIR)/logs/xbar_tile_$$corner.log || exit 1; \
 	done
 layout-abstract: $(ABSTRACT_DIR)/xbar_tile.lef
@@ -91,9 +147,29 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_scan_swap.odb $(call hashed,flow/top/4_plac
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/4_place.tcl,$(TOP_BLOCKS))
 $(TOP_DIR)/5_scan_stitch.odb: $(TOP_DIR)/4_place.odb $(call hashed,flow/top/5_scan_stitch.tcl flow/scan.tcl)
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/5_scan_stitch.tcl,$(TOP_BLOCKS))
-layout-top: $(TOP_DIR)/5_scan_stitch.odb
 
-layout-ci-top: layout-top
+# From the clock tree on, the top times the tiles at SS and FF, merges their
+# GDS, and keeps its clk trunk on M6 by a hook of laypnr's own.
+TOP_BACK_BLOCKS = $(TOP_BLOCKS) BLOCK_LIBS_FF=$(ABSTRACT_DIR)/xbar_tile_FF.lib \
+  BLOCK_GDS=$(TILE_DIR)/9_eco.gds TRUNK_HOOK=tools/trunk_layer.tcl
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_scan_stitch.odb $(call hashed,flow/top/6_cts.tcl tools/trunk_layer.tcl $(BACKEND))
+	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/6_cts.tcl,$(TOP_BACK_BLOCKS))
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call hashed,flow/top/7_route.tcl $(BACKEND))
+	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/7_route.tcl,$(TOP_BACK_BLOCKS))
+$(TOP_DIR)/8_finish.odb: $(TOP_DIR)/7_route.odb $(TILE_DIR)/9_eco.odb $(call hashed,flow/top/8_finish.tcl $(BACKEND))
+	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/8_finish.tcl,$(TOP_BACK_BLOCKS))
+$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/8_finish.odb $(call hashed,flow/top/9_eco.tcl $(BACKEND))
+	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/9_eco.tcl,$(TOP_BACK_BLOCKS))
+
+.PHONY: layout-top-placed signoff-xbar-top
+layout-top-placed: $(TOP_DIR)/5_scan_stitch.odb
+layout-top: $(TOP_DIR)/9_eco.odb
+
+# whole sign-off of the final top, after the tile's own
+signoff-xbar-top: $(TOP_DIR)/9_eco.odb
+	$(SIGNOFF) run signoff/xbar_top.toml -j $(LAYOUT_THREADS) --out build/signoff/xbar_top_full
+
+layout-ci-top: layout-top-placed
 	$(call check_logs,$(TOP_DIR))
 	$(LAYOUT_PYTHON) flow/check_floorplan.py --level xbar_top --def $(TOP_DIR)/5_scan_stitch.def \
 	  --lef $(ABSTRACT_DIR)/xbar_tile.lef
