@@ -45,9 +45,29 @@ signoff-function:
 compare:
 	$(PYTHON) -m pytest -q model tests/compare
 
+# Line rate at the smallest crosspoint depth (review finding DR-2): the
+# permutation run on a copy of the RTL with the depth set to 4 must still
+# carry 512 Gb/s.
+DEPTH4_DIR := build/depth4
+$(DEPTH4_DIR)/Vxbar_tb: $(call hashed,$(BENCH_FILES))
+	@mkdir -p $(DEPTH4_DIR)/rtl
+	sed 's/localparam int XP_DEPTH = [0-9]*;/localparam int XP_DEPTH = 4;/' rtl/xbar_pkg.sv > $(DEPTH4_DIR)/rtl/xbar_pkg.sv
+	grep -q 'XP_DEPTH = 4;' $(DEPTH4_DIR)/rtl/xbar_pkg.sv
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module xbar_tb -j 4 --Mdir $(DEPTH4_DIR) \
+	  $(patsubst rtl/xbar_pkg.sv,$(DEPTH4_DIR)/rtl/xbar_pkg.sv,$(BENCH_FILES)) > $(DEPTH4_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(DEPTH4_DIR)/build.log; exit 1; }
+
+.PHONY: depth4
+depth4: $(DEPTH4_DIR)/Vxbar_tb
+	$< +test=permutation +period_ns=1.0 > $(DEPTH4_DIR)/permutation.log 2>&1 || { tail -n 20 $(DEPTH4_DIR)/permutation.log; exit 1; }
+	@grep -v '^- ' $(DEPTH4_DIR)/permutation.log | grep -v '^$$' | tail -n 1 | grep -qx 'BENCH PASS'
+	@awk '/^FIGURE throughput_gbps/ { found = 1; if ($$3 < 512) { print "depth4: " $$3 " Gb/s, below 512"; exit 1 } \
+	  else print "depth4: " $$3 " Gb/s at depth 4" } END { if (!found) { print "depth4: no throughput figure"; exit 1 } }' \
+	  $(DEPTH4_DIR)/permutation.log
+
 # the checks that run on every landing
 .PHONY: ci
-ci: signoff-function compare layout-ci-tile synth-equiv-tile early-xbar-tile-placed synth-early
+ci: signoff-function compare depth4 layout-ci-tile equiv-tile-placed early-xbar-tile-placed early-xbar_top
 	@echo "ci: every step passed"
 
 # Protocol models of the egress side (outside CI, a few minutes)

@@ -14,3 +14,7 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 004b,2026-12-20,xbar_top,5_scan_stitch,e3f1026,16.3,0.0,18.4,44,,2240.0,18796,tile at depth 8; top netlist from the depth-6 RTL
 005a,2026-12-20,xbar_top,5_scan_stitch,519f6fc,-52.3,-52.6,18.6,,,2283.8,19289,depth 8 top netlist; idle run compare on the enable path
 005b,2026-12-20,xbar_top,5_scan_stitch,519f6fc,18.7,0.0,19.2,,,2283.8,19289,idle compare a cycle ahead
+006a,2026-12-20,xbar_tile,6_cts,fb7f93b,3.7,0.0,11.7,,,,,leaf clusters of 12 um; 1951 clock buffers; hold repair at its buffer limit
+006b,2026-12-20,xbar_tile,6_cts,fb7f93b,33.5,0.0,9.9,,,,,leaves of 24 sinks within 40 um; HB cells for hold
+006c,2026-12-20,xbar_tile,7_route,fb7f93b,35.5,0.0,5.5,12,0,3135.1,15974,detailed route clean in 5 iterations
+006d,2026-12-20,xbar_tile,9_eco,fb7f93b,35.5,0.0,10.0,,0,3161.2,16427,sign-off PASS: setup +43.3 ps and hold +8.3 ps extracted

@@ -4,7 +4,8 @@ design = "designs/xbar_tile.json"
 
 [files]
 synth = "build/synth/xbar_tile/synth.v"
-def = "build/layout/xbar_tile/5_scan_stitch.def"
+def = "build/layout/xbar_tile/9_eco.def"
+gds = "build/layout/xbar_tile/9_eco.gds"
 
 [[mode]]
 name = "func"
@@ -21,6 +22,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout; the RTL ties scan_out low"
+
+# The sequence tag (bits 73 to 79 of each source's flit) is read only by the
+# retire assertion in the crosspoint buffer, so synthesis keeps no logic for it.
+[[allow]]
+what = "unread_input"
+names = [
+  "rb_in_flit[73]", "rb_in_flit[74]", "rb_in_flit[75]", "rb_in_flit[76]", "rb_in_flit[77]", "rb_in_flit[78]", "rb_in_flit[79]",
+  "rb_in_flit[153]", "rb_in_flit[154]", "rb_in_flit[155]", "rb_in_flit[156]", "rb_in_flit[157]", "rb_in_flit[158]", "rb_in_flit[159]",
+  "rb_in_flit[233]", "rb_in_flit[234]", "rb_in_flit[235]", "rb_in_flit[236]", "rb_in_flit[237]", "rb_in_flit[238]", "rb_in_flit[239]",
+  "rb_in_flit[313]", "rb_in_flit[314]", "rb_in_flit[315]", "rb_in_flit[316]", "rb_in_flit[317]", "rb_in_flit[318]", "rb_in_flit[319]",
+  "rb_in_flit[393]", "rb_in_flit[394]", "rb_in_flit[395]", "rb_in_flit[396]", "rb_in_flit[397]", "rb_in_flit[398]", "rb_in_flit[399]",
+  "rb_in_flit[473]", "rb_in_flit[474]", "rb_in_flit[475]", "rb_in_flit[476]", "rb_in_flit[477]", "rb_in_flit[478]", "rb_in_flit[479]",
+  "rb_in_flit[553]", "rb_in_flit[554]", "rb_in_flit[555]", "rb_in_flit[556]", "rb_in_flit[557]", "rb_in_flit[558]", "rb_in_flit[559]",
+  "rb_in_flit[633]", "rb_in_flit[634]", "rb_in_flit[635]", "rb_in_flit[636]", "rb_in_flit[637]", "rb_in_flit[638]", "rb_in_flit[639]",
+]
+reason = "the row-bus sequence tag is checked by assertions only and drives no logic in the tile"
 
 # Partition budgets, derived from the floorplan in the specification's
 # section on partition budgets. Scan ports first, by mode.

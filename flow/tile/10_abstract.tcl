@@ -1,5 +1,5 @@
 # Tile views for the top: abstract LEF and a timing model, one corner a session
-source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. backend.tcl]
 
 set corner $::env(CORNER)
 set abstract_dir $::env(ABSTRACT_DIR)
@@ -19,21 +19,34 @@ foreach file [glob [file join [file dirname $::env(SDC)] ${design}_*.sdc]] {
   close $out
 }
 
+# The views come from the routed tile, or from an earlier stage so that the
+# top can start sooner. Behind the tree, the port budgets follow it.
+set source_stage $::env(ABSTRACT_SOURCE)
+set ::clock_tree_built [expr {[lindex [split $source_stage _] 0] >= 6}]
 read_technology $corner
-read_db $results_dir/5_scan_stitch.odb
+read_db $results_dir/$source_stage.odb
 read_sdc [file join $abstract_dir sdc [file tail $::env(SDC)]]
 set_wire_values
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {[lindex [split $source_stage _] 0] >= 7} {
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $abstract_dir/${design}_$corner.lib
 
 # The M6 band blockage keeps the tile's own wires out of the band. The top
-# routes there, so it stays out of the abstract.
+# routes there, so it stays out of the abstract. The tile's shapes are kept
+# as drawn: grown to merge, they covered the gaps between neighbouring pins,
+# and the top's wires to those pins broke spacing to the merged shapes.
 if {$corner eq "SS"} {
   foreach obstruction [[block] getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef $abstract_dir/$design.lef
+  write_abstract_lef -bloat_factor 0 $abstract_dir/$design.lef
 }

@@ -1,0 +1,166 @@
+# Settings by stage from the clock tree to the final files, tile and top
+source [file join [file dirname [info script]] common.tcl]
+
+# Every session from the tree on times setup at SS and hold at FF together.
+set timing_corners {SS FF}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 20
+set min_clock_layer M4
+
+# The top's clk trunk runs from a buffer beside the port to one at the spine
+# midpoint. axil_clk gets delay buffers at its port until its mean arrival is
+# within half of clock_match of clk's.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_port_gap 3.0
+set delay_buffer BUFx4_ASAP7_75t_L
+set clock_match 20
+
+# The 73 flops behind each entry clock gate are spread over most of the tile,
+# because the egress select takes one bit of every entry together. Leaves of
+# 24 sinks over up to 40 um keep the 64 gated subtrees to a few buffers each.
+# Their slew aim of 50 ps at SS stays under the 60 ps that sign-off allows at
+# TT.
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_max_slew 50
+
+# Hold is repaired to 10 ps at FF, on top of the 5% derates in the SDC, so
+# that extraction at sign-off and the few ps that flat timing loses inside
+# a block leave it met. Most of the misses are scan links between flops of
+# different gated subtrees, and the kit's HB delay cells mend those with
+# fewer cells than buffers, so hold repair alone may use them.
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set setup_margin 10
+
+# routing
+set route_adjustment 0.25
+
+# A gap takes the filler of its neighbours' threshold voltage, so each
+# flavour's fillers are given.
+set filler_cells {}
+foreach tag $vt_tags {
+  lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set merge_script [file join [file dirname [info script]] merge_gds.py]
+
+# The libraries of every corner in timing_corners, the stage's database and
+# the SDC. Once the tree is built, the SDC's port budgets follow it.
+proc load_corners {stage {tree_built 1}} {
+  global results_dir tech_lef timing_corners
+  set ::clock_tree_built $tree_built
+  define_corners {*}$timing_corners
+  read_lef $tech_lef
+  foreach lef [cell_lef_files] {
+    read_lef $lef
+  }
+  if {[info exists ::env(BLOCK_LEFS)]} {
+    foreach lef $::env(BLOCK_LEFS) {
+      read_lef $lef
+    }
+  }
+  foreach corner $timing_corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+    if {[info exists ::env(BLOCK_LIBS_$corner)]} {
+      foreach lib $::env(BLOCK_LIBS_$corner) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  read_db $results_dir/$stage.odb
+  read_sdc $::env(SDC)
+  set_wire_values
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc repair_hold {} {
+  global hold_cells hold_margin dont_use_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  set_dont_use $dont_use_cells
+}
+
+# The router's checker on the wires as they stand; the count of its markers
+proc routing_violations {stage} {
+  global reports_dir
+  set report $reports_dir/${stage}_drc.rpt
+  file delete $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} {
+    error "the router's check wrote no $report"
+  }
+  set in [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $in]]
+  close $in
+  return $count
+}
+
+# Worst slack of one corner and side, from the timer's own summary
+proc corner_slack {corner side} {
+  with_output_to_variable text {report_checks -scenes $corner -path_delay $side -format slack_only}
+  set worst ""
+  foreach line [split $text \n] {
+    if {[regexp {^\S+\s+(-?[0-9.]+)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no $side slack at $corner"
+  }
+  return $worst
+}
+
+# Paths, limits and skew of a stage on the parasitics already loaded, and
+# the figures for the run table
+proc report_corners {stage} {
+  global reports_dir timing_corners
+  set report $reports_dir/${stage}_timing.rpt
+  set out [open $report w]
+  close $out
+  foreach corner $timing_corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+      -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+      -digits 1 >> $report
+    report_clock_skew -scenes $corner -digits 1 >> $report
+  }
+  report_tns -digits 1 >> $report
+  report_tns -min -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  check_setup -verbose >> $report
+  set figures {}
+  foreach corner $timing_corners {
+    lappend figures setup_$corner [corner_slack $corner max] hold_$corner [corner_slack $corner min]
+  }
+  set wns [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set tns [sta::total_negative_slack -max]
+  return [concat [list wns $wns tns $tns hold $hold] $figures]
+}
+
+# Final files of a stage: database and DEF, the netlist without fillers, and
+# the GDS with the kit's cell layouts (and the blocks', from env(BLOCK_GDS))
+proc write_final_files {stage} {
+  global results_dir platform_dir tech_lef filler_cells merge_script
+  save_stage $stage
+  write_verilog -remove_cells [get_lib_cells $filler_cells] $results_dir/$stage.v
+  set layouts [glob $platform_dir/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds]
+  set lefs [concat [list $tech_lef] [cell_lef_files]]
+  if {[info exists ::env(BLOCK_GDS)]} {
+    set layouts [concat $layouts $::env(BLOCK_GDS)]
+    set lefs [concat $lefs $::env(BLOCK_LEFS)]
+  }
+  puts [exec klayout -zz -rd def_in=$results_dir/$stage.def -rd gds_out=$results_dir/$stage.gds \
+    -rd lyt=$platform_dir/KLayout/asap7.lyt -rd lefs=$lefs -rd layouts=$layouts \
+    -r $merge_script 2>@1]
+}

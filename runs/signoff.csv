@@ -1,0 +1,18 @@
+name,figure,value
+xbar_tile,bench_bypass_latency_cycles,6
+xbar_tile,bench_cycles,3497
+xbar_tile,bench_throughput_gbps,512
+xbar_tile,bench_traffic_end_ns,3031
+xbar_tile,bench_traffic_start_ns,31
+xbar_tile,cell_area_um2,3161.21
+xbar_tile,core_area_um2,5373.02
+xbar_tile,die_area_um2,5535.73
+xbar_tile,excepted_endpoints,0
+xbar_tile,exceptions,2
+xbar_tile,hold_slack_ns,0.008291
+xbar_tile,period_ns,1
+xbar_tile,power_mw,3.4117
+xbar_tile,setup_slack_ns,0.043302
+xbar_tile,synth_cells,11342
+xbar_tile,timed_endpoints,24176
+xbar_tile,wire_length_um,138047
