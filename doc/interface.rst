@@ -364,6 +364,11 @@ ignore writes. ``wstrb`` applies per byte to every writable register.
 
 ``DD`` in the ``ID`` reset value is the crosspoint depth in hex. The counters
 are 32 bits, wrap at 2\ :sup:`32`, and are cleared only by the core reset.
+A counter counts its event a few cycles after the handshake that makes it:
+a read returns every event that happened at least four ``clk`` cycles before
+the edge that loads its data, and none after that edge. The ``BYPASS`` event
+is the flit entering the egress register by cut-through, one edge before it
+can leave.
 A write to a read-only register or to an unmapped address changes nothing and
 returns SLVERR. A read of an unmapped address returns 0 with SLVERR. Every
 other access returns OKAY.
@@ -436,13 +441,17 @@ Core reset alone (``rst_n``):
 - The AXI4-Lite slave keeps working. A read of a counter during the reset
   returns 0 with OKAY. The configuration registers keep their values.
 - From ``X0 + 2`` the clock gates are open and ``GATE_STATUS`` reads 0. After
-  the reset a tile's gate can close only once the tile has been idle for
-  ``IDLE_THRESHOLD`` cycles.
+  the reset a tile's idle count starts no earlier than ``Y0 + 3``, and its
+  gate can close only once the tile has been idle for ``IDLE_THRESHOLD``
+  cycles.
+- A read whose data is loaded at or after edge ``X0 + 3`` returns 0 for every
+  counter.
 
 AXI4-Lite reset alone (``axil_rst_n``):
 
 - A request accepted at or before ``X0 + 2`` (``axil_clk``) may get no
-  response. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from ``X0 + 3``.
+  response. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low after edge
+  ``X0 + 3``.
 - The configuration registers return to their reset values at ``X0 + 3``, and
   the core takes them as after any write. Streams keep flowing, and the
   counters keep counting.
