@@ -150,7 +150,12 @@ egress backpressure still completes (review finding DR-1). After a packet from
 source ``h`` ends, the search for the next packet starts at source ``h + 1``.
 
 When bypass ``s`` wins, the flit enters the egress skid and its buffered copy,
-written on the same edge, is retired on that edge by its tag. When it loses,
+written on the same edge, is retired on that edge by its tag. A bypass happens
+only from an empty buffer, so the entry retired is always the copy written
+on that same edge. The retire frees it without comparing tags, and an
+assertion in the RTL checks that its tag equals the granted flit's. The tag
+travels on the row bus for that check and for debug, and no tile logic reads
+it, so synthesis keeps no storage for it at E0. When it loses,
 the copy stays and is requested later as a buffered flit. When buffered ``s``
 wins, the head entry of buffer ``s`` is read and freed. Each retire or read
 loads a one-cycle credit pulse for source ``s``.
