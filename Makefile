@@ -67,7 +67,7 @@ depth4: $(DEPTH4_DIR)/Vxbar_tb
 
 # the checks that run on every landing
 .PHONY: ci
-ci: signoff-function compare depth4 layout-ci-tile equiv-tile-placed early-xbar-tile-placed early-xbar_top
+ci: signoff-function compare depth4 layout-ci-tile equiv-tile-placed early-xbar-tile-placed synth-early-top
 	@echo "ci: every step passed"
 
 # Protocol models of the egress side (outside CI, a few minutes)
