@@ -34,11 +34,12 @@ help:
 	@echo "make signoff     every level, then the whole sign-off of each"
 
 # Function checks of sign-off: the lock, design.json, the bench on the RTL,
-# and mutants. Each level gets its own output folder.
+# line and branch coverage, and mutants. Each level gets its own output
+# folder.
 .PHONY: signoff-function
 signoff-function:
-	$(SIGNOFF) run signoff/xbar_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function/xbar_tile
-	$(SIGNOFF) run signoff/xbar_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function/xbar_top
+	$(SIGNOFF) run signoff/xbar_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function/xbar_tile
+	$(SIGNOFF) run signoff/xbar_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function/xbar_top
 
 # reference model and its comparison with the RTL
 .PHONY: compare
@@ -75,3 +76,13 @@ ci: signoff-function compare depth4 layout-ci-tile equiv-tile-placed early-xbar-
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	model/murphi/run.sh
+
+# Every level from a clean checkout to GDS, the whole sign-off of each (the
+# tile first, since the top's check of levels reads its verdict), and the
+# project's own checks: scan shift, four-state reset, SLVT share, power
+# ratios, IR-drop maps and flat timing. Outside CI; it takes hours.
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-xbar-tile
+	$(MAKE) signoff-xbar-top
+	$(MAKE) checks power ir-drop flat-timing
