@@ -217,6 +217,15 @@ module xbar_tb;
   int axil_y0_clk = NEVER;
   bit axil_ready_once = 1'b0;
 
+  // steady streams beside idle tiles, -1 where a source is silent
+  int stream_route[PORTS];
+
+  // protocol-model cases
+  string case_title = "";
+  int case_base = 0;
+  int case_keys[$];
+  int case_intake[PORTS];
+
   // register model
   register_change_t register_history[int][$];
   register_change_t enable_history[$];
@@ -793,6 +802,8 @@ module xbar_tb;
     end else begin
       source_index[s]++;
       source_gap[s] = source_plan[s].flit_gap > 0 ? cycle_range(0, source_plan[s].flit_gap) : 0;
+      if (source_index[s] == source_plan[s].pause_at)
+        source_gap[s] = source_plan[s].pause_length;
     end
   endtask
 
@@ -809,7 +820,7 @@ module xbar_tb;
     keep = 8'hFF;
     if (plan.random_keep)
       keep = 8'(cycle_range(1, 255));
-    else if (last)
+    else if (last && !plan.full_keep)
       keep = 8'hFF >> cycle_range(0, 7);
     s_axis_tdata[s] <= flit_data(s, plan.destination, source_packet[s], index, cycle_random());
     s_axis_tkeep[s] <= keep;
@@ -1155,6 +1166,9 @@ module xbar_tb;
     p.noisy_dest = 1'b1;
     p.later_dest = -1;
     p.random_keep = 1'b0;
+    p.full_keep = 1'b0;
+    p.pause_at = -1;
+    p.pause_length = 0;
     return p;
   endfunction
 
@@ -1965,6 +1979,131 @@ module xbar_tb;
       fail($sformatf("a blocked egress port took %0d flits from one source, depth %0d", capacity, depth));
   endtask
 
+  // The holder's MAC pauses in mid-packet while another source's packet waits in its
+  // buffer at the same egress, which has drained. Tile q holds flits in a buffer and
+  // the waiter's tile has credits out, so neither may stop its clock in the pause.
+  task automatic pause_in_held_packet(int holder, int waiter, int q);
+    packet_plan_t p;
+    int held;
+    int waiting;
+    int pause = 160;
+    int resume;
+    int from;
+    int reads_from;
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    int accept;
+    wait_gated(100);
+    p = plan(q, 10);
+    p.pause_at = 4;
+    p.pause_length = pause;
+    p.start_edge = edge_now + 2;
+    held = packet_key(holder, send(holder, p));
+    p = plan(q, 5);
+    p.start_edge = edge_now + 5;
+    waiting = packet_key(waiter, send(waiter, p));
+    while (records[held].flits_out < 4 || records[waiting].flits_accepted < 5) begin
+      if (edge_now > p.start_edge + 100)
+        fail($sformatf("setup: source %0d's packet for egress %0d did not start", holder, q));
+      wait_edges(1);
+    end
+    if (records[held].flits_accepted != 4 || records[waiting].flits_out != 0 ||
+        records[waiting].first_accept <= records[held].first_accept)
+      fail($sformatf("setup: egress %0d, holder %0d and waiter %0d not in the planned state", q, holder, waiter));
+
+    // the holder's next flit is offered after edge resume
+    resume = records[held].last_accept + pause;
+    from = records[waiting].last_accept + 1;
+    reads_from = records[held].last_out + int'(model_value(2)) + 10;
+    expected_status = 32'h0000_00FF & ~(32'd1 << q) & ~(32'd1 << waiter);
+    wait_until(reads_from);
+    while (edge_now + 30 < resume) begin
+      read_register(REG_GATE_STATUS, status, accept);
+      if (status !== expected_status)
+        fail($sformatf("GATE_STATUS read %h with source %0d's packet paused at egress %0d and source %0d's waiting in its buffer, %h expected",
+                       status, holder, q, waiter, expected_status));
+      wait_edges(stimulus_range(4, 16));
+    end
+    wait_until(resume);
+    if (ready_fall[q] >= from || ready_fall[waiter] >= from)
+      fail($sformatf("tile %0d or %0d stopped its clock (s_axis_tready fell at edges %0d and %0d) while a packet waited in a buffer of egress %0d, in the pause of %0d to %0d",
+                     q, waiter, ready_fall[q], ready_fall[waiter], q, from, resume));
+
+    wait_record(held);
+    wait_record(waiting);
+    if (records[waiting].first_out != records[held].last_out + 1)
+      fail($sformatf("egress %0d sent the waiting packet from edge %0d, the paused one ended at edge %0d",
+                     q, records[waiting].first_out, records[held].last_out));
+    wait_drained(200, 2);
+  endtask
+
+  task automatic stream_traffic();
+    packet_plan_t p;
+    int unused;
+    background_done = 1'b0;
+    while (!background_stop) begin
+      for (int s = 0; s < port_count; s++)
+        if (stream_route[s] >= 0)
+          while (backlog(s) < 2)
+            unused = send(s, plan(stream_route[s], stimulus_range(8, 32)));
+      wait_edges(1);
+    end
+    background_done = 1'b1;
+  endtask
+
+  // Every tile outside the busy ports must stop its clock while they stream to each
+  // other at line rate. The idle detector of such a tile sees a flit for a busy port
+  // in every cycle, so a destination bit that it reads wrongly keeps the tile awake.
+  // Each rotation pairs every busy source with another busy destination.
+  task automatic gating_beside_traffic(logic [7:0] busy);
+    int members[$];
+    int change;
+    int from;
+    int stop;
+    string routes;
+    for (int t = 0; t < port_count; t++)
+      if (busy[t])
+        members.push_back(t);
+    for (int shift = 0; shift < members.size(); shift++) begin
+      routes = "";
+      for (int s = 0; s < port_count; s++)
+        stream_route[s] = -1;
+      foreach (members[i]) begin
+        stream_route[members[i]] = members[(i + shift) % members.size()];
+        routes = {routes, $sformatf(" %0d to %0d", members[i], stream_route[members[i]])};
+      end
+
+      // all clocks running, then gating enabled with the streams flowing
+      write_register(REG_GATE_CTRL, 32'd0);
+      background_stop = 1'b0;
+      fork
+        stream_traffic();
+      join_none
+      wait_edges(30);
+      write_register_at(REG_GATE_CTRL, 32'd1, change);
+      wait_until(change + 4 + int'(model_value(2)) + 8);
+      from = edge_now;
+      for (int t = 0; t < port_count; t++)
+        if (!busy[t] && ready_sampled[t])
+          fail($sformatf("tile %0d, which neither sends nor receives, kept its clock %0d edges after gating was enabled, with traffic from%s",
+                         t, edge_now - change, routes));
+      stop = edge_now + 60;
+      while (edge_now < stop) begin
+        read_check(REG_GATE_STATUS, {24'h0, ~busy}, $sformatf("traffic from%s", routes));
+        wait_edges(stimulus_range(4, 12));
+      end
+      for (int t = 0; t < port_count; t++)
+        if (!busy[t] && (ready_sampled[t] || ready_rise[t] >= from))
+          fail($sformatf("tile %0d, which neither sends nor receives, opened its clock during traffic from%s",
+                         t, routes));
+
+      background_stop = 1'b1;
+      while (!background_done)
+        wait_edges(1);
+      wait_drained(600, 2);
+    end
+  endtask
+
   // clock gating: sleep, wake, thresholds, GATE_STATUS and the DR-4 and DR-5 cases
   task automatic run_gating();
     int source;
@@ -1978,6 +2117,7 @@ module xbar_tb;
     int meeting_ports[$] = '{5, 3, 4};
     int gap_count = 16;
     int single_count = 24;
+    logic [7:0] busy_sets[$] = '{8'h0F, 8'hF0, 8'h33, 8'hCC, 8'h55, 8'hAA};
     int key;
     int second;
     int change;
@@ -2082,6 +2222,17 @@ module xbar_tb;
       key = single_flit(source, stimulus_range(0, PORTS - 1), edge_now + 2);
       wait_drained(200, 2);
     end
+
+    // a paused packet holds its egress while another waits in a buffer there
+    write_register(REG_IDLE_THRESHOLD, 32'd12);
+    pause_in_held_packet(2, 7, 5);
+    pause_in_held_packet(4, 0, 4);
+    pause_in_held_packet(6, 3, 3);
+
+    // idle tiles beside traffic, each source's tdest bits against each idle tile
+    foreach (busy_sets[i])
+      gating_beside_traffic(busy_sets[i]);
+    write_register(REG_IDLE_THRESHOLD, 32'd4);
 
     // no credit was gained or lost
     credit_audit(capacity_after);
@@ -2468,6 +2619,220 @@ module xbar_tb;
     end
   endtask
 
+  // Protocol-model cases at egress 2, edges counted from the case's edge 1. No
+  // source sends more flits than the depth, so no flit waits for a credit and the
+  // edges of the cases hold at any depth from 4 to 8.
+  function automatic int case_packet(int source, int first, int length, int pause = 0);
+    packet_plan_t p;
+    int key;
+    p = plan(2, length);
+    p.noisy_dest = 1'b0;
+    p.full_keep = 1'b1;
+    p.start_edge = case_base + first - 1;
+    if (pause > 0) begin
+      p.pause_at = 1;
+      p.pause_length = pause;
+    end
+    key = packet_key(source, send(source, p));
+    case_keys.push_back(key);
+    return key;
+  endfunction
+
+  // m_axis_tready[2] low at case edges first .. first + count - 1
+  task automatic case_stall(int first, int count);
+    sink_low(2, case_base + first - 1, count);
+  endtask
+
+  task automatic case_begin(string title);
+    wait_drained(200, 2);
+    case_title = title;
+    case_base = edge_now + 3;
+    case_keys.delete();
+  endtask
+
+  // flits that one source gets into blocked egress 2
+  task automatic blocked_intake(int source, output int taken);
+    packet_plan_t p;
+    int key;
+    sink_mode[2] = SINK_OFF;
+    p = plan(2, 40);
+    p.noisy_dest = 1'b0;
+    p.start_edge = edge_now + 2;
+    key = packet_key(source, send(source, p));
+    wait_edges(2);
+    while (records[key].first_accept == NEVER || edge_now - last_accept_edge[source] < 30) begin
+      if (edge_now > p.start_edge + 300)
+        fail($sformatf("setup: source %0d did not settle against blocked egress 2", source));
+      wait_edges(1);
+    end
+    taken = records[key].flits_accepted;
+    sink_mode[2] = SINK_ON;
+    wait_drained(400, 2);
+  endtask
+
+  task automatic case_end();
+    int taken;
+    int unused;
+    while (!traffic_drained) begin
+      if (edge_now > case_base + 60)
+        fail($sformatf("%s: %s never left egress 2", case_title, first_outstanding()));
+      wait_edges(1);
+    end
+    wait_drained(200, 2);
+
+    // both buffers at egress 2 empty and the output idle: a flit from either source cuts through
+    for (int s = 0; s < 2; s++) begin
+      unused = single_flit(s, 2, edge_now + 2);
+      wait_drained(200, 2);
+    end
+
+    // every credit of sources 0 and 1 for egress 2 is home
+    for (int s = 0; s < 2; s++) begin
+      blocked_intake(s, taken);
+      if (taken != case_intake[s])
+        fail($sformatf("%s: source %0d now gets %0d flits into blocked egress 2, %0d before the case",
+                       case_title, s, taken, case_intake[s]));
+    end
+  endtask
+
+  // case edges at which the packet's first flit was accepted and its flits left
+  task automatic case_expect(string name, int key, int accepted, int first_out, int last_out);
+    if (records[key].first_accept != case_base + accepted - 1)
+      fail($sformatf("setup: %s: %s accepted at case edge %0d, not %0d", case_title, name,
+                     records[key].first_accept - case_base + 1, accepted));
+    if (records[key].first_out != case_base + first_out - 1 || records[key].last_out != case_base + last_out - 1)
+      fail($sformatf("%s: %s left egress 2 at case edges %0d to %0d, %0d to %0d expected", case_title, name,
+                     records[key].first_out - case_base + 1, records[key].last_out - case_base + 1,
+                     first_out, last_out));
+  endtask
+
+  task automatic model_cases();
+    int a;
+    int b;
+    int p;
+    int q;
+    int r;
+    int unused;
+    for (int s = 0; s < 2; s++)
+      blocked_intake(s, case_intake[s]);
+    $display("sources 0 and 1 get %0d and %0d flits into blocked egress 2 (depth %0d)",
+             case_intake[0], case_intake[1], depth);
+
+    // model_dr1_stall_in_cut_through: one-cycle egress stall inside a cut-through packet
+    case_begin("model_dr1_stall_in_cut_through");
+    p = case_packet(1, 1, 1);
+    q = case_packet(1, 2, 2);
+    case_stall(7, 1);
+    case_end();
+    case_expect("P0", p, 1, 8, 8);
+    case_expect("Q0 and Q1", q, 2, 9, 10);
+
+    // model_room_flag_two_cycle_stall: room flag during a two-cycle egress stall
+    case_begin("model_room_flag_two_cycle_stall");
+    a = case_packet(1, 1, 2);
+    b = case_packet(0, 3, 1);
+    case_stall(7, 2);
+    case_end();
+    case_expect("A0 and A1", a, 1, 9, 10);
+    case_expect("B0", b, 3, 11, 11);
+
+    // model_buffered_grant_needs_room: buffered grant when a packet ends during a stall
+    case_begin("model_buffered_grant_needs_room");
+    a = case_packet(1, 1, 2);
+    b = case_packet(0, 2, 1);
+    case_stall(7, 2);
+    case_end();
+    case_expect("A0 and A1", a, 1, 9, 10);
+    case_expect("B0", b, 2, 11, 11);
+
+    // model_bypass_behind_buffer: holding source with a flit in its buffer
+    case_begin("model_bypass_behind_buffer");
+    p = case_packet(1, 1, 1);
+    q = case_packet(1, 2, 2);
+    r = case_packet(1, 4, 1);
+    case_stall(7, 1);
+    case_end();
+    case_expect("P0", p, 1, 8, 8);
+    case_expect("Q0 and Q1", q, 2, 9, 10);
+    case_expect("R0", r, 4, 11, 11);
+
+    // model_bypass_during_hold: bypass from another source while a packet is open
+    case_begin("model_bypass_during_hold");
+    a = case_packet(1, 1, 2, 2);
+    b = case_packet(0, 2, 1);
+    case_end();
+    case_expect("A0 and A1", a, 1, 7, 10);
+    case_expect("B0", b, 2, 11, 11);
+
+    // model_grant_select_one_cycle: two first flits meet at an idle output, once with
+    // the search starting at source 0 as in the case and once at source 1
+    for (int last = 1; last >= 0; last--) begin
+      unused = single_flit(last, 2, edge_now + 2);
+      case_begin("model_grant_select_one_cycle");
+      if (rr_pointer[2] != last + 1)
+        fail("setup: the last packet at egress 2 did not come from the planned source");
+      a = case_packet(0, 1, 2);
+      b = case_packet(1, 1, 1);
+      case_end();
+      if (last == 1) begin
+        case_expect("A0 and A1", a, 1, 7, 8);
+        case_expect("B0", b, 1, 9, 9);
+      end else begin
+        case_expect("B0", b, 1, 7, 7);
+        case_expect("A0 and A1", a, 1, 8, 9);
+      end
+    end
+  endtask
+
+  // Sources offer back-to-back single-flit packets to one busy egress port. After a
+  // packet from source s, the next comes from the first source after s that still
+  // has packets to send, since a backlogged source always has one in its buffer.
+  task automatic round_robin_singles(int q, int sources[$], int counts[$], bit stalls);
+    packet_plan_t p;
+    int left[PORTS];
+    int first;
+    int start;
+    int total;
+    int pointer;
+    int next;
+    int unused;
+    if (!rr_known[q])
+      fail($sformatf("setup: round-robin position of egress %0d unknown", q));
+    for (int s = 0; s < port_count; s++)
+      left[s] = 0;
+    start = edge_now + 3;
+    total = 0;
+    foreach (sources[i]) begin
+      left[sources[i]] = counts[i];
+      total += counts[i];
+      for (int n = 0; n < counts[i]; n++) begin
+        p = plan(q, 1);
+        p.start_edge = start;
+        unused = send(sources[i], p);
+      end
+    end
+    if (stalls) begin
+      sink_mode[q] = SINK_RANDOM;
+      sink_single_permille[q] = 150;
+      sink_long_permille[q] = 20;
+      sink_long_max[q] = 8;
+    end
+    pointer = rr_pointer[q];
+    first = egress_starts[q].size();
+    wait_drained(1000, 2);
+    sink_mode[q] = SINK_ON;
+    for (int k = 0; k < total; k++) begin
+      next = pointer;
+      while (left[next] == 0)
+        next = (next + 1) % PORTS;
+      if (egress_starts[q][first + k].source != next)
+        fail($sformatf("egress %0d: single-flit packet %0d of %0d came from source %0d, round-robin gives source %0d",
+                       q, k, total, egress_starts[q][first + k].source, next));
+      left[next]--;
+      pointer = (next + 1) % PORTS;
+    end
+  endtask
+
   // the cases of the interface document where requests meet
   task automatic run_contention();
     packet_plan_t p;
@@ -2498,6 +2863,13 @@ module xbar_tb;
     meet_same_cycle(1, 8'b1111_1111);
     meet_same_cycle(1, 8'b1000_0011);
     meet_same_cycle(7, 8'b1000_0001);
+
+    model_cases();
+
+    // round-robin over single-flit packets, the last two with egress stalls
+    round_robin_singles(4, '{1, 2, 6}, '{24, 24, 24}, 1'b0);
+    round_robin_singles(0, '{0, 7, 5}, '{30, 16, 24}, 1'b1);
+    round_robin_singles(5, '{0, 1, 2, 3, 4, 5, 6, 7}, '{12, 12, 12, 12, 12, 12, 12, 12}, 1'b1);
 
     foreach (offsets[i])
       bypass_against_buffered(offsets[i]);

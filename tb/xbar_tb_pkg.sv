@@ -125,6 +125,9 @@ package xbar_tb_pkg;
     bit noisy_dest;
     int later_dest;
     bit random_keep;
+    bit full_keep;
+    int pause_at;
+    int pause_length;
   } packet_plan_t;
 
   typedef struct {
