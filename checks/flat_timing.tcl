@@ -1,0 +1,91 @@
+# Flat timing across the hierarchy: each level's netlist and parasitics, or one mode and corner of the whole block
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set out_dir $::env(FLAT_OUT)
+file mkdir $out_dir
+set step $::env(FLAT_STEP)
+
+# One level: its netlist without physical cells, and its parasitics,
+# extracted from routed wires or estimated from placement
+if {$step eq "views"} {
+  read_technology SS
+  read_def $::env(FLAT_DEF)
+  set physical_cells {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![is_logic_cell $master] && ![$master isBlock]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+  write_verilog -remove_cells [lsort -unique $physical_cells] $::env(FLAT_NETLIST)
+  set_wire_values
+  if {$::env(FLAT_PARASITICS) eq "extracted"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(FLAT_SPEF)
+  } elseif {$::env(FLAT_PARASITICS) eq "estimated"} {
+    estimate_parasitics -placement -spef_file $::env(FLAT_SPEF)
+  } else {
+    error "FLAT_PARASITICS must be extracted or estimated"
+  }
+  if {![file exists $::env(FLAT_SPEF)]} {
+    error "no parasitics written to $::env(FLAT_SPEF)"
+  }
+  exit
+}
+
+if {$step ne "time"} {
+  error "FLAT_STEP must be views or time"
+}
+
+# One mode and one corner a session, as sign-off times each level, linked
+# from Liberty with the tiles kept as instances for their parasitics
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+foreach lib [liberty_files $corner] {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier xbar_top
+
+# Clocks are propagated once the top's tree is built. Before that they stay
+# ideal at every register, the tiles' too, because a propagated clock would
+# run through the top's unbuffered clock nets and an ideal top against the
+# tiles' trees would skew every path between the levels by their latency.
+set ::clock_tree_built $::env(FLAT_TOP_TREE)
+read_sdc constraints/xbar_top_${mode}.sdc
+if {$::env(FLAT_TOP_TREE)} {
+  set_propagated_clock [all_clocks]
+}
+
+# parasitics of the top, then of each tile instance from the tile's own file
+read_spef $::env(FLAT_TOP_SPEF)
+set tiles {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "xbar_tile"} {
+    lappend tiles [get_full_name $cell]
+  }
+}
+if {[llength $tiles] == 0} {
+  error "no xbar_tile instance in the top's netlist"
+}
+foreach tile $tiles {
+  read_spef -path $tile $::env(FLAT_TILE_SPEF)
+}
+
+# figures, and the worst paths of each side
+set report $out_dir/${mode}_${corner}.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+check_setup -verbose >> $report
+report_parasitic_annotation >> $report
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set figures [open $out_dir/${mode}_${corner}.figures w]
+puts $figures "tiles [llength $tiles]"
+puts $figures "clocks [expr {$::env(FLAT_TOP_TREE) ? "propagated" : "ideal"}]"
+puts $figures "setup_ps [format %.2f $setup]"
+puts $figures "hold_ps [format %.2f $hold]"
+close $figures
+puts "flat timing $mode $corner: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, [llength $tiles] tiles"
