@@ -3,3 +3,4 @@ include tools/bench.mk
 include tools/synth.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/power.mk
