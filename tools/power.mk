@@ -162,3 +162,27 @@ $(FLAT_DIR)/%.figures: $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST) $(call hashed,
 
 flat-timing: $(FLAT_RESULTS)
 	$(PYTHON) checks/flat_timing.py --results $(FLAT_DIR)
+
+# Each check fails on a bad input: the idle run's power taken from the
+# full-load run, and one flat timing session's setup slack made negative.
+POWER_BAD = $(POWER_DIR)/bad
+define power_expect_fail
+	@mkdir -p $(POWER_BAD)
+	@if $(1) > $(POWER_BAD)/$(2).log 2>&1; then \
+	  tail -n 3 $(POWER_BAD)/$(2).log; echo "power-bad-inputs: $(2) passed a bad input"; exit 1; fi
+	@grep -E '$(3)' $(POWER_BAD)/$(2).log \
+	  || { tail -n 5 $(POWER_BAD)/$(2).log; echo "power-bad-inputs: $(2) failed for another reason"; exit 1; }
+endef
+
+.PHONY: power-bad-inputs
+power-bad-inputs: $(call power_done,$(POWER_BLOCK),xbar_tile xbar_top) $(FLAT_RESULTS)
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)/power $(POWER_BAD)/flat
+	cp -r $(POWER_DIR)/$(POWER_BLOCK)/workload $(POWER_DIR)/$(POWER_BLOCK)/partial $(POWER_BAD)/power/
+	cp -r $(POWER_DIR)/$(POWER_BLOCK)/workload $(POWER_BAD)/power/idle
+	$(call power_expect_fail,$(PYTHON) checks/power.py report --level block --results $(POWER_BAD)/power \
+	  --scopes $(POWER_DIR)/$(POWER_BLOCK)/sim/scopes.txt,power,^power idle/full FAIL)
+	cp $(FLAT_RESULTS) $(POWER_BAD)/flat/
+	sed -i 's/^setup_ps .*/setup_ps -1.00/' $(POWER_BAD)/flat/func_SS.figures
+	$(call power_expect_fail,$(PYTHON) checks/flat_timing.py --results $(POWER_BAD)/flat,flat,^flat timing func SS FAIL)
+	@echo "power-bad-inputs: the power ratio and flat timing checks failed on their bad inputs"
