@@ -153,14 +153,24 @@ proc report_corners {stage} {
 proc write_final_files {stage} {
   global results_dir platform_dir tech_lef filler_cells merge_script
   save_stage $stage
-  write_verilog -remove_cells [get_lib_cells $filler_cells] $results_dir/$stage.v
+
+  # Fillers have no Liberty view, so write_verilog can't leave them out by
+  # name. They come out for the netlist and go back in the same gaps.
+  remove_fillers
+  write_verilog $results_dir/$stage.v
+  filler_placement $filler_cells
+
   set layouts [glob $platform_dir/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds]
   set lefs [concat [list $tech_lef] [cell_lef_files]]
+  set blocks {}
   if {[info exists ::env(BLOCK_GDS)]} {
-    set layouts [concat $layouts $::env(BLOCK_GDS)]
-    set lefs [concat $lefs $::env(BLOCK_LEFS)]
+    set blocks [lmap file $::env(BLOCK_GDS) {file normalize $file}]
+    set lefs [concat $lefs [lmap file $::env(BLOCK_LEFS) {file normalize $file}]]
   }
   puts [exec klayout -zz -rd def_in=$results_dir/$stage.def -rd gds_out=$results_dir/$stage.gds \
-    -rd lyt=$platform_dir/KLayout/asap7.lyt -rd lefs=$lefs -rd layouts=$layouts \
+    -rd lyt=$platform_dir/KLayout/asap7.lyt -rd lefs=$lefs -rd layouts=$layouts -rd blocks=$blocks \
     -r $merge_script 2>@1]
+  if {![file exists $results_dir/$stage.gds]} {
+    error "no GDS written for $stage"
+  }
 }

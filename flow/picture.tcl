@@ -1,4 +1,4 @@
-# Picture of a placed DEF
+# Picture of a placed or routed DEF
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {

@@ -75,6 +75,20 @@ foreach entry $entries {
       lappend core [list [lindex $item 0] SI QN]
     }
   }
+
+  # The lockup latch and the tile's chain input are data pins in func too,
+  # so a synchronizer's first stage must not be the last flop before them.
+  foreach part {axil core} {
+    set items [set $part]
+    if {[llength $items] > 0 && [regexp {sync.*stage1} [[lindex $items end 0] getName]]} {
+      if {[llength $items] < 2} {
+        error "chain $chain: [[lindex $items end 0] getName] alone in its part of the segment"
+      }
+      set items [lreplace $items end-1 end [lindex $items end] [lindex $items end-1]]
+    }
+    set $part $items
+  }
+
   set elements $axil
   if {[llength $axil] > 0} {
     set last [lindex $axil end 0]
