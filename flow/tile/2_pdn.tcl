@@ -21,10 +21,14 @@ if {$band_top == 0} {
   error "no M6 band blockage in 1_floorplan"
 }
 
-# The first M6 strap pair starts one strap spacing above the band, and the
-# M6 straps are the tile's supply pins for the top's M7 straps.
+# The first M6 strap pair starts above the band, and the M6 straps are the
+# tile's supply pins for the top's M7 straps. Each pair starts with VSS, and
+# pdngen moves the offset down onto its grid (by 0.144 um here). With one
+# spacing of offset the first VSS strap fell into the band's blockage and
+# was dropped, which left VSS one strap short next to the E0 registers, so
+# the offset carries three spacings.
 set core_bottom [microns [[[block] getCoreArea] yMin]]
-set m6_offset [expr {$band_top - $core_bottom + $m6_strap_spacing}]
+set m6_offset [expr {$band_top - $core_bottom + 3 * $m6_strap_spacing}]
 define_pdn_grid -name tile -pins M6
 add_pdn_stripe -grid tile -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid tile -layer M2 -width $rail_width -followpins
