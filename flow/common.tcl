@@ -52,7 +52,11 @@ set m7_strap_spacing 0.16
 set m7_strap_pitch 10.8
 set m8_strap_width 1.6
 set m8_strap_spacing 1.0
-set m8_strap_pitch 25.0
+# The top's first full-load map dropped 1.87% on VDD, about as much at the
+# tiles' pins as in the spine, so most of it lay on the way from the bump
+# columns, 50 um apart, along M8. M8 carries nothing else, and at a quarter
+# of the pitch the drop fell to 1.03% (1.45% at half).
+set m8_strap_pitch 6.25
 set m9_strap_width 1.6
 set m9_strap_spacing 1.0
 set bump_pitch 50.0
