@@ -93,6 +93,16 @@ module xbar_tb;
     .scan_out       (scan_out)
   );
 
+  // The design's assertions hold from the first reset on. Before it every
+  // flop holds its power-up value, which the netlist simulation draws at
+  // random, so the checks start once both resets have been held for 16
+  // edges, long enough to reach every register.
+  initial begin
+    $assertoff(0, dut);
+    wait (rst_n === 1'b1 && axil_rst_n === 1'b1);
+    $asserton(0, dut);
+  end
+
   // axil_clk is clk divided by two, and both change in this one process so that
   // their coincident rising edges land in the same time step without a race.
   initial begin
