@@ -73,6 +73,59 @@ foreach tile $tiles {
   read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }
 
+# Clock arrival at every register, with the top's registers and each tile's
+# apart. A tile's own insertion delay counts from its clock pin. Skew here
+# is the spread of the late arrivals of a group, not a per-path figure.
+proc arrival_range {pins} {
+  set low ""
+  set high ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+    }
+  }
+  return [list [llength $pins] $low $high]
+}
+set clock_lines {}
+foreach clock [get_clocks *] {
+  set clock_name [get_name $clock]
+  set groups [dict create top {}]
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set name [get_full_name $pin]
+    set group top
+    foreach tile $tiles {
+      if {[string first "$tile/" $name] == 0} {
+        set group $tile
+        break
+      }
+    }
+    dict lappend groups $group $pin
+  }
+  foreach group [dict keys $groups] {
+    set pins [dict get $groups $group]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    lassign [arrival_range $pins] count low high
+    set line "clock_${clock_name} [string map {" " ""} $group] $count [format %.1f $low] [format %.1f $high]"
+    if {$group ne "top"} {
+      set tile_pin [get_pins -quiet $group/clk]
+      if {[llength $tile_pin] == 1} {
+        set pin_arrival [get_property $tile_pin arrival_max_rise]
+        append line " [format %.1f $pin_arrival]"
+      }
+    }
+    lappend clock_lines $line
+  }
+}
+if {[llength $clock_lines] == 0} {
+  error "no register clock pin with an arrival"
+}
+
 # figures, and the worst paths of each side
 set report $out_dir/${mode}_${corner}.rpt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report
@@ -87,5 +140,8 @@ puts $figures "tiles [llength $tiles]"
 puts $figures "clocks [expr {$::env(FLAT_TOP_TREE) ? "propagated" : "ideal"}]"
 puts $figures "setup_ps [format %.2f $setup]"
 puts $figures "hold_ps [format %.2f $hold]"
+foreach line $clock_lines {
+  puts $figures $line
+}
 close $figures
 puts "flat timing $mode $corner: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, [llength $tiles] tiles"
