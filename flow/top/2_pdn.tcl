@@ -28,10 +28,12 @@ add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing $m8_strap_spa
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
   -pitch $bump_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
 
-# Cut pitches for the kit's via spacing: V8 needs 0.114, V6 (to the tiles) 0.078.
+# Cut pitches for the kit's via spacing: V8 needs 0.114, and V6 0.078, both
+# to the tiles and in the spine's stacks from M2, where pdngen's own pitch
+# of 0.066 left 14,503 V6 cuts too close at sign-off.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # The tiles' M6 straps are their supply pins, joined by the M7 straps above.
