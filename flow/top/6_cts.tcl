@@ -83,6 +83,7 @@ foreach inst [list $trunk_start $trunk_end] {
 # gate, well ahead of the spine registers, so that the enable has its whole
 # cycle into the gate, and it moves next to the gate.
 set moved_enables 0
+set enable_registers {}
 foreach inst [[block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -114,9 +115,21 @@ foreach inst [[block] getInsts] {
   set gate_box [$inst getBBox]
   $driver setLocation [$gate_box xMin] [$gate_box yMin]
   $driver setPlacementStatus PLACED
+  lappend enable_registers $driver
   incr moved_enables
 }
 puts "cts: $moved_enables enable registers on their gates' clock"
+
+# A leaf net of the tree feeds four root gates across half the spine, and
+# the enable registers at its far ends broke the clock slew limit at TT
+# (72 ps against 60). A buffer beside each register drives its clock pin.
+foreach register $enable_registers {
+  set box [$register getBBox]
+  set buffer [insert_buffer -load_pins [get_pins [$register getName]/CLK] -buffer_cell [lindex $clock_buffers 0] \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+    -buffer_name enable_clock -net_name enable_clock]
+  puts "cts: [get_full_name $buffer] clocks [$register getName]"
+}
 
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
