@@ -2,6 +2,10 @@
 include = "signoff/xbar_top.limits.toml"
 design = "designs/xbar_top.json"
 
+# The routing check's rule pass over the whole top ran past its 30 minutes
+# on a strip of the die, so every tool's time-out is tripled.
+patience = 3
+
 # axil_clk is clk divided by two outside the block, with coincident rising edges
 related_clocks = [["clk", "axil_clk"]]
 
