@@ -198,6 +198,13 @@ changes.
 tile is clock-gated (see below) and while the ingress skid is full. With the
 destination free, an ingress port accepts one flit in every cycle.
 
+When the destination's egress is held off (``m_axis_tready`` low) and no
+other source sends to it, the port accepts exactly D + 6 flits of a packet
+before ``s_axis_tready`` stays low, at crosspoint depth D: two in the
+destination's egress skid, D in its crosspoint buffer, and one each in I2,
+I1, I0 and the ingress skid. The count is the same whatever gaps the MAC
+leaves between the flits.
+
 A packet may be sent to its own port, in which case it leaves on the egress
 port with the same number, like any other packet.
 

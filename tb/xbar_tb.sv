@@ -1954,7 +1954,8 @@ module xbar_tb;
 
   // Credits: with every egress port blocked, each source streams into a distinct
   // one, and every source and destination pair must take in the same number of
-  // flits. A credit gained or lost anywhere shows as a pair that differs.
+  // flits. A credit gained or lost anywhere shows as a pair that differs. On odd
+  // shifts the MACs leave a cycle between flits, which must not change the count.
   task automatic credit_audit(inout int capacity);
     int keys[PORTS];
     int taken;
@@ -1964,6 +1965,7 @@ module xbar_tb;
       for (int s = 0; s < port_count; s++) begin
         p = plan((s + shift) % PORTS, 40);
         p.noisy_dest = 1'b0;
+        p.flit_gap = shift % 2;
         p.start_edge = edge_now + 2;
         keys[s] = packet_key(s, send(s, p));
       end
@@ -1985,7 +1987,7 @@ module xbar_tb;
       set_sinks(SINK_ON);
       wait_drained(600, 2);
     end
-    if (capacity < depth || capacity > depth + 10)
+    if (capacity != depth + 6)
       fail($sformatf("a blocked egress port took %0d flits from one source, depth %0d", capacity, depth));
   endtask
 
