@@ -135,6 +135,21 @@ $(ABSTRACT_DIR)/xbar_tile.lef: $(TILE_DIR)/$(TILE_ABSTRACT_SOURCE).odb $(call ha
 	done
 layout-abstract: $(ABSTRACT_DIR)/xbar_tile.lef
 
+# Top views for chip integration, as for the tile: abstract LEF and one
+# Liberty model per corner, each in a session of its own.
+TOP_ABSTRACT_DIR = $(LAYOUT_DIR)/abstract_top
+$(TOP_ABSTRACT_DIR)/xbar_top.lef: $(TOP_DIR)/9_eco.odb $(call hashed,flow/top/10_abstract.tcl $(BACKEND))
+	@mkdir -p $(TOP_ABSTRACT_DIR)/logs
+	for corner in SS TT FF; do \
+	  set -o pipefail; env DESIGN=xbar_top RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+	    THREADS=$(LAYOUT_THREADS) ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) CORNER=$$corner \
+	    BLOCK_LEFS=$(ABSTRACT_DIR)/xbar_tile.lef "BLOCK_LIBS_$$corner=$(ABSTRACT_DIR)/xbar_tile_$$corner.lib" \
+	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/top/10_abstract.tcl \
+	    2>&1 | tee $(TOP_ABSTRACT_DIR)/logs/xbar_top_$$corner.log || exit 1; \
+	done
+.PHONY: layout-abstract-top
+layout-abstract-top: $(TOP_ABSTRACT_DIR)/xbar_top.lef
+
 # top stages, with the tile as a block
 TOP_BLOCKS = BLOCK_LEFS=$(ABSTRACT_DIR)/xbar_tile.lef BLOCK_LIBS_SS=$(ABSTRACT_DIR)/xbar_tile_SS.lib
 $(TOP_DIR)/1_floorplan.odb: $(call hashed,$(TOP_NETLIST) $(ABSTRACT_DIR)/xbar_tile.lef flow/top/1_floorplan.tcl flow/common.tcl $(TOP_SDC) constraints/xbar_top_ports.sdc)
