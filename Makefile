@@ -80,9 +80,11 @@ model:
 # Every level from a clean checkout to GDS, the whole sign-off of each (the
 # tile first, since the top's check of levels reads its verdict), and the
 # project's own checks: scan shift, four-state reset, SLVT share, power
-# ratios, IR-drop maps and flat timing. Outside CI; it takes hours.
+# ratios, IR-drop maps and flat timing, and the top's views for chip
+# integration. Outside CI; it takes hours.
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-xbar-tile
 	$(MAKE) signoff-xbar-top
 	$(MAKE) checks power ir-drop flat-timing
+	$(MAKE) layout-abstract-top
