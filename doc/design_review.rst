@@ -40,8 +40,8 @@ column names the test or run that covers each finding, and whether it passes.
      - With one egress register, ``m_axis_tready`` arriving 400 ps into the
        cycle fell inside the one-cycle arbitration loop.
      - Two-entry egress skid; the arbiter sees a registered room flag.
-     - tile sign-off timing (all paths met, +43 ps worst at SS); bench runs
-       ``backpressure`` and ``latency``; all pass
+     - tile sign-off timing (all paths met, +41.9 ps worst, run 007); bench
+       runs ``backpressure`` and ``latency``; all pass
    * - DR-4
      - serious
      - The idle detector ignored the I2 registers, so a flit at a source's I2
@@ -73,27 +73,30 @@ column names the test or run that covers each finding, and whether it passes.
      - The band holds no tile wire or strap and carries three sources per
        row (72% of its tracks); the rest runs in a taller spine.
      - floorplan check of the band blockage and the spine height (passes);
-       top global route with no overflow in the band (not run yet)
+       top global route, whose gcell edges over the adjusted capacity all
+       have free tracks, and a clean detailed route (run 011); both pass
    * - DR-8
      - serious
      - The clock trunk and east-west credit wires were planned on M7, which
        is vertical in ASAP7.
      - Clock trunk on M6 in the spine under a non-default rule, credits on
        M4 and M6, M7 for drops, risers, taps and straps only.
-     - floorplan check of layers (passes); top routing layer report (not
-       run yet)
+     - floorplan check of layers, and the top sign-off's routing items
+       ``top_layer`` (no net above M7) and ``top_supply_layer`` (run 011);
+       both pass
    * - DR-9
      - serious
      - The E0 band, which clocks every cycle, had the sparsest grid.
      - Wider, denser M5 straps feed the band from the M6 straps north of it.
-     - tile sign-off IR drop at full load: 0.53% against 0.6%; passes
+     - tile sign-off IR drop at full load, 0.38% against 0.6%, and the own
+       map, 0.47% on VDD and 0.46% on VSS (run 007); both pass
    * - DR-10
      - minor
      - Top chains could not match the tile chains in length.
      - The top's flops form 32 equal segments, each stitched ahead of one
        tile chain.
      - scan shift simulation through every chain: 32 chains of 1,547 or
-       1,548 flops on the placed top; passes
+       1,548 flops on the routed top (run 011); passes
    * - DR-11
      - minor
      - The plan claimed that no input blocks another input's traffic to a

@@ -378,9 +378,11 @@ The clocks, resets and AXI4-Lite pins are on the west edge at the spine, next
 to the AXI4-Lite slave, the configuration registers and the counters, which
 sit at the west end of the spine. The scan ports are on the east edge at the
 spine. The repeater and idle controller of each tile sit in the spine opposite
-that tile. ``clk`` runs along the spine on M6 under a double-width,
-double-spacing rule to the spine midpoint, and the tree to the eight root
-gates and the spine registers is balanced from there.
+that tile. ``clk`` runs along the spine on M6 at double spacing to the spine
+midpoint, and the tree to the eight root gates and the spine registers is
+balanced from there. The trunk is drawn at the layer's minimum width,
+because the kit's M6 width table allows 0.032 um and then 0.16 um, and at
+0.16 um the trunk broke spacing to the supply straps.
 
 Row-bus tracks
 ~~~~~~~~~~~~~~
@@ -407,6 +409,40 @@ tiles' supply pins. The tile grid is M1 and M2 rails with M5 and M6 straps.
 The reserved band has no M6 strap, so it is fed by wider, denser M5 straps
 from the M6 straps just north of it (review finding DR-9).
 
+.. list-table:: Straps
+   :header-rows: 1
+
+   * - layer
+     - level
+     - width
+     - pitch of the VDD and VSS pair
+   * - M5
+     - tile
+     - 0.12 um, 0.216 um over the band
+     - 5.4 um, halved over the band
+   * - M6
+     - tile
+     - 0.288 um, eight pairs north of the band
+     - 5.4 um
+   * - M7
+     - top
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - top
+     - 1.6 um
+     - 6.25 um
+   * - M9
+     - top
+     - 1.6 um
+     - 50 um, one pair under each bump column
+
+The top's first full-load map dropped 1.87% on VDD with M8 at 25 um, about
+as much at the tiles' pins as in the spine, so most of the drop lay along
+M8 between the bump columns. M8 carries power only, and at 6.25 um the same
+map read 1.03% (run 008). The tile's first map was one VSS strap short next
+to the band, which the grid's offset now prevents (run 007).
+
 Full load draws the most in the E0 band, whose registers clock every cycle,
 and in the select band. The crosspoint entries toggle only when written,
 behind their clock gates. Idle power is mostly leakage, so SLVT cells go only
@@ -423,9 +459,39 @@ Each tile has four chains of equal length. The top's own flops are cut into 32
 equal segments in the spine, and each segment is stitched ahead of one tile
 chain, so the block has 32 chains equal to within one flop (review finding
 DR-10). A lockup latch sits wherever a chain passes between the ``axil_clk``
-and ``clk`` trees. No chain ends on a synchronizer's first stage, and
-``scan_en`` has a buffer tree. Chains are stitched by location after the first
+and ``clk`` trees. No chain ends on a synchronizer's first stage, and no
+first stage is the last flop before a lockup latch or a tile's chain, whose
+inputs are data pins in ``func`` too. ``scan_en`` has a buffer tree. Chains are stitched by location after the first
 global placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``59f02f7``, its last change (the idle
+controller's compare, run 005). The first full pass to GDS and sign-off at
+both levels (runs 006 to 011) called for no further RTL change, and the
+freeze was declared at commit ``@FREEZE@``. From here a change to the
+RTL is made as an ECO: the frozen RTL and scripts stay as they are, and the
+change is a patch that the build applies to a copy. The outline frozen with
+it follows from 52% tile utilization and the spine's track count.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - from
+   * - ``xbar_tile``
+     - 90.72 x 61.02
+     - 89.64 x 59.94, lower left at (0.54, 0.54)
+     - 52% of the core for the synthesized cells with scan flops, 1.5:1
+   * - ``xbar_top``
+     - 387.072 x 155.52
+     - 385.992 x 154.44, lower left at (0.54, 0.54)
+     - two rows of four tiles, 5.184 um channels, a 24.84 um spine, and a
+       4.32 um margin on every side, whose north and south strips hold the
+       stream port buffers
 
 Protocol models
 ---------------

@@ -105,6 +105,10 @@ with these figures::
 IR drop reads 0.53% against the tile's limit of 0.6%, fed over its M6
 pins as ideal supplies. DRC ran on 36 of the die's 70 windows, as the
 command does by default, and its 19,939 markers of stock rule classes are
-not judged. The 9_eco database was written again during that run by a
-make call whose stages came out identical, and the checks that read it
-had already finished.
+not judged.
+
+The GDS merge then lost its timestamps, so that the same layout always
+gives the same file, which the top's ``levels`` check compares. The tile
+was laid out again with it; its DEF came out byte for byte the same, and a
+third whole run on the new GDS passed again, the record check included
+(``SIGNOFF PASS``, 27 passed, same figures).

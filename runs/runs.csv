@@ -18,3 +18,8 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 006b,2026-12-20,xbar_tile,6_cts,fb7f93b,33.5,0.0,9.9,,,,,leaves of 24 sinks within 40 um; HB cells for hold
 006c,2026-12-20,xbar_tile,7_route,fb7f93b,35.5,0.0,5.5,12,0,3135.1,15974,detailed route clean in 5 iterations
 006d,2026-12-20,xbar_tile,9_eco,fb7f93b,35.5,0.0,10.0,,0,3161.2,16427,sign-off PASS: setup +43.3 ps and hold +8.3 ps extracted
+007,2026-12-20,xbar_tile,9_eco,42303a8,34.3,0.0,10.0,,0,3167.6,16628,eight VSS straps above the band; sign-off PASS (setup +41.9 ps and hold +8.9 ps extracted)
+008,2026-12-20,xbar_top,9_eco,a4d32ed,22.9,0.0,13.8,1294,0,,,first top back end (stages of af377c5 before its sign-off fixes); sign-off failed structure crossings gatesim clocks ir
+009,2026-12-20,xbar_top,9_eco,d0f7714,26.8,0.0,13.3,1261,0,2677.8,24835,M8 at 6.25 um; enable registers at their gates; sign-off failed placement (tool) routing (time-out) drc (V6) record
+010,2026-12-20,xbar_top,9_eco,8123f58,34.2,0.0,14.1,1002,0,2663.1,24597,V6 cut pitch in the spine; sign-off stopped after clocks failed (enable register clock slew 72 ps)
+011,2026-12-20,xbar_top,9_eco,9dea221,38.3,0.0,14.4,949,0,2661.7,24562,clock buffer beside each enable register; sign-off FAIL on the routing check time-out alone, placement open (tool)

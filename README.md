@@ -9,31 +9,80 @@ order holds. The block is eight hardened port tiles (`xbar_tile`) in two rows
 either side of a spine (`xbar_top`) that holds the row-bus repeaters, the
 counters, the AXI4-Lite configuration and the tiles' root clock gates.
 
-![xbar_top placed: two rows of four tiles around the spine, lower row mirrored](doc/img/xbar_top_placed.png)
+![xbar_top routed: two rows of four tiles around the spine, lower row mirrored](doc/img/xbar_top_routed.png)
 
 ## Status
 
-`xbar_tile` is routed and passes the whole sign-off (`SIGNOFF PASS`, run
-006d). The top is placed with scan and its clock tree and routing are under
-way, so the block as a whole is **not signed off**. The RTL is not frozen
-yet. Figures come from the runs named, made with the scripts of commit
-`@COMMIT@`.
+Both levels are routed to GDS. `xbar_tile` passes the whole sign-off
+(`SIGNOFF PASS`, run 007). `xbar_top` passes 27 checks of its whole sign-off (run 011), and the run
+ends `SIGNOFF FAIL` on one item: the routing check's rule pass did not
+finish within its time-out, even tripled. That item, and the placement
+check, which stops inside OpenROAD on this top, stand in `signoff/pending`
+as faults of the command, with the project's stand-ins. The block is
+therefore **not signed off**. The project's own checks (scan
+shift, four-state reset, SLVT share, power ratios, IR drop and flat timing)
+all pass on the final layouts. The RTL is frozen at commit `59f02f7`, with
+the outline below; the freeze was declared at commit `@FREEZE@`. Figures
+come from the runs named, made with the scripts of commit `9dea221`.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
-| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +43.3 ps, hold +8.3 ps, worst over both modes and all corners, extracted; top: +18.7 ps setup at SS after global placement | tile sign-off (run 006d); top run 005b | tile met; top open |
-| bypass latency | at most 7 cycles | 6 cycles | testbench `latency` run | met on the RTL |
-| throughput, distinct outputs | 512 Gb/s | 512 Gb/s, also at depth 4 | testbench `permutation` run | met on the RTL |
-| SLVT share | at most 32% | tile 0.23%, block 0.46% (placed top) | SLVT check | met so far; top not final |
-| idle power | at most 18% of full load | not measured yet | | open |
-| partial-load power | at most 35% of full load | not measured yet | | open |
-| static IR drop at 1.25 x full load | 3% (0.6% tile, 1.8% top, at full load) | tile 0.53% at full load | tile sign-off | tile met; top open |
-| tile size | about 23,000 placed instances | 16,427 placed (11,342 cells synthesized), depth 8 | tile sign-off | below plan; depth 8 is the nearest |
-| top size | about 11,000 own cells | 8,790 synthesized, 19,289 placed with port and repair buffers | run 005b | |
+| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +41.9 ps, hold +8.9 ps; top: setup +40.5 ps, hold +15.2 ps; flat across the hierarchy: setup +38.3 ps, hold +10.0 ps | sign-off of each level (runs 007, 011); flat timing (run 011) | met |
+| bypass latency | at most 7 cycles | 6 cycles | testbench `latency` run, RTL and netlists | met |
+| throughput, distinct outputs | 512 Gb/s | 512 Gb/s, also at depth 4 | testbench `permutation` run | met |
+| SLVT share | at most 32% | tile 0.41%, top 16.16%, whole block 2.87% | SLVT check, final layouts (run 011) | met |
+| idle power | at most 18% of full load | 7.1% (2.87 of 40.27 mW) | power check, TT, routed netlists (run 011) | met |
+| partial-load power | at most 35% of full load | 28.5% (11.48 of 40.27 mW) | power check (run 011) | met |
+| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.585% + 1.455% = 2.04%, VSS 0.574% + 1.342% = 1.92% | IR-drop check (run 011); sign-off at full load: tile 0.38%, top 1.30% | met |
+| tile size | about 23,000 placed instances | 16,628 placed (11,342 cells synthesized), depth 8 | run 007 | below plan; depth 8 is the nearest |
+| top size | about 11,000 own cells | 9,332 synthesized, 24,562 placed with port, hold and repair buffers | run 011 | |
 
 The crosspoint depth is 8, the largest allowed, because every depth from 4 to
 8 synthesizes well below the planned tile size (run record "First synthesis
 cell counts").
+
+| level | die | core |
+|---|---|---|
+| `xbar_tile` | 90.72 x 61.02 um | 89.64 x 59.94 um |
+| `xbar_top` | 387.072 x 155.52 um | 385.992 x 154.44 um |
+
+## Open items and known weaknesses
+
+The pending list (`signoff/pending`) holds two items of the top's sign-off,
+both faults of the command rather than of the design:
+
+- `placement`, item `legal`: OpenROAD's `check_placement`, as the command
+  runs it, stops with a vector range error and no verdict. The top has rows
+  only in the spine and the edge strips; with rows added under the tiles in
+  a scratch copy, the same command found no violation. The flow's own
+  `check_placement` on the final database stands in.
+- `routing`, item `rules`: the rule pass had not finished after 90 minutes
+  on a quarter of the die (a 12 um strip ran past 20 minutes too). The
+  router's own check after the ECO stage (no violation) and the command's
+  DRC of the GDS (pass) stand in.
+
+The outline of the RTL freeze is not yet among the locked limits.
+
+- Mutant survivors. Three that the sign-off's mutant runs left alive
+  cannot be told apart from the design by any test, because the four-cycle
+  minimum idle threshold or the reset length hides them: the tile's idle
+  status without its E0 term (`xbar_tile.sv`, line 165) and the egress idle
+  flag without its counter event (`xbar_egress.sv`, line 109), since a flit
+  in E0 or an event was in the repeater or in the skid the cycle before and
+  restarts the idle count, and a credit pulse register without its reset
+  (`xbar_xpbuf.sv`, line 89), which loads 0 from the idle arbiter within a
+  cycle of any reset. A fourth, the I0 load enable without its empty term
+  (`xbar_ingress.sv`, line 86), led to the exact intake count in the
+  testbench's credit audit, which now fails on it; the sign-off's mutant
+  runs drew their sample before that change.
+- The design's assertions are checked from the end of the first reset. A
+  netlist simulation starts its flops at random, and the tiles, which run as
+  RTL there, would see that state before the reset reaches them.
+- The SLVT cells of the top (16% of its own cells) are almost all repair
+  buffers added on the global and detailed routes. The share is within the
+  limit, and no Vt swap by slack has been tried to lower it.
+- The top's row of `runs/signoff.csv` was written by the sign-off's own
+  `--record` option in run 011.
 
 ## Building and testing
 
@@ -41,22 +90,39 @@ The sign-off command `signoff` is installed on the build machine and is the
 project's sign-off; the limits it holds each level to are in `signoff/`.
 The synthesis, layout, simulation and equivalence tools are named, with their
 versions and the steps each runs, in [tools/README.rst](tools/README.rst).
-Other tools: Verilator, OpenROAD, Python 3 with pytest, and rumur for the
-protocol models.
+Other tools: Verilator, OpenROAD, KLayout, Python 3 with pytest, and rumur
+for the protocol models.
 
 The test command, which CI runs:
 
     make ci
 
-It runs the sign-off's function checks (lock, design, testbench, mutants) at
-both levels, the reference model against the RTL, the line-rate run at depth
-4, the tile's flow through global placement with its floorplan check, the
-equivalence of the placed tile netlist with the RTL, and the early sign-off
-of the placed tile and of the synthesized top.
+It runs the sign-off's function checks (lock, design, testbench, coverage,
+mutants) at both levels, the reference model against the RTL, the line-rate
+run at depth 4, the tile's flow through global placement with its floorplan
+check, the equivalence of the placed tile netlist with the RTL, and the early
+sign-off of the placed tile and of the synthesized top.
+
+`make signoff` builds every level from a clean checkout to GDS, runs the
+whole sign-off of the tile and then of the top, and runs the project's own
+checks. It takes a few hours of machine time and runs outside CI.
 
 Other targets: `make bench` (the testbench in Verilator and in the
 simulator), `make model` (protocol models), `make synth`, `make layout-tile`,
-`make layout-top`, `make layout-pictures`.
+`make layout-top`, `make layout-pictures`, `make checks`, `make power`,
+`make ir-drop`, `make flat-timing`.
+
+## Hand-off views
+
+| view | built by | file |
+|---|---|---|
+| GDS | `make layout-tile`, `make layout-top` | `build/layout/LEVEL/9_eco.gds` |
+| netlist, DEF | the same | `build/layout/LEVEL/9_eco.v`, `9_eco.def` |
+| tile LEF and Liberty (SS, TT, FF) | `make layout-abstract` | `build/layout/abstract/` |
+| top LEF and Liberty (SS, TT, FF) | `make layout-abstract-top` | `build/layout/abstract_top/` |
+| SPEF | `make power` | `build/power/views/LEVEL_9_eco.spef` |
+| SDC | committed | `constraints/LEVEL_MODE.sdc` |
+| power reports, IR maps | `make power ir-drop` | `build/power/` |
 
 ## Repository
 
@@ -67,8 +133,9 @@ simulator), `make model` (protocol models), `make synth`, `make layout-tile`,
 | `model/` | reference model in Python, protocol models in Murphi |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages in Tcl, floorplan check |
+| `checks/` | the project's own checks |
 | `tools/` | tool invocations, synthesis script, make include |
-| `designs/`, `signoff/` | sign-off configuration of each level |
+| `designs/`, `signoff/` | sign-off configuration of each level, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `tests/` | recorded stimuli and directed cases |
