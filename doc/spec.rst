@@ -470,7 +470,7 @@ RTL freeze
 The RTL is frozen at commit ``59f02f7``, its last change (the idle
 controller's compare, run 005). The first full pass to GDS and sign-off at
 both levels (runs 006 to 011) called for no further RTL change, and the
-freeze was declared at commit ``@FREEZE@``. From here a change to the
+freeze was declared at commit ``f48a68f``. From here a change to the
 RTL is made as an ECO: the frozen RTL and scripts stay as they are, and the
 change is a patch that the build applies to a copy. The outline frozen with
 it follows from 52% tile utilization and the spine's track count.

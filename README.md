@@ -22,7 +22,7 @@ as faults of the command, with the project's stand-ins. The block is
 therefore **not signed off**. The project's own checks (scan
 shift, four-state reset, SLVT share, power ratios, IR drop and flat timing)
 all pass on the final layouts. The RTL is frozen at commit `59f02f7`, with
-the outline below; the freeze was declared at commit `@FREEZE@`. Figures
+the outline below; the freeze was declared at commit `f48a68f`. Figures
 come from the runs named, made with the scripts of commit `9dea221`.
 
 | target | limit | measured | where | state |
