@@ -14,16 +14,17 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 ## Status
 
 Both levels are routed to GDS. `xbar_tile` passes the whole sign-off
-(`SIGNOFF PASS`, run 007). `xbar_top` passes 27 checks of its whole sign-off (run 011), and the run
-ends `SIGNOFF FAIL` on one item: the routing check's rule pass did not
-finish within its time-out, even tripled. That item, and the placement
-check, which stops inside OpenROAD on this top, stand in `signoff/pending`
-as faults of the command, with the project's stand-ins. The block is
-therefore **not signed off**. The project's own checks (scan
-shift, four-state reset, SLVT share, power ratios, IR drop and flat timing)
-all pass on the final layouts. The RTL is frozen at commit `59f02f7`, with
-the outline below; the freeze was declared at commit `f48a68f`. Figures
-come from the runs named, made with the scripts of commit `9dea221`.
+(`SIGNOFF PASS`, run 007). `xbar_top` passes 27 checks of its whole
+sign-off (run 011), and the run ends `SIGNOFF FAIL` on one item: the
+routing check's rule pass did not finish within its time-out, even
+tripled. That item, and the placement check, which stops inside OpenROAD
+on this top, stand in `signoff/pending` as faults of the command, with the
+project's stand-ins. The block is therefore **not signed off**. The
+project's own checks (scan shift, four-state reset, SLVT share, power
+ratios, IR drop and flat timing) all pass on the final layouts. The RTL is
+frozen at commit `59f02f7`, with the outline below; the freeze was declared
+at commit `f48a68f`. Figures come from the runs named, made with the
+scripts of commit `9dea221`.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
@@ -61,7 +62,7 @@ both faults of the command rather than of the design:
   router's own check after the ECO stage (no violation) and the command's
   DRC of the GDS (pass) stand in.
 
-The outline of the RTL freeze is not yet among the locked limits.
+Known weaknesses:
 
 - Mutant survivors. Three that the sign-off's mutant runs left alive
   cannot be told apart from the design by any test, because the four-cycle
@@ -72,17 +73,15 @@ The outline of the RTL freeze is not yet among the locked limits.
   restarts the idle count, and a credit pulse register without its reset
   (`xbar_xpbuf.sv`, line 89), which loads 0 from the idle arbiter within a
   cycle of any reset. A fourth, the I0 load enable without its empty term
-  (`xbar_ingress.sv`, line 86), led to the exact intake count in the
-  testbench's credit audit, which now fails on it; the sign-off's mutant
-  runs drew their sample before that change.
+  (`xbar_ingress.sv`, line 86), survived the tile's run 007 and led to the
+  exact intake count in the testbench's credit audit. The testbench on a
+  copy of the RTL with that one line changed now fails, and the RTL passes.
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
   RTL there, would see that state before the reset reaches them.
 - The SLVT cells of the top (16% of its own cells) are almost all repair
   buffers added on the global and detailed routes. The share is within the
   limit, and no Vt swap by slack has been tried to lower it.
-- The top's row of `runs/signoff.csv` was written by the sign-off's own
-  `--record` option in run 011.
 
 ## Building and testing
 
