@@ -440,8 +440,10 @@ from the M6 straps just north of it (review finding DR-9).
 The top's first full-load map dropped 1.87% on VDD with M8 at 25 um, about
 as much at the tiles' pins as in the spine, so most of the drop lay along
 M8 between the bump columns. M8 carries power only, and at 6.25 um the same
-map read 1.03% (run 008). The tile's first map was one VSS strap short next
-to the band, which the grid's offset now prevents (run 007).
+map read 1.03% with estimated wires (run 008) and the final top 1.16% (run
+011). The tile's first map was one VSS strap short next to the band, which
+the grid's offset now prevents (run 007). Both levels together drop 2.04%
+on VDD and 1.92% on VSS at 1.25 times full load, against 3%.
 
 Full load draws the most in the E0 band, whose registers clock every cycle,
 and in the select band. The crosspoint entries toggle only when written,
