@@ -373,6 +373,16 @@ rows are too short for taps, so they hold no logic. The die is
      - none
      - power only
 
+The top sees each tile through its abstract view. Below M6 the top reaches
+a tile only at the pins on its edges, so on M1 to M5 the view blocks the
+whole tile inside a 1 um margin and keeps only the shapes in that margin as
+drawn. Shapes that touch a pin on its layer belong to the pin's net, and the
+view gives them to the pin, so that a top wire ending on the pin does not
+face them as another net's metal. M6 is kept as drawn, with the reserved
+band open. Drawn shape by shape, the view held about 700,000 obstructions a
+tile, and the sign-off's rule check of the routed top did not finish in 90
+minutes (run 011); with the coarse view it takes minutes (run 012).
+
 Each tile's stream pins sit on the die edge directly outside its north edge.
 The clocks, resets and AXI4-Lite pins are on the west edge at the spine, next
 to the AXI4-Lite slave, the configuration registers and the counters, which

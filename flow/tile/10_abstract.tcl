@@ -49,4 +49,11 @@ if {$corner eq "SS"} {
     }
   }
   write_abstract_lef -bloat_factor 0 $abstract_dir/$design.lef
+
+  # The top reaches the tile only at pins on its edges, so below M6 the tile
+  # is blocked whole inside a 1 um margin, and only the shapes in that margin
+  # stay as drawn. Shape by shape, each tile gave the top about 700,000
+  # obstructions, and the router's checker ran for hours on a quarter of it.
+  exec python3 [file join [file dirname [info script]] .. abstract_lef.py] \
+    $abstract_dir/$design.lef --margin 1.0 --layers M1 M2 M3 M4 M5 >@ stdout
 }
