@@ -125,7 +125,7 @@ equiv-tile-placed: $(PLACED_CHECK_DIR)/passed
 # each in a session of its own. They come from the final tile; a stage
 # before it (TILE_ABSTRACT_SOURCE=5_scan_stitch) lets the top start early.
 TILE_ABSTRACT_SOURCE ?= 9_eco
-$(ABSTRACT_DIR)/xbar_tile.lef: $(TILE_DIR)/$(TILE_ABSTRACT_SOURCE).odb $(call hashed,flow/tile/10_abstract.tcl $(BACKEND))
+$(ABSTRACT_DIR)/xbar_tile.lef: $(TILE_DIR)/$(TILE_ABSTRACT_SOURCE).odb $(call hashed,flow/tile/10_abstract.tcl flow/abstract_lef.py $(BACKEND))
 	@mkdir -p $(ABSTRACT_DIR)/logs
 	for corner in SS TT FF; do \
 	  set -o pipefail; DESIGN=xbar_tile RESULTS_DIR=$(TILE_DIR) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) \
