@@ -23,3 +23,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 009,2026-12-20,xbar_top,9_eco,d0f7714,26.8,0.0,13.3,1261,0,2677.8,24835,M8 at 6.25 um; enable registers at their gates; sign-off failed placement (tool) routing (time-out) drc (V6) record
 010,2026-12-20,xbar_top,9_eco,8123f58,34.2,0.0,14.1,1002,0,2663.1,24597,V6 cut pitch in the spine; sign-off stopped after clocks failed (enable register clock slew 72 ps)
 011,2026-12-20,xbar_top,9_eco,9dea221,38.3,0.0,14.4,949,0,2661.7,24562,clock buffer beside each enable register; sign-off FAIL on the routing check time-out alone, placement open (tool)
+012a,2026-12-21,xbar_top,9_eco,75ec816,37.8,0.0,14.5,949,0,2663.3,24584,tile abstract blocked whole below M6 inside a 1 um margin (script not committed); routing check finishes but 296 end-of-line markers at M5 pins a strip
+012,2026-12-21,xbar_top,9_eco,a685608,50.4,0.0,14.4,1326,0,2685.2,24826,pin extensions joined to their pins in the abstract; routing check PASS in 1311 s

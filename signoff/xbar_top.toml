@@ -2,8 +2,9 @@
 include = "signoff/xbar_top.limits.toml"
 design = "designs/xbar_top.json"
 
-# The routing check's rule pass over the whole top ran past its 30 minutes
-# on a strip of the die, so every tool's time-out is tripled.
+# Every tool's time-out is tripled. The routing check's rule pass ran past
+# its 30 minutes with the tile's drawn abstract (run 011), and the top's DRC
+# and mutant runs take 40 to 45 minutes in all; no run has tried less.
 patience = 3
 
 # axil_clk is clk divided by two outside the block, with coincident rising edges

@@ -14,29 +14,28 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 ## Status
 
 Both levels are routed to GDS. `xbar_tile` passes the whole sign-off
-(`SIGNOFF PASS`, run 007). `xbar_top` passes 27 checks of its whole
-sign-off (run 011), and the run ends `SIGNOFF FAIL` on one item: the
-routing check's rule pass did not finish within its time-out, even
-tripled. That item, and the placement check, which stops inside OpenROAD
-on this top, stand in `signoff/pending` as faults of the command, with the
-project's stand-ins. The block is therefore **not signed off**. The
-project's own checks (scan shift, four-state reset, SLVT share, power
-ratios, IR drop and flat timing) all pass on the final layouts. The RTL is
-frozen at commit `59f02f7`, with the outline below; the freeze was declared
-at commit `f48a68f`. Figures come from the runs named, made with the
-scripts of commit `9dea221`.
+(`SIGNOFF PASS`, run 007). `xbar_top` passes 28 checks of its whole
+sign-off (run 012) and ends `SIGNOFF OPEN` on one item: the placement
+check stops inside OpenROAD on this top and gives no verdict. That item
+stands in `signoff/pending` as a fault of the command, with the project's
+stand-in. The block is therefore **not signed off**. The project's own
+checks (scan shift, four-state reset, SLVT share, power ratios, IR drop and
+flat timing) all pass on the final layouts. The RTL is frozen at commit
+`59f02f7`, with the outline below; the freeze was declared at commit
+`f48a68f`. Figures come from the runs named; run 012 was made with the
+scripts of commit `a685608`.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
-| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +41.9 ps, hold +8.9 ps; top: setup +40.5 ps, hold +15.2 ps; flat across the hierarchy: setup +38.3 ps, hold +10.0 ps | sign-off of each level (runs 007, 011); flat timing (run 011) | met |
+| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +41.9 ps, hold +8.9 ps; top: setup +49.0 ps, hold +14.4 ps; flat across the hierarchy: setup +36.9 ps, hold +10.0 ps | sign-off of each level (runs 007, 012); flat timing (run 012) | met |
 | bypass latency | at most 7 cycles | 6 cycles | testbench `latency` run, RTL and netlists | met |
 | throughput, distinct outputs | 512 Gb/s | 512 Gb/s, also at depth 4 | testbench `permutation` run | met |
-| SLVT share | at most 32% | tile 0.41%, top 16.16%, whole block 2.87% | SLVT check, final layouts (run 011) | met |
-| idle power | at most 18% of full load | 7.1% (2.87 of 40.27 mW) | power check, TT, routed netlists (run 011) | met |
-| partial-load power | at most 35% of full load | 28.5% (11.48 of 40.27 mW) | power check (run 011) | met |
-| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.585% + 1.455% = 2.04%, VSS 0.574% + 1.342% = 1.92% | IR-drop check (run 011); sign-off at full load: tile 0.38%, top 1.30% | met |
+| SLVT share | at most 32% | tile 0.41%, top 17.59%, whole block 3.12% | SLVT check, final layouts (run 012) | met |
+| idle power | at most 18% of full load | 7.1% (2.87 of 40.34 mW) | power check, TT, routed netlists (run 012) | met |
+| partial-load power | at most 35% of full load | 28.5% (11.51 of 40.34 mW) | power check (run 012) | met |
+| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.585% + 1.424% = 2.01%, VSS 0.574% + 1.296% = 1.87% | IR-drop check (run 012); sign-off at full load: tile 0.38%, top 1.30% | met |
 | tile size | about 23,000 placed instances | 16,628 placed (11,342 cells synthesized), depth 8 | run 007 | below plan; depth 8 is the nearest |
-| top size | about 11,000 own cells | 9,332 synthesized, 24,562 placed with port, hold and repair buffers | run 011 | |
+| top size | about 11,000 own cells | 9,332 synthesized, 24,826 placed with port, hold and repair buffers | run 012 | |
 
 The crosspoint depth is 8, the largest allowed, because every depth from 4 to
 8 synthesizes well below the planned tile size (run record "First synthesis
@@ -49,18 +48,19 @@ cell counts").
 
 ## Open items and known weaknesses
 
-The pending list (`signoff/pending`) holds two items of the top's sign-off,
-both faults of the command rather than of the design:
+The pending list (`signoff/pending`) holds one item of the top's sign-off,
+a fault of the command rather than of the design: `placement`, item
+`legal`. OpenROAD's `check_placement`, as the command runs it, stops with a
+vector range error and no verdict. The top has rows only in the spine and
+the edge strips, and the command fails on rows that do not cover every
+height of the core: in a scratch copy with one row a single site wide at
+each missing height, the same command found no violation. The flow's own
+`check_placement` on the final database stands in.
 
-- `placement`, item `legal`: OpenROAD's `check_placement`, as the command
-  runs it, stops with a vector range error and no verdict. The top has rows
-  only in the spine and the edge strips; with rows added under the tiles in
-  a scratch copy, the same command found no violation. The flow's own
-  `check_placement` on the final database stands in.
-- `routing`, item `rules`: the rule pass had not finished after 90 minutes
-  on a quarter of the die (a 12 um strip ran past 20 minutes too). The
-  router's own check after the ECO stage (no violation) and the command's
-  DRC of the GDS (pass) stand in.
+The routing check's rule pass, pending until run 011 because it did not
+finish in 90 minutes, now passes. The tile's abstract view had kept every
+tile shape as an obstruction; it now blocks M1 to M5 whole inside a 1 um
+margin (run record "Top with a coarse tile abstract").
 
 Known weaknesses:
 
@@ -79,7 +79,7 @@ Known weaknesses:
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
   RTL there, would see that state before the reset reaches them.
-- The SLVT cells of the top (16% of its own cells) are almost all repair
+- The SLVT cells of the top (18% of its own cells) are almost all repair
   buffers added on the global and detailed routes. The share is within the
   limit, and no Vt swap by slack has been tried to lower it.
 
