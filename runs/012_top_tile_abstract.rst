@@ -132,3 +132,12 @@ hold in both modes at FF (+14.4 ps). DRC drew 125 of the die's 624
 windows and found no violation. The mutant survivors are the two of run
 011. The levels check read the tile's ``SIGNOFF PASS`` of run 007, and the
 record check wrote the top's figures into ``runs/signoff.csv``.
+
+Other DRC windows
+-----------------
+
+The DRC check draws a sample of windows. Other draws, run with
+``--only drc --seed N``, also found no violation: on the run 012 top with
+seed 2 (125 of 624 windows, 1,725 s), and on the run 007 tile with seeds 2
+and 3 (36 of 70 windows each). We did not count how many windows the draws
+share, so together they cover an unknown part of each die beyond one draw.
