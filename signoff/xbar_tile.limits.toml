@@ -28,3 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 90.72 x 61.02 um, 52% starting utilization at crosspoint depth 8
+[[goal]]
+figure = "die_area_um2"
+max = 5536

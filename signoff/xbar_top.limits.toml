@@ -65,3 +65,8 @@ min = 512
 [[goal]]
 figure = "bench_bypass_latency_cycles"
 max = 7
+
+# outline at RTL freeze: 387.072 x 155.52 um, eight tiles, three channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 60198
