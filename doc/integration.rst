@@ -1,9 +1,191 @@
 Integration notes
 =================
 
-These are the conditions that the chip around Gyulani-XBAR must meet for the
-block to work as its interface document says. Chip integration checks each of
-them.
+Gyulani-XBAR reaches the chip as one hard block, ``xbar_top``, in ASAP7. It
+holds the eight port tiles (``xbar_tile``) and the spine between them. These
+notes give the conditions that the chip around the block must meet for it to
+work as its interface document says, and the figures needed to place, supply,
+clock, test and time it. Chip integration checks each condition. What the
+ports carry is given in the interface document and is not repeated here.
+
+Figures come from the top of run 012 and from the tile of run 007, which run
+012 still uses. Each table names the run behind it. The block is not yet
+signed off (see Open items and known weaknesses).
+
+Outline and pins
+----------------
+
+The die runs from (0, 0) to (387.072, 155.52) um, and the core lies 0.54 um
+inside every edge. The upper row of tiles (ports 0 to 3) is placed as drawn
+at y = 90.18 um, and the lower row (ports 4 to 7) at y = 4.32 um, mirrored
+about the x axis. The spine runs between them, from y = 65.34 to 90.18 um.
+The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
+
+.. list-table:: Pins of ``xbar_top``, from the final layout of run 012
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - side
+     - layer
+     - count
+     - timing
+   * - ``clk``
+     - in
+     - west
+     - M6
+     - 1
+     - clock, 1.000 ns in ``func``, 10 ns in ``shift``
+   * - ``axil_clk``
+     - in
+     - west
+     - M6
+     - 1
+     - clock, 2.000 ns in ``func``, 10 ns in ``shift``
+   * - ``rst_n``
+     - in
+     - west
+     - M4
+     - 1
+     - asynchronous, at most 1000 ps inside to its synchronizer
+   * - ``axil_rst_n``
+     - in
+     - west
+     - M6
+     - 1
+     - asynchronous, at most 1000 ps inside to its synchronizer
+   * - ``s_axil_*`` inputs
+     - in
+     - west
+     - M4 and M6
+     - 65
+     - 1000 ps against ``axil_clk``
+   * - ``s_axil_*`` outputs
+     - out
+     - west
+     - M4 and M6
+     - 41
+     - 1000 ps against ``axil_clk``, 10 fF load
+   * - ``s_axis_*`` except ``tready``
+     - in
+     - north (ports 0 to 3), south (ports 4 to 7)
+     - M3
+     - 616
+     - 400 ps against ``clk``
+   * - ``s_axis_tready``
+     - out
+     - north, south
+     - M3
+     - 8
+     - 400 ps against ``clk``, 4 fF load
+   * - ``m_axis_*`` except ``tready``
+     - out
+     - north, south
+     - M3
+     - 592
+     - 400 ps against ``clk``, 4 fF load
+   * - ``m_axis_tready``
+     - in
+     - north, south
+     - M3
+     - 8
+     - 400 ps against ``clk``
+   * - ``scan_en``
+     - in
+     - east
+     - M4
+     - 1
+     - none, held constant in each mode (see Test)
+   * - ``scan_in``
+     - in
+     - east
+     - 16 on M4, 16 on M6
+     - 32
+     - 300 ps against ``clk`` in ``func``, 3000 ps in ``shift``
+   * - ``scan_out``
+     - out
+     - east
+     - 20 on M4, 12 on M6
+     - 32
+     - as ``scan_in``, 10 fF load
+   * - ``VDD``, ``VSS``
+     - supply
+     - over the die
+     - M9
+     - 8 straps each
+     - see Supply
+
+A budget is the delay outside the block, counted from the mean clock arrival
+at the block's registers (see Clocks), with 0 ps as the earliest arrival.
+Inputs are timed as driven by a ``BUFx4`` of the LVT library.
+The stream ports are timed for the MAC beside the block, and the AXI4-Lite
+ports for management logic across the die.
+
+The west and east pins lie within the height of the spine, between y = 66.4
+and 89.1 um. Each port's stream pins sit on the die edge straight outside
+its tile's stream edge, and the MAC of a port belongs directly north or
+south of it.
+
+.. list-table:: Stream pins by port, run 012
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - x (um)
+   * - 0, 4
+     - north, south
+     - 5.16 to 94.19
+   * - 1, 5
+     - north, south
+     - 101.06 to 190.09
+   * - 2, 6
+     - north, south
+     - 196.97 to 285.99
+   * - 3, 7
+     - north, south
+     - 292.87 to 381.90
+
+Port tile
+~~~~~~~~~
+
+A design that reuses the tile takes its abstract view and its Liberty models
+(see Timing views). The tile is 90.72 x 61.02 um with its core 0.54 um inside
+the edges. As drawn, its spine edge is the south edge, and every signal pin
+sits on the south or the north edge.
+
+.. list-table:: Pins of ``xbar_tile`` by edge, abstract view of run 012 (tile of run 007)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+   * - south
+     - M3
+     - ``rb_in_valid``, ``rb_in_dest``, ``rb_in_flit``, ``credit_in``,
+       ``credit_out``
+     - 688
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``port_id``, ``cfg_port_enable``,
+       ``rb_out_valid``, ``rb_out_dest``, ``rb_out_flit``, ``stat_*``,
+       ``tile_idle``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 111
+   * - north
+     - M3
+     - ``s_axis_*``, ``m_axis_*``
+     - 153
+   * - supply
+     - M6
+     - ``VDD`` and ``VSS``, eight straps each, 0.288 um wide across the
+       core, between y = 20.43 and 58.90 um
+     - 16
+
+The tile routes on M1 to M6. Its abstract blocks M1 to M5 whole inside a
+1 um margin and keeps the shapes within that margin as drawn. M6 is kept as
+drawn, and the reserved band (the southern 20.29 um) stays open for the
+parent's row buses. The tile's partition budgets are in the specification,
+section Partition budgets.
 
 Clocks
 ------
@@ -13,7 +195,8 @@ Clocks
 separate pins, and the block's own trees are balanced only from those pins
 inward. The arrival of the two clocks at the block's pins may differ by at
 most 25 ps, in either direction, at every corner and with on-chip variation
-included.
+included. This holds in ``shift`` too, where both pins carry the same shift
+clock.
 
 The block's timing carries this skew on every path between the two clocks, on
 top of the normal uncertainty: 55 ps of setup uncertainty and 33 ps of hold
@@ -26,11 +209,84 @@ skew against 25 ps.
 Both clocks must run while either reset is low, because the resets act
 synchronously.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pins. The chip's registers that talk to the block (the
+MACs and the management logic) must therefore see the clock when the block's
+registers do, which is the insertion delay in the table below, counted
+from the block's pins.
+
+We read the propagated clock latency with OpenROAD on the final databases
+of run 012 (top) and run 007 (tile), with the wires as the layout flow
+extracts them and the ``func`` constraints. Each figure is midway between the
+early and the late arrival under the 5% derates, as sign-off takes it. The
+sign-off's clocks check on the same layouts, with a separate extraction,
+gives mean arrivals within 3 ps of these.
+
+.. list-table:: Clock latency in ps, runs 012 and 007
+   :header-rows: 1
+
+   * - from, to
+     - SS
+     - TT
+     - FF
+   * - ``clk`` pin to the spine's registers (2,028)
+     - 427 to 445, mean 434
+     - 324 to 337, mean 330
+     - 264 to 278, mean 270
+   * - ``axil_clk`` pin to its registers (104)
+     - 446 to 447
+     - 329 to 330
+     - 259 to 260
+   * - ``clk`` pin to the root gates' enable registers (8)
+     - 213 to 230
+     - 166 to 183
+     - 139 to 156
+   * - ``clk`` pin to the tiles' clock pins (8)
+     - 234 to 253, mean 244
+     - 181 to 196, mean 190
+     - 151 to 164, mean 159
+   * - tile clock pin to the tile's registers (5,924)
+     - 187 to 207, mean 195
+     - 135 to 151, mean 142
+     - 105 to 120, mean 112
+
+The enable registers of the root clock gates are clocked early from the
+ungated trunk by design, as the specification describes in its section Clock
+gating. They are the only registers far from the mean. ``axil_clk`` is
+delayed at its port by a chain of buffers until its registers sit with
+those of ``clk``, taken over SS and FF together. In run 012 they are 12 ps
+after ``clk``'s mean at SS, level at TT and 10 ps before it at FF.
+
+Tile latency in the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top sees each tile through its Liberty model, whose ``clk`` pin carries
+the tile's clock tree as minimum and maximum clock-tree-path arcs. At the
+slew that the top gives the tile pins (18 to 27 ps at SS), the model reads
+about 172 and 205 ps at SS, 125 and 150 ps at TT, and 98 and 120 ps at FF.
+The top's clock tree builder reads these arcs and drives each tile's clock
+pin early by that latency. At SS the tile pins are reached at 234 to 253 ps,
+and the tiles' trees add 187 to 207 ps, which puts the tiles' registers at
+about 421 to 460 ps, around the spine's 427 to 445 ps.
+
+The Liberty model of the top is built the same way for the chip, and it has
+the same kind of arcs on ``clk``. Their minimum (about 205 ps at SS) comes
+from the early enable registers and their maximum (about 460 ps) from the
+latest register. A chip tree that balances the block to the middle of the
+two would clock its registers about 100 ps late. Balance it to the mean
+arrival of the table instead (434 ps at SS, 270 ps at FF).
+
 Resets
 ------
 
-Both resets are asynchronous at the pins and synchronized inside. A reset
-pulse must be low for at least four edges of its own clock.
+Both resets are asynchronous at the pins and synchronized inside, each by
+two flops on the reset's clock. Inside the block each pin is bounded at one
+core period to its synchronizer's first stage, with no hold check, and the
+chip needs to give the pins no timing relation to the clocks. A reset pulse
+must be low for at least four edges of its own clock.
 
 The MACs on both sides of every stream port must be reset together with
 ``rst_n`` and must abandon any frame that is open when the reset starts. After
@@ -41,23 +297,396 @@ open frame after the reset would have that rest taken as a new packet, which
 could join another fragment into one apparently valid frame at the receiver.
 
 The AXI4-Lite manager must be reset with ``axil_rst_n``, since a request in
-flight at the reset may get no response.
-
-Stream ports
-------------
-
-The stream ports are timed for the MAC beside the block: 400 ps of outside
-delay on every input and output, against ``clk``. The AXI4-Lite ports are
-timed for management logic across the die: 1.0 ns against ``axil_clk``.
-
-Test
-----
-
-In shift mode ``scan_en`` is 1 and both clock pins carry the same 10 ns shift
-clock. ``scan_en`` must be 0 in functional operation.
+flight at the reset may get no response. The latencies of both resets are in
+the interface document, section Resets.
 
 Supply
 ------
 
-The block takes VDD and VSS from a bump array at 50 um pitch over its whole
-area, on its M9 straps.
+The block takes VDD and VSS from 24 bumps at 50 um pitch over its area,
+VDD and VSS in a checkerboard. Its supply pins are M9 straps across the full
+die height, one VDD and one VSS strap 1.6 um wide under each bump column,
+and each bump lands on the strap of its net. The chip's bump array must put
+a bump of the right net at every point of the map below. The feed point of a
+VDD bump lies 0.5 um east of the bump centre and that of a VSS bump 2.1 um
+west.
+
+.. list-table:: Bump map, centres in um from the die's corner, run 012
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 25
+     - 75
+     - 125
+     - 175
+     - 225
+     - 275
+     - 325
+     - 375
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The nominal supply is 0.70 V, with the kit's corners at 0.63 V and 0.77 V
+(see Timing views). There is one supply domain and no power switch.
+
+.. list-table:: Power grid as built, runs 012 (top) and 007 (tile)
+   :header-rows: 1
+
+   * - layer
+     - level
+     - width (um)
+     - spacing (um)
+     - pitch of the pair (um)
+     - use
+   * - M1, M2
+     - both
+     - 0.018
+     -
+     - with the rows
+     - rails, in the top only in the spine and the edge strips
+   * - M5
+     - tile
+     - 0.12
+     - 0.072
+     - 5.4
+     - vertical straps, and a second pair 0.216 um wide between them over
+       the reserved band
+   * - M6
+     - tile
+     - 0.288
+     - 0.096
+     - 5.4
+     - eight pairs north of the band, the tile's supply pins
+   * - M7
+     - top
+     - 0.544
+     - 0.16
+     - 10.8
+     - vertical straps down to the tiles' M6 and the spine's rails
+   * - M8
+     - top
+     - 1.6
+     - 1.0
+     - 6.25
+     - horizontal straps, power only
+   * - M9
+     - top
+     - 1.6
+     - 1.0
+     - 50
+     - one pair under each bump column, the block's supply pins
+
+The V6 cuts from the spine's rails and from the tiles' M6 straps to M7 are
+drawn at a cut pitch of 0.078 um, and the V8 cuts at 0.114 um.
+
+At full load the block draws 40.344 mW at TT (run 012), which is 57.6 mA at
+0.70 V. The eight tiles take 31.19 mW of it (3.86 to 3.95 mW each) and the
+top's cells 9.16 mW. At 1.25 times full load, the load at which the IR
+budget is set, the block draws 50.4 mW or 72.0 mA.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The specification's limit is a static drop of 3% of 0.70 V (21 mV) at 1.25
+times full-load power, counted from the bumps to the cells. The drop in the
+package and the bumps is therefore the chip's. At full load the 3% becomes
+2.4%, and the specification splits it between the levels, because their
+drops add. Each level's sign-off limit holds it to its share at full load.
+
+.. list-table:: Static IR drop, percent of 0.70 V, run 012 (tile as in run 011)
+   :header-rows: 1
+
+   * - level
+     - limit at full load
+     - limit at 1.25 x
+     - VDD at 1.25 x
+     - VSS at 1.25 x
+   * - ``xbar_tile``, inside the tile
+     - 0.6
+     - 0.75
+     - 0.585
+     - 0.574
+   * - ``xbar_top``, bumps to the tile pins
+     - 1.8
+     - 2.25
+     - 1.424
+     - 1.296
+   * - both
+     - 2.4
+     - 3
+     - 2.01
+     - 1.87
+
+These figures come from the project's IR-drop check. At full load the top
+drops 7.97 mV on VDD and 7.25 mV on VSS (run 012), and the tile 3.28 and
+3.21 mV (run 011, on the tile of run 007). The IR check of the sign-off at
+full load reads 1.30% for the top (run 012) and 0.38% for the tile (run 007).
+
+Power by workload
+-----------------
+
+.. list-table:: Block power at TT, routed netlists, run 012
+   :header-rows: 1
+
+   * - testbench run
+     - power
+     - share of full load
+     - specification's limit
+   * - ``workload`` (full load)
+     - 40.344 mW
+     - 100%
+     -
+   * - ``partial``
+     - 11.511 mW
+     - 28.5%
+     - 35%
+   * - ``idle``
+     - 2.873 mW
+     - 7.1%
+     - 18%
+
+The power check takes the activity of each testbench run on the routed
+netlists of both levels, with extracted wires.
+
+Test
+----
+
+The block has 32 scan chains of muxed scan flops. In ``shift`` mode
+``scan_en`` is 1, both clock pins carry the same 10 ns shift clock, and every
+clock gate is held open. ``scan_en`` must be 0 in functional operation.
+
+Chain ``k`` runs from ``scan_in[k]`` through a segment of the top's flops in
+the spine, then through chain ``k mod 4`` of tile ``k div 4``, and ends at
+``scan_out[k]``. Each segment takes the ``axil_clk`` flops first and the
+``clk`` flops after them, in order of place from the east edge towards its
+tile.
+
+.. list-table:: Chain lengths, run 012 (tile chains from run 007)
+   :header-rows: 1
+
+   * - chains
+     - top segment
+     - tile chain
+     - total
+     - data at ``scan_out``
+   * - 0 to 27
+     - 67 flops
+     - 1,481 flops
+     - 1,548
+     - true
+   * - 28 to 31
+     - 66 flops
+     - 1,481 flops
+     - 1,547
+     - inverted
+
+Each scan flop shifts from its inverting output, and a chain of odd length
+returns its data inverted. The scan shift check of run 012 shifted all 32
+chains through in their length, with the polarity above.
+
+Two chains pass from the ``axil_clk`` tree to the ``clk`` tree: chain 1 (50
+``axil_clk`` flops) and chain 16 (54). Each has one lockup latch on
+``axil_clk``, open while that clock is low, placed at its last ``axil_clk``
+flop.
+
+Neither mode times ``scan_en``. Both hold it constant by case analysis, and
+it has no budget, nor does the block bound its tree. We measured that tree
+with OpenROAD on the run 012 and run 007 databases, with the case analysis
+left out. At SS ``scan_en`` reaches the last load in the spine 1.02 ns after
+the pin, a tile's ``scan_en`` pin after up to 0.97 ns, and the last flop in a
+tile 0.41 ns after that, about 1.4 ns in all. The tester should therefore
+switch ``scan_en`` only with the clocks stopped or at a falling edge of the
+shift clock, which leaves 5 ns before the next rising edge.
+
+In ``func`` the scan ports stay timed at the core clock, because
+``scan_out`` follows the last flop of its chain and toggles in normal
+operation.
+
+Timing views
+------------
+
+.. list-table:: Corners, the kit's Liberty values
+   :header-rows: 1
+
+   * - corner
+     - voltage
+     - temperature
+     - used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup at 1 GHz, the specification's corner
+   * - TT
+     - 0.70 V
+     - 25 C
+     - power, IR drop, clock slew
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+Every corner carries 5% on-chip variation, early and late, on cells and
+nets. The kit has one set of extraction rules, and one extraction serves all
+three corners. Sign-off checks setup and hold at all three, in both modes.
+
+.. list-table:: Worst slack in ``func`` in ps, sign-off and flat timing check
+   :header-rows: 1
+
+   * - view
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``xbar_tile`` alone (run 007)
+     - +41.9
+     - +115.4
+     - +142.1
+     - +28.7
+     - +17.4
+     - +8.9
+   * - ``xbar_top`` with tile models (run 012)
+     - +49.0
+     - +182.1
+     - +255.2
+     - +47.4
+     - +25.6
+     - +14.4
+   * - flat across the hierarchy (run 012)
+     - +36.9
+     -
+     - +255.6
+     - +37.1
+     -
+     - +10.0
+
+Which view to use
+~~~~~~~~~~~~~~~~~
+
+In this repository the top is laid out and timed with the tile's
+abstract LEF and its Liberty models at SS, TT and FF. The models are
+extracted from the routed tile with its clock tree propagated and the
+``func`` constraints. They hold the tile's pin timing and clock latency but
+none of its internal paths. The top's LEF and Liberty models are built the
+same way from the routed top, and they serve the chip's floorplan and early
+timing. Because both sets of models come from ``func``, timing in ``shift``
+must use the netlists.
+
+For chip sign-off, ``make handoff`` collects the views of each level from
+its final database into ``build/handoff/<level>/``:
+
+- the abstract LEF and the Liberty models at SS, TT and FF,
+- the final netlist, and the SPEF for each corner,
+- the constraints of each mode,
+- the database, DEF and GDS (the top's GDS holds the tiles).
+
+A manifest beside the two folders lists every file with its checksum, the
+stage it comes from and the commit. Before writing it, the target reads the
+views back alone and times both levels in both modes at SS and FF.
+
+The hand-off constraints are written from the final database, and the chip
+should take them rather than the committed ones, which need the sign-off
+installation to find the mean clock arrival at the registers. In the
+hand-off files each port delay is turned into a plain
+number against the clock edge at the clock pin, which is the budget plus
+the clock arrival at a reference register at that corner. Since that arrival
+differs by corner, the constraints are written for each mode at each corner.
+They name only ports and clocks, which lets the same files apply to the
+Liberty models and to the netlists, and each exception carries its reason as
+a comment.
+
+Hold inside the tile
+~~~~~~~~~~~~~~~~~~~~
+
+The tile's models hide its internal paths, and timing the block through them
+relies on the tile's sign-off for those. Inside the tile hold is met by
++8.9 ps at FF (run 007), on a scan link between two crosspoint entries. Hold
+repair in both levels works to a 10 ps margin at FF on top of the 5%
+derates, so that sign-off extraction and the few picoseconds that flat
+timing loses inside a block leave hold met. Flat timing
+across the hierarchy keeps +10.0 ps at FF (run 012). A chip flow that derates
+more than 5% or adds clock uncertainty inside the block must therefore time
+the block flat, from the netlists and SPEF of both levels.
+
+Cell make-up of the top
+-----------------------
+
+The logic of the top synthesizes to 9,332 cells (run 012), against about
+11,000 planned. In layout it grows to 24,826 placed cells (run 012), with
+1,033 tap cells and the eight tiles beside them. The growth is the port
+buffers, the clock tree and the ``scan_en`` tree, the hold cells, and the
+buffers that repair adds on the spine's long wires.
+
+Cell account by class
+~~~~~~~~~~~~~~~~~~~~~
+
+The account of these cells by class is given in the run record of the
+closure runs.
+
+Open items and known weaknesses
+-------------------------------
+
+The block is not signed off. The whole sign-off of the run 012 top ended
+open, with 28 checks passed and one item of the placement check left, which
+stands in the sign-off's pending list as a fault of the command. OpenROAD's
+``check_placement``, as the command runs it on the top, stops with a vector
+range error (a row index of 563 or more against a table of 107) and gives no
+verdict, in runs 011 and 012. The top has rows only in the spine and the two
+edge strips. In a scratch copy of the command's database, one row a single
+site wide at each missing height was enough for the same command to report
+no violation. The flow's own ``check_placement`` on the final database
+reports none and stands in. The tile passes its whole sign-off (run 007).
+
+Known weaknesses:
+
+- The block is smaller than planned. By the sign-off's count, buffers and
+  ties aside, it holds 100,023 cells (9,327 in the top and 11,337 in each
+  tile, run 012) against about 195,000 planned (eight tiles of 23,000 and
+  11,000 in the top). The crosspoint depth is 8, the largest allowed, and
+  still leaves each tile at 16,628 placed cells (run 007).
+- The design's assertions are checked from the end of the first reset. A
+  netlist simulation starts its flops at random, and the tiles, which run as
+  RTL there, would see that state before the reset reaches them.
+- Three mutants that the sign-off's mutant runs leave alive cannot be told
+  apart from the design by any test, because the four-cycle minimum idle
+  threshold or the reset length hides them. The README lists them under
+  Open items and known weaknesses.
+- 17.59% of the top's cells are SLVT (run 012), almost all of them repair
+  buffers added on the global and detailed routes. The share is within the
+  specification's limit, and no swap to a higher threshold by slack has been
+  tried. The idle power carries their leakage.
+- The sign-off's DRC checks a sample of windows, 125 of the top's 624 (run
+  012) and 36 of the tile's 70 (run 007). Further draws with other seeds,
+  one on the top and two on the tile, found no violation either, but
+  together they cover an unknown part of each die, and the markers of the
+  deck's stock rule classes are not judged. Chip DRC must cover the whole
+  block.
+- Flat timing in ``shift`` was last run on the run 011 top, where it passed
+  at SS and FF. Run 012 ran it in ``func`` only.
