@@ -1,0 +1,211 @@
+# Hand-off views of one level from its final database: parasitics, or the constraints of one mode and corner
+source [file join [file dirname [info script]] common.tcl]
+
+set database $::env(HANDOFF_DATABASE)
+set out_dir $::env(HANDOFF_OUT)
+file mkdir $out_dir
+set step $::env(HANDOFF_STEP)
+
+# The kit has one set of extraction rules, so one extraction serves every
+# corner, as at sign-off.
+if {$step eq "parasitics"} {
+  read_technology SS
+  read_db $database
+  set_wire_values
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  foreach corner {SS TT FF} {
+    write_spef $out_dir/${design}_$corner.spef
+    if {![file exists $out_dir/${design}_$corner.spef]} {
+      error "no parasitics written for $corner"
+    }
+  }
+  exit
+}
+
+if {$step ne "constraints"} {
+  error "HANDOFF_STEP must be parasitics or constraints"
+}
+
+# The committed SDC on the final database with this corner's parasitics, read
+# after the tree as sign-off reads it, so that its port budgets take their
+# reference registers
+set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set committed $::env(HANDOFF_SDC_DIR)/${design}_$mode.sdc
+read_technology $corner
+read_db $database
+read_spef $out_dir/${design}_$corner.spef
+set ::clock_tree_built 1
+read_sdc $committed
+set_propagated_clock [all_clocks]
+
+set raw $::env(HANDOFF_WORK)/${design}_${mode}_$corner.raw.sdc
+file mkdir [file dirname $raw]
+write_sdc -digits 4 $raw
+
+# Reasons for the exceptions: the comment block right above each exception in
+# the committed files, the mode's own and those it sources from its folder
+set exception_commands {set_case_analysis set_false_path set_max_delay set_min_delay set_multicycle_path
+  set_disable_timing set_clock_groups set_clock_sense set_logic_zero set_logic_one set_logic_dc}
+set object_pattern {get_(?:ports|pins|cells|nets|clocks)\s+(?:\{([^\}]*)\}|([^\s\]]+))}
+
+proc object_names {command} {
+  set names {}
+  foreach {whole braced bare} [regexp -all -inline $::object_pattern $command] {
+    lappend names {*}$braced {*}$bare
+  }
+  return $names
+}
+
+set sources [list $committed]
+set in [open $committed]
+foreach line [split [read $in] \n] {
+  if {[regexp {^\s*source\s.*\m([\w.]+\.sdc)\]?\s*$} $line -> name]} {
+    lappend sources [file join [file dirname $committed] $name]
+  }
+}
+close $in
+set reasons {}
+foreach file $sources {
+  set in [open $file]
+  set comment {}
+  foreach line [split [read $in] \n] {
+    set line [string trim $line]
+    if {[string index $line 0] eq "#"} {
+      lappend comment [string trim [string range $line 1 end]]
+      continue
+    }
+    if {$line ne "" && [lindex [split $line] 0] in $exception_commands} {
+      lappend reasons [list [lindex [split $line] 0] [object_names $line] $comment]
+    }
+    set comment {}
+  }
+  close $in
+}
+
+# A port delay against a reference register becomes a plain number against
+# the clock edge at the port. The timer adds the register's late clock arrival
+# to a -max delay and its early one to a -min delay, and an output delay
+# counts back from that arrival, so the same values are used here.
+set references {}
+proc plain_delays {command} {
+  if {![regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $command \
+      -> name direction value options pin_name targets]} {
+    return [list $command]
+  }
+  if {[regexp -- {-clock_fall|-network_latency_included|-source_latency_included} $options]} {
+    error "no plain form for: $command"
+  }
+  set clock ""
+  set pin [get_pins $pin_name]
+  set arrival(max) [get_property $pin arrival_max_rise]
+  set arrival(min) [get_property $pin arrival_min_rise]
+  regexp -- {-clock \[get_clocks \{([^\}]*)\}\]} $options -> clock
+  dict set ::references $pin_name [list $clock $arrival(max) $arrival(min)]
+  set sides [regexp -all -inline -- {-(?:max|min)\M} $options]
+  set lines {}
+  foreach side [expr {[llength $sides] ? $sides : {-max -min}}] {
+    set offset $arrival([string range $side 1 end])
+    set delay [expr {$direction eq "input" ? $value + $offset : $value - $offset}]
+    set words $options
+    if {![llength $sides]} {
+      append words " $side"
+    }
+    lappend lines "$name [format %.4f $delay] $words $targets"
+  }
+  return $lines
+}
+
+set in [open $raw]
+set text [string map [list "\\\n" " "] [read $in]]
+close $in
+set body {}
+foreach command [split $text \n] {
+  set command [string trim [regsub -all {\s+} $command " "]]
+
+  # the writer's own banner and library list, and the design name, which a
+  # top that holds this level as a block does not share
+  if {[regexp {^#+$|^# (generated-by|libraries):|^# Created by write_sdc|^current_design } $command]} {
+    continue
+  }
+  if {[string index $command 0] eq "#"} {
+    lappend body "" $command
+    continue
+  }
+
+  # -from [list [get_ports {a}] [get_ports {b}]] as one port query
+  while {[regexp {\[list ((?:\[get_ports \{[^\}]*\}\] ?)+)\]} $command whole items]} {
+    set names [lmap {match name} [regexp -all -inline {\{([^\}]*)\}} $items] {set name}]
+    set command [string map [list $whole "\[get_ports {[join $names]}\]"] $command]
+  }
+
+  set name [lindex [split $command] 0]
+  if {$name in $exception_commands} {
+    set targets [object_names $command]
+    set comment {}
+    foreach reason $reasons {
+      lassign $reason reason_command patterns lines
+      if {$reason_command ne $name} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[llength [lsearch -all -inline -glob $targets $pattern]]} {
+          foreach line $lines {
+            if {$line ni $comment} {
+              lappend comment $line
+            }
+          }
+          break
+        }
+      }
+    }
+    if {![llength $comment]} {
+      error "no comment above the committed exception behind: $command"
+    }
+    foreach line $comment {
+      lappend body "# $line"
+    }
+  }
+  lappend body {*}[plain_delays $command]
+}
+
+# Nothing may be left that needs the sign-off installation or Tcl beyond
+# plain SDC, and only ports and clocks are named, so that the same file
+# applies to the level's Liberty view as to its netlist.
+foreach command $body {
+  if {$command eq "" || [string index $command 0] eq "#"} {
+    continue
+  }
+  set bare [regsub -all {\{[^\}]*\}} $command {}]
+  if {[regexp {^(source|set|proc|if|foreach|expr) |\$|-reference_pin|\[(expr|list|set|source|at_mean_arrival|mean_clock_arrival)\M|/opt/signoff} $bare]} {
+    error "not plain SDC: $command"
+  }
+  if {[regexp {get_(pins|cells|nets)\M} $bare]} {
+    error "names an object inside the level: $command"
+  }
+}
+if {![dict size $references]} {
+  error "no port delay with a reference register in $committed"
+}
+
+set sdc $out_dir/${design}_${mode}_$corner.sdc
+set out [open $sdc w]
+puts $out "# $design, $mode mode, $corner corner, for chip integration"
+puts $out "#"
+puts $out "# Generated by make handoff (flow/handoff.tcl) from [file tail $committed] on the"
+puts $out "# [file rootname [file tail $database]] database. The hand-off manifest gives the commit."
+puts $out "# Clocks are propagated. Every port delay counts from the clock edge at the"
+puts $out "# clock port. It is the committed budget plus the clock arrival at the"
+puts $out "# reference register below at this corner, the late arrival for -max and the"
+puts $out "# early one for -min, and an output delay counts back from it."
+dict for {pin reference} $references {
+  lassign $reference clock late early
+  puts $out "#   $clock: $pin, late [format %.4f $late] ps, early [format %.4f $early] ps"
+}
+puts $out ""
+puts $out "set_units -time ps -capacitance fF"
+foreach command $body {
+  puts $out $command
+}
+close $out
+puts "handoff: $sdc, [llength $body] lines, [dict size $references] reference registers"
