@@ -4,3 +4,4 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/checks.mk
 include tools/power.mk
+include tools/handoff.mk

@@ -1,0 +1,124 @@
+# Hand-off views of both levels for chip integration, from the project's root.
+# laypnr writes each level's parasitics and constraints from its final
+# database, and reads every view back, one level, mode and corner a session.
+
+LAYPNR ?= laypnr
+LAYOUT_DIR ?= build/layout
+HANDOFF_DIR ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_STAGE = 9_eco
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_READ_CORNERS = SS FF
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain),-dirty)
+
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/common.tcl
+HANDOFF_CHECK = checks/handoff_readback.tcl flow/common.tcl
+
+# The top is read with the tile's hand-off views.
+HANDOFF_TILE = $(HANDOFF_DIR)/xbar_tile
+HANDOFF_TILE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/xbar_tile_$(corner).lib)
+HANDOFF_BLOCKS_xbar_tile =
+HANDOFF_BLOCKS_xbar_top = BLOCK_LEFS=$(HANDOFF_TILE)/xbar_tile.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),BLOCK_LIBS_$(corner)=$(HANDOFF_TILE)/xbar_tile_$(corner).lib)
+HANDOFF_BLOCK_VIEWS_xbar_tile =
+HANDOFF_BLOCK_VIEWS_xbar_top = $(HANDOFF_TILE)/xbar_tile.lef $(HANDOFF_TILE_LIBS)
+
+# One level: copies of the final database, DEF, GDS and netlist and of the
+# abstract LEF and Liberty, then parasitics, constraints and read-back.
+# $(1) level, $(2) abstract folder
+define handoff_level
+HANDOFF_VIEWS_$(1) = $(foreach suffix,odb def gds v lef,$(HANDOFF_DIR)/$(1)/$(1).$(suffix)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
+
+$(foreach suffix,odb def gds v,$(HANDOFF_DIR)/$(1)/$(1).$(suffix)): $(HANDOFF_DIR)/$(1)/$(1).%: $(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).odb
+	@mkdir -p $$(@D)
+	cp $(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).$$* $$@
+
+# The abstract views must come from the same stage, as their logs show.
+$(HANDOFF_DIR)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) &: $(2)/$(1).lef
+	@mkdir -p $$(@D)
+	for corner in $(HANDOFF_CORNERS); do \
+	  grep -q '^read \S*/$(1)/$(HANDOFF_STAGE)\.odb ' $(2)/logs/$(1)_$$$$corner.log \
+	    || { echo "handoff: the $$$$corner view in $(2) is not from $(HANDOFF_STAGE)"; exit 1; }; \
+	  cp $(2)/$(1)_$$$$corner.lib $$(@D)/$(1)_$$$$corner.lib; \
+	done
+	cp $(2)/$(1).lef $$(@D)/$(1).lef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) &: $(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).odb \
+    $(HANDOFF_BLOCK_VIEWS_$(1)) $(call hashed,$(HANDOFF_SCRIPTS))
+	@mkdir -p $(HANDOFF_LOGS)/$(1)
+	set -o pipefail; env DESIGN=$(1) RESULTS_DIR=$(HANDOFF_LOGS)/$(1) THREADS=$(HANDOFF_THREADS) $(HANDOFF_BLOCKS_$(1)) \
+	  HANDOFF_STEP=parasitics HANDOFF_DATABASE=$(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).odb HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
+	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)/parasitics.log
+
+# one mode and corner a session, from the stem MODE_CORNER
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) $(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).odb \
+    $(HANDOFF_BLOCK_VIEWS_$(1)) $(call hashed,$(HANDOFF_SCRIPTS) $(wildcard constraints/$(1)_*.sdc))
+	@mkdir -p $(HANDOFF_LOGS)/$(1)
+	set -o pipefail; env DESIGN=$(1) RESULTS_DIR=$(HANDOFF_LOGS)/$(1) THREADS=$(HANDOFF_THREADS) $(HANDOFF_BLOCKS_$(1)) \
+	  HANDOFF_STEP=constraints HANDOFF_DATABASE=$(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).odb HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
+	  HANDOFF_MODE=$$(word 1,$$(subst _, ,$$*)) HANDOFF_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  HANDOFF_SDC_DIR=constraints HANDOFF_WORK=$(HANDOFF_DIR)/work \
+	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)/$$*.log
+
+# Read-back of the views alone, into MODE_CORNER figures; a file is kept
+# only if its session passed.
+$(HANDOFF_DIR)/readback/$(1)_%.txt: $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_BLOCK_VIEWS_$(1)) $(call hashed,$(HANDOFF_CHECK))
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)/readback
+	rm -f $$@ $$@.new
+	set -o pipefail; env DESIGN=$(1) RESULTS_DIR=$(HANDOFF_LOGS)/readback THREADS=$(HANDOFF_THREADS) $(HANDOFF_BLOCKS_$(1)) \
+	  HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) HANDOFF_MODE=$$(word 1,$$(subst _, ,$$*)) HANDOFF_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  HANDOFF_READ_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$*.sdc HANDOFF_FIGURES=$$@.new \
+	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit checks/handoff_readback.tcl 2>&1 | tee $(HANDOFF_LOGS)/readback/$(1)_$$*.log
+	mv $$@.new $$@
+endef
+$(eval $(call handoff_level,xbar_tile,$(ABSTRACT_DIR)))
+$(eval $(call handoff_level,xbar_top,$(TOP_ABSTRACT_DIR)))
+
+HANDOFF_READBACK = $(foreach level,xbar_tile xbar_top,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_READ_CORNERS),$(HANDOFF_DIR)/readback/$(level)_$(mode)_$(corner).txt)))
+
+$(HANDOFF_DIR)/readback.txt: $(HANDOFF_READBACK)
+	{ printf 'level\tmode\tcorner\tsetup_ps\thold_ps\n'; cat $^; } > $@.new
+	test `wc -l < $@.new` -eq `expr 1 + $(words $^)`
+	mv $@.new $@
+
+# The manifest is written on every call, so that it names the checkout at
+# hand.
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/readback.txt
+	cd $(HANDOFF_DIR) && { printf 'file\tsha256\tbytes\tstage\tcommit\n'; \
+	  find xbar_tile xbar_top readback.txt -type f | LC_ALL=C sort | while read -r file; do \
+	    printf '%s\t%s\t%s\t%s\t%s\n' "$$file" "$$(sha256sum "$$file" | cut -d ' ' -f 1)" "$$(stat -c %s "$$file")" \
+	      $(HANDOFF_STAGE) $(HANDOFF_COMMIT); \
+	  done; } > manifest.tsv.new
+	mv $(HANDOFF_DIR)/manifest.tsv.new $(HANDOFF_DIR)/manifest.tsv
+	cat $(HANDOFF_DIR)/readback.txt
+
+# The read-back fails on a bad input: the tile's func SS constraints without
+# the late output delay of tile_idle, and with a misspelt port.
+HANDOFF_BAD = $(HANDOFF_DIR)/bad
+define handoff_expect_fail
+	@if env DESIGN=xbar_tile RESULTS_DIR=$(HANDOFF_BAD) THREADS=$(HANDOFF_THREADS) \
+	    HANDOFF_VIEWS=$(HANDOFF_TILE) HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_READ_SDC=$(HANDOFF_BAD)/$(1).sdc \
+	    HANDOFF_FIGURES=$(HANDOFF_BAD)/$(1).txt $(LAYPNR) -threads $(HANDOFF_THREADS) -exit checks/handoff_readback.tcl \
+	    > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+	  tail -n 3 $(HANDOFF_BAD)/$(1).log; echo "handoff-bad-inputs: $(1) passed a bad input"; exit 1; fi
+	@grep -E '$(2)' $(HANDOFF_BAD)/$(1).log \
+	  || { tail -n 5 $(HANDOFF_BAD)/$(1).log; echo "handoff-bad-inputs: $(1) failed for another reason"; exit 1; }
+endef
+
+.PHONY: handoff-bad-inputs
+handoff-bad-inputs: $(HANDOFF_VIEWS_xbar_tile) $(call hashed,$(HANDOFF_CHECK))
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	grep -v '^set_output_delay .* -max .*\[get_ports {tile_idle}\]$$' $(HANDOFF_TILE)/xbar_tile_func_SS.sdc > $(HANDOFF_BAD)/no_delay.sdc
+	test `diff $(HANDOFF_TILE)/xbar_tile_func_SS.sdc $(HANDOFF_BAD)/no_delay.sdc | grep -c '^<'` -eq 1
+	$(call handoff_expect_fail,no_delay,^handoff read-back FAIL: check_setup: .*output port missing)
+	sed 's/\[get_ports {tile_idle}\]/[get_ports {tile_idel}]/' $(HANDOFF_TILE)/xbar_tile_func_SS.sdc > $(HANDOFF_BAD)/bad_port.sdc
+	! cmp -s $(HANDOFF_TILE)/xbar_tile_func_SS.sdc $(HANDOFF_BAD)/bad_port.sdc
+	$(call handoff_expect_fail,bad_port,^handoff read-back FAIL: read_sdc .*not found)
+	@echo "handoff-bad-inputs: the read-back failed on both bad inputs"
