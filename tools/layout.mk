@@ -210,3 +210,27 @@ $(TOP_DIR)/reports/congestion.rpt: $(TOP_DIR)/5_scan_stitch.odb $(call hashed,fl
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/congestion.tcl,$(TOP_BLOCKS))
 .PHONY: layout-congestion
 layout-congestion: $(TILE_DIR)/reports/congestion.rpt $(TOP_DIR)/reports/congestion.rpt
+
+# Top cells of the final database by class, each class held to the stages
+# at which its cells may first stand
+CELL_ACCOUNT_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch 6_cts 7_route 8_finish
+$(TOP_DIR)/reports/cell_account.txt: $(TOP_DIR)/9_eco.odb $(call hashed,flow/cell_account.tcl flow/common.tcl)
+	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/cell_account.tcl)
+
+# The account must stop on a copy of the final top with one hold buffer
+# renamed, beside the real databases of the other stages.
+CELL_ACCOUNT_BAD ?= build/checks/cell_account_bad
+.PHONY: layout-cell-account layout-cell-account-bad-input
+layout-cell-account: $(TOP_DIR)/reports/cell_account.txt
+layout-cell-account-bad-input: $(TOP_DIR)/9_eco.odb
+	rm -rf $(CELL_ACCOUNT_BAD)
+	mkdir -p $(CELL_ACCOUNT_BAD)/reports
+	for stage in $(CELL_ACCOUNT_STAGES); do ln -s $(abspath $(TOP_DIR))/$$stage.odb $(CELL_ACCOUNT_BAD)/; done
+	SOURCE_DB=$(TOP_DIR)/9_eco.odb TARGET_DB=$(CELL_ACCOUNT_BAD)/9_eco.odb \
+	  $(LAYPNR) -threads 1 -exit flow/cell_account_bad_input.tcl > $(CELL_ACCOUNT_BAD)/rename.log 2>&1
+	@if DESIGN=xbar_top RESULTS_DIR=$(CELL_ACCOUNT_BAD) THREADS=1 $(LAYPNR) -threads 1 -exit flow/cell_account.tcl \
+	    > $(CELL_ACCOUNT_BAD)/cell_account.log 2>&1; then \
+	  echo "layout-cell-account-bad-input: the account passed a renamed cell"; exit 1; fi
+	@grep -E 'match no class: .?spare_hold' $(CELL_ACCOUNT_BAD)/cell_account.log \
+	  || { tail -n 5 $(CELL_ACCOUNT_BAD)/cell_account.log; echo "layout-cell-account-bad-input: the account failed for another reason"; exit 1; }
+	@echo "layout-cell-account-bad-input: the account stopped on the renamed cell"
