@@ -32,6 +32,7 @@ help:
 	@echo "make layout-tile the tile through global placement and scan stitching"
 	@echo "make layout-top  the top through global placement and scan stitching"
 	@echo "make signoff     every level, then the whole sign-off of each"
+	@echo "make handoff     the views for chip integration, read back alone"
 
 # Function checks of sign-off: the lock, design.json, the bench on the RTL,
 # line and branch coverage, and mutants. Each level gets its own output
@@ -80,11 +81,11 @@ model:
 # Every level from a clean checkout to GDS, the whole sign-off of each (the
 # tile first, since the top's check of levels reads its verdict), and the
 # project's own checks: scan shift, four-state reset, SLVT share, power
-# ratios, IR-drop maps and flat timing, and the top's views for chip
-# integration. Outside CI; it takes hours.
+# ratios and reports, IR drop and its maps, and flat timing, and the top's
+# views for chip integration. Outside CI; it takes hours.
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-xbar-tile
 	$(MAKE) signoff-xbar-top
-	$(MAKE) checks power ir-drop flat-timing
+	$(MAKE) checks power ir-drop ir-maps flat-timing
 	$(MAKE) layout-abstract-top

@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -238,6 +239,66 @@ def window(args):
     print(start, end)
 
 
+# Cell groups of the power.tcl reports, each with the OpenSTA class that its
+# cells fall in
+GROUP_CLASSES = [("clock_tree", "sequential"), ("clock_tree", "combinational"), ("registers", "sequential"),
+                 ("logic", "combinational"), ("macro", "macro")]
+GROUPS = ["clock_tree", "registers", "logic"]
+GROUP_LABELS = {"clock_tree": "clock tree", "registers": "registers", "logic": "logic", "total": "total"}
+PARTS = ["internal", "switching", "leakage", "total"]
+
+
+def read_groups(path, what):
+    try:
+        lines = [line.split() for line in path.read_text().splitlines() if line.strip()]
+    except OSError as error:
+        raise CheckError(f"{what}: no cell groups ({error})")
+    if not lines or lines[0] != ["group", "class", "cells"] + PARTS:
+        raise CheckError(f"{what}: {path} has no header line")
+    entries = {}
+    for fields in lines[1:]:
+        try:
+            group, cell_class, cells = fields[0], fields[1], int(fields[2])
+            figures = dict(zip(PARTS, (float(value) for value in fields[3:7])))
+        except (IndexError, ValueError):
+            raise CheckError(f"{what}: unreadable line '{' '.join(fields)}' in {path}")
+        if len(fields) != 7 or (group, cell_class) not in GROUP_CLASSES or (group, cell_class) in entries:
+            raise CheckError(f"{what}: unexpected line '{' '.join(fields)}' in {path}")
+        entries[(group, cell_class)] = {"cells": cells, **figures}
+    missing = [" ".join(key) for key in GROUP_CLASSES if key not in entries]
+    if missing:
+        raise CheckError(f"{what}: no {', '.join(missing)} line in {path}")
+    return entries
+
+
+def add_figures(entries):
+    total = {"cells": 0, **{part: 0.0 for part in PARTS}}
+    for entry in entries:
+        for key in total:
+            total[key] += entry[key]
+    return total
+
+
+def same_power(a, b):
+    return abs(a - b) <= max(1e-9, 2e-4 * max(abs(a), abs(b)))
+
+
+def check_classes(entries, groups, what):
+    """The cell groups against OpenSTA's own: sequential, combinational with the empty clock network, macro, pad."""
+    by_class = {cell_class: add_figures([entry for (_, entry_class), entry in entries.items()
+                                         if entry_class == cell_class])
+                for cell_class in ["sequential", "combinational", "macro"]}
+    expected = {"sequential": ["Sequential"], "combinational": ["Combinational", "Clock"], "macro": ["Macro"]}
+    for cell_class, names in expected.items():
+        for part in PARTS:
+            theirs = sum(groups[name][part] for name in names)
+            if not same_power(by_class[cell_class][part], theirs):
+                raise CheckError(f"{what}: {part} power of the {cell_class} cells is {by_class[cell_class][part]:.4e} W, "
+                                 f"OpenSTA's {' and '.join(names)} {theirs:.4e} W")
+    if groups["Pad"]["total"] != 0:
+        raise CheckError(f"{what}: OpenSTA reports pad power, which no group takes")
+
+
 def read_scope(results, run, level, name):
     base = Path(results) / run / level / name
     try:
@@ -250,15 +311,123 @@ def read_scope(results, run, level, name):
         raise CheckError(f"{run} {name}: unreadable activity annotation")
     pins = sum(counts.values())
     annotated = pins - counts["unannotated"]
-    for group in ["Total", "Macro"]:
-        if group not in groups or "total" not in groups[group]:
+    for group in ["Total", "Sequential", "Combinational", "Clock", "Macro", "Pad"]:
+        if group not in groups or set(PARTS) - set(groups[group]):
             raise CheckError(f"{run} {name}: no {group} group in the power report")
     try:
         clock = sum(entry["total"] for entry in json.loads(base.with_suffix(".clock.json").read_text()))
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise CheckError(f"{run} {name}: no clock network power ({error})")
-    own = {key: groups["Total"][key] - groups["Macro"][key] for key in ["internal", "switching", "leakage", "total"]}
-    return {"power": own, "clock": clock, "annotated": annotated, "pins": pins}
+    own = {key: groups["Total"][key] - groups["Macro"][key] for key in PARTS}
+    entries = read_groups(base.with_suffix(".groups"), f"{run} {name}")
+    check_classes(entries, groups, f"{run} {name}")
+    cell_groups = {group: add_figures([entry for (entry_group, _), entry in entries.items() if entry_group == group])
+                   for group in GROUPS + ["macro"]}
+    cell_groups["total"] = add_figures([cell_groups[group] for group in GROUPS])
+    return {"power": own, "clock": clock, "annotated": annotated, "pins": pins, "groups": cell_groups,
+            "opensta_groups": groups}
+
+
+RUN_NAMES = {"workload": "full load", "partial": "two ports at 25% of line rate", "idle": "idle"}
+
+GROUP_MAPPING = """\
+The clock tree is every cell that drives a clock net (buffers, inverters and
+clock gates), found while the clocks are defined. Registers are the other
+flops and latches, and logic is every other cell with a Liberty model. The
+clocks are removed before the activity is read, so OpenSTA's clock network
+group is empty. Its sequential group is the registers and the clock gates,
+its combinational group the clock buffers and the logic. Its macro group is
+the tiles seen from the top, the switching of top nets that tile outputs
+drive, which is left out of the top's own power. No level has pads."""
+
+
+def read_window(results, run):
+    path = Path(results) / run / "window"
+    try:
+        start, end = (int(value) for value in path.read_text().split())
+    except (OSError, ValueError) as error:
+        raise CheckError(f"{run}: no traffic window in {path} ({error})")
+    return start, end
+
+
+def level_rows(figures, scopes):
+    """(label, groups) of each scope, then of the tiles together and of the block."""
+    rows = [(name, figures[name]["groups"]) for name, _ in scopes]
+    tiles = [figures[name]["groups"] for name, level in scopes if level == "xbar_tile"]
+    parts = {"tiles": tiles}
+    if any(level == "xbar_top" for _, level in scopes):
+        parts["block"] = [figures[name]["groups"] for name, _ in scopes]
+    for label, members in parts.items():
+        rows.append((label, {group: add_figures([member[group] for member in members])
+                             for group in GROUPS + ["total"]}))
+    return rows
+
+
+def milliwatts(value, digits=3):
+    return f"{value * 1e3:.{digits}f}"
+
+
+def write_reports(out_dir, figures, windows, scopes, layouts, ratios):
+    out_dir.mkdir(parents=True, exist_ok=True)
+    tiles = sum(level == "xbar_tile" for _, level in scopes)
+    source = (f"Generated by checks/power.py (make power) from the power reports of the routed netlists "
+              f"({', '.join(layouts)}), at TT.")
+    for run in RUNS:
+        start, end = windows[run]
+        lines = [f"Power by level and cell group, {run} run ({RUN_NAMES[run]})", "",
+                 textwrap.fill(f"{source} Activity of the simulator's {run} run on the netlists from "
+                               f"{start / 1000:.0f} to {end / 1000:.0f} ns, each of the {tiles} tiles with its own. "
+                               f"Figures in mW.", 78), "",
+                 f"{'scope':<8} {'group':<12} {'cells':>7} {'internal':>10} {'switching':>10} {'leakage':>10} "
+                 f"{'total':>10}"]
+        for label, groups in level_rows(figures[run], scopes):
+            for group in GROUPS + ["total"]:
+                entry = groups[group]
+                lines.append(f"{label:<8} {GROUP_LABELS[group]:<12} {entry['cells']:>7} "
+                             + " ".join(f"{milliwatts(entry[part], 4):>10}" for part in PARTS))
+            if label in figures[run] and figures[run][label]["groups"]["macro"]["cells"]:
+                entry = figures[run][label]["groups"]["macro"]
+                lines.append(f"{label:<8} {'tile pins':<12} {entry['cells']:>7} "
+                             + " ".join(f"{milliwatts(entry[part], 4):>10}" for part in PARTS)
+                             + "  (left out)")
+            lines.append("")
+        lines += ["OpenSTA's groups, total power in mW", "",
+                  f"{'scope':<8} {'sequential':>13} {'combinational':>13} {'clock network':>13} {'macro':>10} "
+                  f"{'pad':>10}"]
+        for name, _ in scopes:
+            groups = figures[run][name]["opensta_groups"]
+            lines.append(f"{name:<8} " + " ".join(
+                f"{milliwatts(groups[group]['total'], 4):>{width}}"
+                for group, width in [("Sequential", 13), ("Combinational", 13), ("Clock", 13), ("Macro", 10),
+                                     ("Pad", 10)]))
+        lines += ["", GROUP_MAPPING, ""]
+        (out_dir / f"{run}.txt").write_text("\n".join(lines))
+
+    # one table of every run
+    lines = ["Power by run, level and cell group", "",
+             textwrap.fill(f"{source} Figures in mW. The share is each row's total against the same row at "
+                           f"full load.", 78), "",
+             f"{'run':<9} {'level':<6} {'internal':>9} {'switching':>9} {'leakage':>9} {'clock tree':>10} "
+             f"{'registers':>9} {'logic':>9} {'total':>9} {'share':>6}"]
+    markdown = ["| run | level | internal | switching | leakage | clock tree | registers | logic | total | share |",
+                "|---|---|---|---|---|---|---|---|---|---|"]
+    full = dict(level_rows(figures[FULL_LOAD], scopes))
+    for run in RUNS:
+        for label, groups in level_rows(figures[run], scopes):
+            total = groups["total"]
+            share = 100 * total["total"] / full[label]["total"]["total"]
+            values = ([milliwatts(total[part], 3) for part in ["internal", "switching"]]
+                      + [milliwatts(total["leakage"], 4)]
+                      + [milliwatts(groups[group]["total"], 3) for group in GROUPS + ["total"]])
+            lines.append(f"{run:<9} {label:<6} {values[0]:>9} {values[1]:>9} {values[2]:>9} {values[3]:>10} "
+                         f"{values[4]:>9} {values[5]:>9} {values[6]:>9} {share:5.1f}%")
+            if label in ("tiles", "top", "block"):
+                markdown.append(f"| {run} | {label} | " + " | ".join(values) + f" | {share:.1f}% |")
+        lines.append("")
+    lines += ratios + ["", GROUP_MAPPING, ""]
+    (out_dir / "summary.txt").write_text("\n".join(lines))
+    (out_dir / "summary.md").write_text("\n".join([f"<!-- {source} -->", ""] + markdown + [""]))
+    print(f"power report: {', '.join(str(out_dir / f'{run}.txt') for run in RUNS)}, {out_dir / 'summary.txt'}")
 
 
 def report(args):
@@ -267,20 +436,22 @@ def report(args):
         raise CheckError("the block needs the top's netlist and layout; only the tiles were simulated")
     failed = False
     totals = {}
+    figures = {}
     print(f"{'run':<9} {'scope':<18} {'total mW':>9} {'internal':>9} {'switching':>9} {'leakage':>9} "
           f"{'clock':>9} {'activity':>9}")
     for run in RUNS:
         total = 0.0
+        figures[run] = {}
         for name, level in scopes:
-            figures = read_scope(args.results, run, level, name)
-            share = figures["annotated"] / figures["pins"] if figures["pins"] else 0.0
-            power = figures["power"]
+            figures[run][name] = read_scope(args.results, run, level, name)
+            share = figures[run][name]["annotated"] / figures[run][name]["pins"] if figures[run][name]["pins"] else 0.0
+            power = figures[run][name]["power"]
             print(f"{run:<9} {name:<18} {power['total'] * 1e3:9.3f} {power['internal'] * 1e3:9.3f} "
-                  f"{power['switching'] * 1e3:9.3f} {power['leakage'] * 1e3:9.4f} {figures['clock'] * 1e3:9.3f} "
-                  f"{100 * share:8.2f}%")
+                  f"{power['switching'] * 1e3:9.3f} {power['leakage'] * 1e3:9.4f} "
+                  f"{figures[run][name]['clock'] * 1e3:9.3f} {100 * share:8.2f}%")
             if share < MIN_ANNOTATED:
-                print(f"{run} {name}: activity for {figures['annotated']} of {figures['pins']} pins, "
-                      f"below {100 * MIN_ANNOTATED:.0f}%")
+                print(f"{run} {name}: activity for {figures[run][name]['annotated']} of {figures[run][name]['pins']} "
+                      f"pins, below {100 * MIN_ANNOTATED:.0f}%")
                 failed = True
             total += power["total"]
         totals[run] = total
@@ -288,12 +459,17 @@ def report(args):
     if totals[FULL_LOAD] <= 0:
         raise CheckError("full-load power is zero")
     what = "block" if args.level == "block" else f"{len(scopes)} tiles without the top"
+    ratios = []
     for run, limit in LIMITS_PCT.items():
         ratio = 100 * totals[run] / totals[FULL_LOAD]
         verdict = "PASS" if ratio <= limit else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"power {run}/full {verdict}: {ratio:.1f}% ({totals[run] * 1e3:.3f} of {totals[FULL_LOAD] * 1e3:.3f} mW, "
-              f"{what}), limit {limit:.0f}%")
+        ratios.append(f"power {run}/full {verdict}: {ratio:.1f}% ({totals[run] * 1e3:.3f} of "
+                      f"{totals[FULL_LOAD] * 1e3:.3f} mW, {what}), limit {limit:.0f}%")
+        print(ratios[-1])
+    if args.out:
+        windows = {run: read_window(args.results, run) for run in RUNS}
+        write_reports(Path(args.out), figures, windows, scopes, args.layout or [], ratios)
     return 1 if failed else 0
 
 
@@ -312,6 +488,8 @@ def main():
     step.add_argument("--results", required=True)
     step.add_argument("--scopes", required=True)
     step.add_argument("--level", choices=["block", "tiles"], default="block")
+    step.add_argument("--out", help="folder of the text reports")
+    step.add_argument("--layout", action="append", help="a level and its layout stage, for the reports' header")
     args = parser.parse_args()
     try:
         if args.command == "simulation":

@@ -39,6 +39,73 @@ if {![llength $clock_cells]} {
 }
 delete_clock [all_clocks]
 
+# Cell groups of the reports: the clock tree is the cells above, registers
+# the other flops and latches, macros the blocks placed in this level (the
+# top's tiles), and logic every other cell with a Liberty model. Each cell
+# also keeps OpenSTA's class, so that the groups can be checked against its
+# report. With the clocks gone OpenSTA's clock network group is empty, and
+# it counts the clock gates as sequential and the clock buffers as
+# combinational.
+set block_masters {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend block_masters [[$inst getMaster] getName]
+  }
+}
+set clock_names [dict create]
+foreach inst $clock_cells {
+  dict set clock_names [get_full_name $inst] 1
+}
+set cell_classes {}
+foreach inst [get_cells *] {
+  set lib_cell [get_lib_cells -quiet -of_objects $inst]
+  if {$lib_cell eq ""} {
+    continue
+  }
+  if {[get_property $inst ref_name] in $block_masters || [get_property $lib_cell is_macro]
+      || [get_property $lib_cell is_memory]} {
+    set class macro
+  } elseif {[get_property $lib_cell is_sequential]} {
+    set class sequential
+  } else {
+    set class combinational
+  }
+  if {$class eq "macro"} {
+    set group macro
+  } elseif {[dict exists $clock_names [get_full_name $inst]]} {
+    set group clock_tree
+  } elseif {$class eq "sequential"} {
+    set group registers
+  } else {
+    set group logic
+  }
+  lappend cell_classes [list $inst $group $class]
+}
+
+proc write_groups {path} {
+  global cell_classes
+  set corner [sta::cmd_corner]
+  set sums [dict create]
+  foreach key {{clock_tree sequential} {clock_tree combinational} {registers sequential}
+    {logic combinational} {macro macro}} {
+    dict set sums $key {0 0.0 0.0 0.0 0.0}
+  }
+  foreach entry $cell_classes {
+    lassign $entry inst group class
+    lassign [dict get $sums [list $group $class]] count internal switching leakage total
+    lassign [sta::instance_power $inst $corner] inst_internal inst_switching inst_leakage inst_total
+    dict set sums [list $group $class] [list [incr count] [expr {$internal + $inst_internal}] \
+      [expr {$switching + $inst_switching}] [expr {$leakage + $inst_leakage}] [expr {$total + $inst_total}]]
+  }
+  set channel [open $path w]
+  puts $channel "group class cells internal switching leakage total"
+  dict for {key figures} $sums {
+    lassign $figures count internal switching leakage total
+    puts $channel [format "%s %s %d %.6e %.6e %.6e %.6e" {*}$key $count $internal $switching $leakage $total]
+  }
+  close $channel
+}
+
 # Each scope names every pin of its level, so each reading replaces the last.
 set scopes [open $::env(POWER_SCOPES)]
 set found 0
@@ -53,6 +120,7 @@ foreach line [split [read $scopes] \n] {
   report_power -format json -digits 5 > $out_dir/$name.json
   report_power -digits 4 > $out_dir/$name.rpt
   report_power -instances $clock_cells -format json -digits 5 > $out_dir/$name.clock.json
+  write_groups $out_dir/$name.groups
   if {$::env(POWER_INSTANCES)} {
     report_power -instances [get_cells *] -format json > $out_dir/$name.instances.json
   }

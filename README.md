@@ -89,8 +89,8 @@ The sign-off command `signoff` is installed on the build machine and is the
 project's sign-off; the limits it holds each level to are in `signoff/`.
 The synthesis, layout, simulation and equivalence tools are named, with their
 versions and the steps each runs, in [tools/README.rst](tools/README.rst).
-Other tools: Verilator, OpenROAD, KLayout, Python 3 with pytest, and rumur
-for the protocol models.
+Other tools: Verilator, OpenROAD, KLayout and its Python module (for the
+IR-drop maps), Python 3 with pytest, and rumur for the protocol models.
 
 The test command, which CI runs:
 
@@ -109,19 +109,36 @@ checks. It takes a few hours of machine time and runs outside CI.
 Other targets: `make bench` (the testbench in Verilator and in the
 simulator), `make model` (protocol models), `make synth`, `make layout-tile`,
 `make layout-top`, `make layout-pictures`, `make checks`, `make power`,
-`make ir-drop`, `make flat-timing`.
+`make ir-drop`, `make ir-maps`, `make flat-timing`, `make handoff`.
 
 ## Hand-off views
 
+`make handoff` collects the views of both levels from their final databases
+(`9_eco`) into `build/handoff/`, and runs after `make signoff`. The database,
+DEF, GDS and netlist are copies of the final stage, and the LEF and Liberty
+of the abstract views. The SPEF is extracted afresh, and the SDC is written
+from the final database for each mode and corner, with every port delay as
+a plain number, so that it reads without the sign-off installation. The
+integration notes, section Which view to use, describe the views.
+
+Before the manifest is written, each level is read back alone (netlist, the
+kit's Liberty, the tile's hand-off Liberty for the top, SPEF and SDC) and
+timed in both modes at SS and FF, one session each. A read that names a
+missing object, an error, an unconstrained endpoint or any other gap that
+`check_setup` reports, and a negative slack all fail the target.
+`make handoff-bad-inputs` shows it failing on a late output delay removed
+and on a misspelt port.
+
 | view | built by | file |
 |---|---|---|
-| GDS | `make layout-tile`, `make layout-top` | `build/layout/LEVEL/9_eco.gds` |
-| netlist, DEF | the same | `build/layout/LEVEL/9_eco.v`, `9_eco.def` |
-| tile LEF and Liberty (SS, TT, FF) | `make layout-abstract` | `build/layout/abstract/` |
-| top LEF and Liberty (SS, TT, FF) | `make layout-abstract-top` | `build/layout/abstract_top/` |
-| SPEF | `make power` | `build/power/views/LEVEL_9_eco.spef` |
-| SDC | committed | `constraints/LEVEL_MODE.sdc` |
-| power reports, IR maps | `make power ir-drop` | `build/power/` |
+| database, DEF, GDS, netlist | `make handoff` | `build/handoff/LEVEL/LEVEL.odb`, `.def`, `.gds`, `.v` |
+| abstract LEF, Liberty (SS, TT, FF) | `make handoff` | `build/handoff/LEVEL/LEVEL.lef`, `LEVEL_CORNER.lib` |
+| SPEF (SS, TT, FF) | `make handoff` | `build/handoff/LEVEL/LEVEL_CORNER.spef` |
+| SDC, each mode and corner | `make handoff` | `build/handoff/LEVEL/LEVEL_MODE_CORNER.sdc` |
+| checksums, stage and commit of each file | `make handoff` | `build/handoff/manifest.tsv` |
+| worst slack of the read-back | `make handoff` | `build/handoff/readback.txt` |
+| power reports by workload, level and cell group | `make power` | `build/power/block_9_eco/report/` |
+| IR-drop maps and their worst spots | `make ir-maps` | `build/power/ir_9_eco/maps/` |
 
 ## Repository
 
