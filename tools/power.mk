@@ -26,7 +26,7 @@ power_parasitics = $(if $(filter 5_% 4_% 3_%,$(1)),estimated,extracted)
 POWER_RUNS := workload partial idle
 POWER_PERIOD_NS := 1.0
 
-.PHONY: power power-tiles ir-drop flat-timing
+.PHONY: power power-tiles ir-drop ir-maps flat-timing
 
 # Netlist and parasitics of each level, for the simulator and flat timing
 POWER_VIEWS = $(POWER_DIR)/views
@@ -100,15 +100,18 @@ $(eval $(call power_level,$(POWER_TILES),$(POWER_TILE_NETLIST)))
 
 power_done = $(foreach run,$(POWER_RUNS),$(foreach level,$(2),$(POWER_DIR)/$(1)/$(run)/$(level)/done))
 
-# the whole block: top and tiles, each tile with its own activity
+# The whole block: top and tiles, each tile with its own activity. The
+# reports of each run and the summary go to the level's report folder.
+POWER_LAYOUTS = --layout "xbar_tile $(POWER_TILE_STAGE)" --layout "xbar_top $(POWER_TOP_STAGE)"
 power: $(call power_done,$(POWER_BLOCK),xbar_tile xbar_top)
 	$(PYTHON) checks/power.py report --level block --results $(POWER_DIR)/$(POWER_BLOCK) \
-	  --scopes $(POWER_DIR)/$(POWER_BLOCK)/sim/scopes.txt
+	  --scopes $(POWER_DIR)/$(POWER_BLOCK)/sim/scopes.txt --out $(POWER_DIR)/$(POWER_BLOCK)/report $(POWER_LAYOUTS)
 
 # the eight routed tiles alone, with the top simulated as RTL
 power-tiles: $(call power_done,$(POWER_TILES),xbar_tile)
 	$(PYTHON) checks/power.py report --level tiles --results $(POWER_DIR)/$(POWER_TILES) \
-	  --scopes $(POWER_DIR)/$(POWER_TILES)/sim/scopes.txt
+	  --scopes $(POWER_DIR)/$(POWER_TILES)/sim/scopes.txt --out $(POWER_DIR)/$(POWER_TILES)/report \
+	  --layout "xbar_tile $(POWER_TILE_STAGE)"
 
 # Static IR drop at full load and 1.25 times it: the tile with its most
 # loaded instance's activity, fed along its M6 supply pins, and the top with
@@ -144,6 +147,13 @@ $(IR_DIR)/xbar_top/done: $(POWER_DIR)/$(POWER_BLOCK)/workload/xbar_top/done $(PO
 ir-drop: $(IR_DIR)/xbar_tile/done $(IR_DIR)/xbar_top/done
 	$(PYTHON) checks/ir_drop.py report --results $(IR_DIR) --volts $(POWER_VOLTS)
 
+# Full-load maps of both nets at both levels, drawn by KLayout, and the
+# worst spot of each named in maps/worst_spots.txt
+IR_MAPS = $(IR_DIR)/maps
+ir-maps: $(IR_DIR)/xbar_tile/done $(IR_DIR)/xbar_top/done
+	$(PYTHON) checks/ir_drop.py maps --results $(IR_DIR) --volts $(POWER_VOLTS) \
+	  --tile-def $(POWER_TILE_DEF) --top-def $(POWER_TOP_DEF) --out $(IR_MAPS)
+
 # Flat timing of the whole block, one session for each mode and corner.
 # Before the top is routed its clocks stay ideal (see checks/flat_timing.tcl).
 FLAT_DIR = $(POWER_DIR)/flat_$(POWER_TOP_STAGE)
@@ -164,7 +174,10 @@ flat-timing: $(FLAT_RESULTS)
 	$(PYTHON) checks/flat_timing.py --results $(FLAT_DIR)
 
 # Each check fails on a bad input: the idle run's power taken from the
-# full-load run, and one flat timing session's setup slack made negative.
+# full-load run, a tile's cell groups without its registers, the top's VDD
+# drop at 1.25 times full load raised by 1% of the supply, a tile layout
+# without its supply nets for the maps, and one flat timing session's setup
+# slack made negative.
 POWER_BAD = $(POWER_DIR)/bad
 define power_expect_fail
 	@mkdir -p $(POWER_BAD)
@@ -175,14 +188,31 @@ define power_expect_fail
 endef
 
 .PHONY: power-bad-inputs
-power-bad-inputs: $(call power_done,$(POWER_BLOCK),xbar_tile xbar_top) $(FLAT_RESULTS)
+power-bad-inputs: $(call power_done,$(POWER_BLOCK),xbar_tile xbar_top) $(IR_DIR)/xbar_tile/done $(IR_DIR)/xbar_top/done \
+    $(FLAT_RESULTS)
 	rm -rf $(POWER_BAD)
-	mkdir -p $(POWER_BAD)/power $(POWER_BAD)/flat
+	mkdir -p $(POWER_BAD)/power $(POWER_BAD)/groups $(POWER_BAD)/flat
 	cp -r $(POWER_DIR)/$(POWER_BLOCK)/workload $(POWER_DIR)/$(POWER_BLOCK)/partial $(POWER_BAD)/power/
 	cp -r $(POWER_DIR)/$(POWER_BLOCK)/workload $(POWER_BAD)/power/idle
 	$(call power_expect_fail,$(PYTHON) checks/power.py report --level block --results $(POWER_BAD)/power \
 	  --scopes $(POWER_DIR)/$(POWER_BLOCK)/sim/scopes.txt,power,^power idle/full FAIL)
+	for run in $(POWER_RUNS); do for level in xbar_tile xbar_top; do \
+	  mkdir -p $(POWER_BAD)/groups/$$run/$$level; cp $(POWER_DIR)/$(POWER_BLOCK)/$$run/window $(POWER_BAD)/groups/$$run/; \
+	  find $(POWER_DIR)/$(POWER_BLOCK)/$$run/$$level -maxdepth 1 -type f ! -name '*.instances.json' ! -name '*.spef' \
+	    -exec cp {} $(POWER_BAD)/groups/$$run/$$level/ \; ; done; done
+	sed -i '/^registers /d' $(POWER_BAD)/groups/workload/xbar_tile/tile3.groups
+	$(call power_expect_fail,$(PYTHON) checks/power.py report --level block --results $(POWER_BAD)/groups \
+	  --scopes $(POWER_DIR)/$(POWER_BLOCK)/sim/scopes.txt --out $(POWER_BAD)/groups/report,groups,^power FAIL: workload tile3: no registers)
+	mkdir -p $(POWER_BAD)/ir/xbar_tile $(POWER_BAD)/ir/xbar_top
+	cp $(IR_DIR)/xbar_tile/*.csv $(IR_DIR)/xbar_tile/scope.txt $(POWER_BAD)/ir/xbar_tile/
+	cp $(IR_DIR)/xbar_top/*.csv $(POWER_BAD)/ir/xbar_top/
+	awk -F, -v OFS=, 'NR > 1 { $$6 = sprintf("%.6f", $$6 - 0.01 * $(POWER_VOLTS)) } 1' $(IR_DIR)/xbar_top/VDD_scaled.csv \
+	  > $(POWER_BAD)/ir/xbar_top/VDD_scaled.csv
+	$(call power_expect_fail,$(PYTHON) checks/ir_drop.py report --results $(POWER_BAD)/ir --volts $(POWER_VOLTS),ir,^ir both levels VDD FAIL)
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(POWER_TILE_DEF) > $(POWER_BAD)/ir/xbar_tile.def
+	$(call power_expect_fail,$(PYTHON) checks/ir_drop.py maps --results $(IR_DIR) --volts $(POWER_VOLTS) \
+	  --tile-def $(POWER_BAD)/ir/xbar_tile.def --top-def $(POWER_TOP_DEF) --out $(POWER_BAD)/ir/maps,maps,^ir FAIL: .*no SPECIALNETS)
 	cp $(FLAT_RESULTS) $(POWER_BAD)/flat/
 	sed -i 's/^setup_ps .*/setup_ps -1.00/' $(POWER_BAD)/flat/func_SS.figures
 	$(call power_expect_fail,$(PYTHON) checks/flat_timing.py --results $(POWER_BAD)/flat,flat,^flat timing func SS FAIL)
-	@echo "power-bad-inputs: the power ratio and flat timing checks failed on their bad inputs"
+	@echo "power-bad-inputs: the power ratio, cell group, IR-drop, map and flat timing checks failed on their bad inputs"
