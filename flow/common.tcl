@@ -23,13 +23,15 @@ set core_margin 0.54
 set die_margin(xbar_top) 4.32
 set tile_halo 1.08
 
-# Channels take no cells, since their rows are too short for taps, so they are
-# kept narrow. The spine is sized for its east-west wires at this share of the
-# M4 and M6 tracks: at half the tracks its global route overflowed.
+# Channels take no logic, so they are kept narrow. Their rows, 3 um wide
+# inside the tile halos, hold only taps and fillers. The spine is sized for
+# its east-west wires at this share of the M4 and M6 tracks: at half the
+# tracks its global route overflowed.
 set channel_width(xbar_top) 5.184
 set spine_track_use(xbar_top) 0.4
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set channel_row_min_width 2
 set pin_layers_vertical {M3 M5}
 set pin_layers_horizontal {M4 M6}
 set min_routing_layer M2
@@ -40,6 +42,8 @@ set max_supply_layer(xbar_top) M9
 
 # power grid
 set rail_width 0.018
+set m3_strap_width 0.09
+set m3_strap_spacing 0.072
 set m5_strap_width 0.12
 set m5_strap_offset 0.3
 set m5_strap_spacing 0.072

@@ -83,11 +83,31 @@ foreach entry $tiles {
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] [$inst getOrient]]
 }
 
-# Rows in the channels and beside the outer tiles are too short for taps, so
-# they are dropped. The top's cells go in the spine and the edge strips.
+# Rows run through the channels and beside the outer tiles too, cut at the
+# tile halos, so that every height of the core has a row and the fillers
+# keep the wells and rails whole from strip to spine. They get taps like any
+# other row. Soft blockages keep global placement out of them, so the top's
+# cells go in the spine and the edge strips; a hard one would also bar the
+# taps and fillers that belong there.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $tile_halo -halo_width_y $tile_halo -row_min_width 14
+  -halo_width_x $tile_halo -halo_width_y $tile_halo -row_min_width $channel_row_min_width
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($design)
+
+set tile_rows [list [list $margin $spine_bottom] [list $spine_top [expr {$die_height - $margin}]]]
+set channels [list [list 0 $margin]]
+for {set column 0} {$column < 3} {incr column} {
+  set x [expr {$margin + ($column + 1) * $tile_width + $column * $channel}]
+  lappend channels [list $x [expr {$x + $channel}]]
+}
+lappend channels [list [expr {$die_width - $margin}] $die_width]
+foreach span $channels {
+  lassign $span x1 x2
+  foreach rows $tile_rows {
+    lassign $rows y1 y2
+    create_blockage -soft -region [list $x1 $y1 $x2 $y2]
+  }
+}
+puts "floorplan: [expr {2 * [llength $channels]}] channel and side blockages"
 
 # Layers over the tiles: M1 to M5 belong to the tiles, and M6 too outside
 # their reserved bands, where the top runs row-bus trunks. The blockages stop

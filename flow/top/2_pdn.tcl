@@ -28,6 +28,23 @@ add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing $m8_strap_spa
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
   -pitch $bump_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
+
+# No M7 strap falls in a channel, so the rails of the channel and side rows
+# are joined to those of the spine and the edge strips by an M3 pair down
+# the middle of each gap between tiles, one tile pitch apart.
+set tile_master ""
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set tile_master [$inst getMaster]
+    break
+  }
+}
+set tile_pitch [expr {[microns [$tile_master getWidth]] + $channel_width($design)}]
+set m3_pair_width [expr {2 * $m3_strap_width + $m3_strap_spacing}]
+set m3_offset [expr {$die_margin($design) - $channel_width($design) / 2 - $core_left - $m3_pair_width / 2}]
+add_pdn_stripe -grid top -layer M3 -width $m3_strap_width -spacing $m3_strap_spacing \
+  -pitch $tile_pitch -offset $m3_offset
+add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Cut pitches for the kit's via spacing: V8 needs 0.114, and V6 0.078, both
