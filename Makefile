@@ -79,13 +79,14 @@ model:
 	model/murphi/run.sh
 
 # Every level from a clean checkout to GDS, the whole sign-off of each (the
-# tile first, since the top's check of levels reads its verdict), and the
-# project's own checks: scan shift, four-state reset, SLVT share, power
-# ratios and reports, IR drop and its maps, and flat timing, and the top's
-# views for chip integration. Outside CI; it takes hours.
+# tile first, since the top's check of levels reads its verdict) with its
+# figures recorded, the project's own checks (scan shift, four-state reset,
+# SLVT share, power ratios and reports, IR drop and its maps, and flat
+# timing), the top's views for chip integration, and the top's cell account
+# and congestion map. Outside CI; it takes hours.
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-xbar-tile
 	$(MAKE) signoff-xbar-top
 	$(MAKE) checks power ir-drop ir-maps flat-timing
-	$(MAKE) layout-abstract-top
+	$(MAKE) layout-abstract-top layout-cell-account layout-congestion-map

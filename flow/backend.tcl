@@ -34,6 +34,9 @@ set clock_max_slew 50
 # fewer cells than buffers, so hold repair alone may use them.
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# further options of hold repair, from a level's repair hook
+set hold_options {}
 set setup_margin 10
 
 # routing
@@ -82,9 +85,9 @@ proc load_corners {stage {tree_built 1}} {
 }
 
 proc repair_hold {} {
-  global hold_cells hold_margin dont_use_cells
+  global hold_cells hold_margin dont_use_cells hold_options
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 {*}$hold_options
   set_dont_use $dont_use_cells
 }
 

@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] .. backend.tcl]
 
 load_corners 5_scan_stitch 0
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($design) \
   -clock $min_clock_layer-$max_routing_layer($design)
 detailed_placement

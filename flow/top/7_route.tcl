@@ -2,6 +2,9 @@
 source [file join [file dirname [info script]] .. backend.tcl]
 
 load_corners 6_cts
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($design) \
   -clock $min_clock_layer-$max_routing_layer($design)
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($design) $route_adjustment
@@ -20,7 +23,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/7_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports_dir/7_repaired_congestion.rpt
 estimate_parasitics -global_routing
 set figures [report_corners 7_repaired]
 puts "repaired: $figures"
