@@ -57,9 +57,11 @@ layout-tile-placed: $(TILE_DIR)/5_scan_stitch.odb
 layout-tile-routed: $(TILE_DIR)/7_route.odb
 layout-tile: $(TILE_DIR)/9_eco.odb
 
-# whole sign-off of the final tile, one run at a time
+# Whole sign-off of the final tile, one run at a time. Each whole run
+# writes its figures to runs/signoff.csv, which is committed with its record.
+SIGNOFF_FLAGS ?= --record
 signoff-xbar-tile: $(TILE_DIR)/9_eco.odb
-	$(SIGNOFF) run signoff/xbar_tile.toml -j $(LAYOUT_THREADS) --out build/signoff/xbar_tile_full
+	$(SIGNOFF) run signoff/xbar_tile.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/xbar_tile_full
 
 # Fails on an SDC object that matches nothing in any stage, on errors in the
 # logs, and on unconstrained endpoints after the last stage. An unconnected
@@ -164,10 +166,11 @@ $(TOP_DIR)/5_scan_stitch.odb: $(TOP_DIR)/4_place.odb $(call hashed,flow/top/5_sc
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/5_scan_stitch.tcl,$(TOP_BLOCKS))
 
 # From the clock tree on, the top times the tiles at SS and FF, merges their
-# GDS, and keeps its clk trunk on M6 by a hook of laypnr's own.
+# GDS, keeps its clk trunk on M6 and sets two of its repairs, by hooks of
+# laypnr's own.
 TOP_BACK_BLOCKS = $(TOP_BLOCKS) BLOCK_LIBS_FF=$(ABSTRACT_DIR)/xbar_tile_FF.lib \
-  BLOCK_GDS=$(TILE_DIR)/9_eco.gds TRUNK_HOOK=tools/trunk_layer.tcl
-$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_scan_stitch.odb $(call hashed,flow/top/6_cts.tcl tools/trunk_layer.tcl $(BACKEND))
+  BLOCK_GDS=$(TILE_DIR)/9_eco.gds TRUNK_HOOK=tools/trunk_layer.tcl REPAIR_HOOK=tools/repair_parts.tcl
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_scan_stitch.odb $(call hashed,flow/top/6_cts.tcl tools/trunk_layer.tcl tools/repair_parts.tcl $(BACKEND))
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/6_cts.tcl,$(TOP_BACK_BLOCKS))
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call hashed,flow/top/7_route.tcl $(BACKEND))
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/7_route.tcl,$(TOP_BACK_BLOCKS))
@@ -182,7 +185,7 @@ layout-top: $(TOP_DIR)/9_eco.odb
 
 # whole sign-off of the final top, after the tile's own
 signoff-xbar-top: $(TOP_DIR)/9_eco.odb
-	$(SIGNOFF) run signoff/xbar_top.toml -j $(LAYOUT_THREADS) --out build/signoff/xbar_top_full
+	$(SIGNOFF) run signoff/xbar_top.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/xbar_top_full
 
 layout-ci-top: layout-top-placed
 	$(call check_logs,$(TOP_DIR))
@@ -234,3 +237,11 @@ layout-cell-account-bad-input: $(TOP_DIR)/9_eco.odb
 	@grep -E 'match no class: .?spare_hold' $(CELL_ACCOUNT_BAD)/cell_account.log \
 	  || { tail -n 5 $(CELL_ACCOUNT_BAD)/cell_account.log; echo "layout-cell-account-bad-input: the account failed for another reason"; exit 1; }
 	@echo "layout-cell-account-bad-input: the account stopped on the renamed cell"
+
+# Map of the top's overflowed gcell edges after repair at global route, over
+# the placement density, drawn by openroad
+$(TOP_DIR)/reports/7_repaired_congestion.png: $(TOP_DIR)/7_route.odb $(call hashed,flow/congestion_map.tcl)
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/7_route.def REPORT=$(TOP_DIR)/reports/7_repaired_congestion.rpt IMAGE=$@ \
+	  BLOCK_LEFS=$(ABSTRACT_DIR)/xbar_tile.lef $(OPENROAD) -gui -no_init -threads $(LAYOUT_THREADS) flow/congestion_map.tcl
+.PHONY: layout-congestion-map
+layout-congestion-map: $(TOP_DIR)/reports/7_repaired_congestion.png
