@@ -14,7 +14,8 @@ SCAN_FLOP = re.compile(r"^SDFH")
 OTHER_SCAN_FLOP = re.compile(r"^SDF")
 LATCH = re.compile(r"^(DLL|DHL)")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+# Repair may also put the kit's clock inverter on a scan input.
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 
 # Patterns run the chain's length plus this margin, and the shift runs on
 # until the whole pattern has come out.

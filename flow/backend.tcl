@@ -84,6 +84,15 @@ proc load_corners {stage {tree_built 1}} {
   }
 }
 
+# Design repair with scan_en free. The func SDC holds it at 0, so timing
+# gives its tree no slews, and the sign-off, which checks slew in both modes,
+# read up to 332 ps on its leaves in the spine against the 320 ps limit.
+proc repair_limits {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc repair_hold {} {
   global hold_cells hold_margin dont_use_cells hold_options
   unset_dont_use $hold_cells

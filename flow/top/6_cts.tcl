@@ -42,7 +42,7 @@ foreach inst [[block] getInsts] {
 
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_limits
 detailed_placement
 
 # clk trunk: a buffer at the port and one at the spine midpoint, with the

@@ -19,7 +19,7 @@ set figures [report_corners 7_global_route]
 puts "global route: $figures"
 
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement

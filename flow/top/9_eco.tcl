@@ -20,7 +20,7 @@ if {[info exists ::env(TRUNK_HOOK)]} {
   source $::env(TRUNK_HOOK)
 }
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
