@@ -204,7 +204,10 @@ doc/img/xbar_top_routed.png: flow/picture.tcl $(TOP_DIR)/9_eco.odb
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/9_eco.def IMAGE=$@ BLOCK_LEFS=$(ABSTRACT_DIR)/xbar_tile.lef \
 	  $(OPENROAD) -no_init -exit -threads $(LAYOUT_THREADS) flow/picture.tcl
-layout-pictures: doc/img/xbar_tile_placed.png doc/img/xbar_top_placed.png doc/img/xbar_top_routed.png
+doc/img/xbar_tile_routed.png: flow/picture.tcl $(TILE_DIR)/9_eco.odb
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/9_eco.def IMAGE=$@ $(OPENROAD) -no_init -exit -threads $(LAYOUT_THREADS) flow/picture.tcl
+layout-pictures: doc/img/xbar_tile_placed.png doc/img/xbar_top_placed.png doc/img/xbar_tile_routed.png doc/img/xbar_top_routed.png
 
 # congestion of the placed tile and top, by a global route that is not kept
 $(TILE_DIR)/reports/congestion.rpt: $(TILE_DIR)/5_scan_stitch.odb $(call hashed,flow/congestion.tcl)
