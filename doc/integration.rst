@@ -8,9 +8,9 @@ work as its interface document says, and the figures needed to place, supply,
 clock, test and time it. Chip integration checks each condition. What the
 ports carry is given in the interface document and is not repeated here.
 
-Figures come from the top of run 012 and from the tile of run 007, which run
-012 still uses. Each table names the run behind it. The block is not yet
-signed off (see Open items and known weaknesses).
+Figures come from the top of run 014 and from the tile of run 007, which run
+014 still uses. Each table names the run behind it. The state of the
+block's sign-off is given under Open items and known weaknesses.
 
 Outline and pins
 ----------------
@@ -21,7 +21,7 @@ at y = 90.18 um, and the lower row (ports 4 to 7) at y = 4.32 um, mirrored
 about the x axis. The spine runs between them, from y = 65.34 to 90.18 um.
 The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
 
-.. list-table:: Pins of ``xbar_top``, from the final layout of run 012
+.. list-table:: Pins of ``xbar_top``, from the final layout of run 014
    :header-rows: 1
 
    * - ports
@@ -33,7 +33,7 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``clk``
      - in
      - west
-     - M6
+     - M4
      - 1
      - clock, 1.000 ns in ``func``, 10 ns in ``shift``
    * - ``axil_clk``
@@ -45,7 +45,7 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``rst_n``
      - in
      - west
-     - M4
+     - M6
      - 1
      - asynchronous, at most 1000 ps inside to its synchronizer
    * - ``axil_rst_n``
@@ -93,7 +93,7 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``scan_en``
      - in
      - east
-     - M4
+     - M6
      - 1
      - none, held constant in each mode (see Test)
    * - ``scan_in``
@@ -126,7 +126,7 @@ and 89.1 um. Each port's stream pins sit on the die edge straight outside
 its tile's stream edge, and the MAC of a port belongs directly north or
 south of it.
 
-.. list-table:: Stream pins by port, run 012
+.. list-table:: Stream pins by port, run 014
    :header-rows: 1
 
    * - ports
@@ -153,7 +153,7 @@ A design that reuses the tile takes its abstract view and its Liberty models
 the edges. As drawn, its spine edge is the south edge, and every signal pin
 sits on the south or the north edge.
 
-.. list-table:: Pins of ``xbar_tile`` by edge, abstract view of run 012 (tile of run 007)
+.. list-table:: Pins of ``xbar_tile`` by edge, abstract view of the tile of run 007
    :header-rows: 1
 
    * - edge
@@ -219,13 +219,13 @@ registers do, which is the insertion delay in the table below, counted
 from the block's pins.
 
 We read the propagated clock latency with OpenROAD on the final databases
-of run 012 (top) and run 007 (tile), with the wires as the layout flow
+of run 014 (top) and run 007 (tile), with the wires as the layout flow
 extracts them and the ``func`` constraints. Each figure is midway between the
-early and the late arrival under the 5% derates, as sign-off takes it. The
-sign-off's clocks check on the same layouts, with a separate extraction,
-gives mean arrivals within 3 ps of these.
+early and the late arrival under the 5% derates, as sign-off takes it. On
+run 012 the sign-off's clocks check, with a separate extraction, gave mean
+arrivals within 3 ps of ours. It has not been compared on runs 013 and 014.
 
-.. list-table:: Clock latency in ps, runs 012 and 007
+.. list-table:: Clock latency in ps, runs 014 (top) and 007 (tile)
    :header-rows: 1
 
    * - from, to
@@ -233,21 +233,21 @@ gives mean arrivals within 3 ps of these.
      - TT
      - FF
    * - ``clk`` pin to the spine's registers (2,028)
-     - 427 to 445, mean 434
-     - 324 to 337, mean 330
-     - 264 to 278, mean 270
+     - 416 to 434, mean 423
+     - 315 to 326, mean 319
+     - 255 to 268, mean 258
    * - ``axil_clk`` pin to its registers (104)
-     - 446 to 447
-     - 329 to 330
-     - 259 to 260
+     - 447 to 449
+     - 330 to 332
+     - 260 to 261
    * - ``clk`` pin to the root gates' enable registers (8)
-     - 213 to 230
-     - 166 to 183
-     - 139 to 156
+     - 204 to 220
+     - 158 to 173
+     - 132 to 146
    * - ``clk`` pin to the tiles' clock pins (8)
-     - 234 to 253, mean 244
-     - 181 to 196, mean 190
-     - 151 to 164, mean 159
+     - 223 to 238, mean 232
+     - 172 to 185, mean 179
+     - 142 to 155, mean 150
    * - tile clock pin to the tile's registers (5,924)
      - 187 to 207, mean 195
      - 135 to 151, mean 142
@@ -257,27 +257,31 @@ The enable registers of the root clock gates are clocked early from the
 ungated trunk by design, as the specification describes in its section Clock
 gating. They are the only registers far from the mean. ``axil_clk`` is
 delayed at its port by a chain of buffers until its registers sit with
-those of ``clk``, taken over SS and FF together. In run 012 they are 12 ps
-after ``clk``'s mean at SS, level at TT and 10 ps before it at FF.
+those of ``clk``, taken over SS and FF together. In run 014 they are 25 ps
+after ``clk``'s mean at SS, 12 ps after it at TT and 2 ps after it at FF.
+Against run 013, whose clock tree run 014 keeps, these figures moved by
+2 ps at most.
 
 Tile latency in the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The top sees each tile through its Liberty model, whose ``clk`` pin carries
 the tile's clock tree as minimum and maximum clock-tree-path arcs. At the
-slew that the top gives the tile pins (18 to 27 ps at SS), the model reads
-about 172 and 205 ps at SS, 125 and 150 ps at TT, and 98 and 120 ps at FF.
-The top's clock tree builder reads these arcs and drives each tile's clock
-pin early by that latency. At SS the tile pins are reached at 234 to 253 ps,
-and the tiles' trees add 187 to 207 ps, which puts the tiles' registers at
-about 421 to 460 ps, around the spine's 427 to 445 ps.
+slew that the top gives the tile pins in run 014 (17 to 18 ps at SS, 12 ps
+at TT and 9 to 10 ps at FF), the model reads about 171 and 204 ps at SS, 124
+and 149 ps at TT, and 98 and 119 ps at FF. The top's clock tree builder reads
+these arcs and drives each tile's clock pin early by that latency. At SS the
+tile pins are reached at 223 to 238 ps, and the tiles' trees add 187 to 207
+ps, which puts the tiles' registers at about 410 to 445 ps, around the
+spine's 416 to 434 ps.
 
 The Liberty model of the top is built the same way for the chip, and it has
-the same kind of arcs on ``clk``. Their minimum (about 205 ps at SS) comes
-from the early enable registers and their maximum (about 460 ps) from the
-latest register. A chip tree that balances the block to the middle of the
-two would clock its registers about 100 ps late. Balance it to the mean
-arrival of the table instead (434 ps at SS, 270 ps at FF).
+the same kind of arcs on ``clk``. In the models of run 014, at a pin slew of
+20 ps, their minimum (about 201 ps at SS and 132 ps at FF) comes from the
+early enable registers and their maximum (about 446 ps at SS and 279 ps at
+FF) from the latest register. A chip tree that balances the block to the
+middle of the two would clock its registers about 100 ps late at SS. Balance
+it to the mean arrival of the table instead (423 ps at SS, 258 ps at FF).
 
 Resets
 ------
@@ -311,7 +315,7 @@ a bump of the right net at every point of the map below. The feed point of a
 VDD bump lies 0.5 um east of the bump centre and that of a VSS bump 2.1 um
 west.
 
-.. list-table:: Bump map, centres in um from the die's corner, run 012
+.. list-table:: Bump map, centres in um from the die's corner, run 014
    :header-rows: 1
    :stub-columns: 1
 
@@ -355,7 +359,7 @@ west.
 The nominal supply is 0.70 V, with the kit's corners at 0.63 V and 0.77 V
 (see Timing views). There is one supply domain and no power switch.
 
-.. list-table:: Power grid as built, runs 012 (top) and 007 (tile)
+.. list-table:: Power grid as built, runs 014 (top) and 007 (tile)
    :header-rows: 1
 
    * - layer
@@ -369,7 +373,16 @@ The nominal supply is 0.70 V, with the kit's corners at 0.63 V and 0.77 V
      - 0.018
      -
      - with the rows
-     - rails, in the top only in the spine and the edge strips
+     - rails, in the top in every row, those of the channels and beside the
+       outer tiles included
+   * - M3
+     - top
+     - 0.09
+     - 0.072
+     - 95.904
+     - one pair down the middle of each gap between tiles and one beside
+       each outer tile, joining the rails there to those of the spine and
+       the edge strips
    * - M5
      - tile
      - 0.12
@@ -405,10 +418,10 @@ The nominal supply is 0.70 V, with the kit's corners at 0.63 V and 0.77 V
 The V6 cuts from the spine's rails and from the tiles' M6 straps to M7 are
 drawn at a cut pitch of 0.078 um, and the V8 cuts at 0.114 um.
 
-At full load the block draws 40.344 mW at TT (run 012), which is 57.6 mA at
-0.70 V. The eight tiles take 31.19 mW of it (3.86 to 3.95 mW each) and the
-top's cells 9.16 mW. At 1.25 times full load, the load at which the IR
-budget is set, the block draws 50.4 mW or 72.0 mA.
+At full load the block draws 38.989 mW at TT (run 014), which is 55.7 mA at
+0.70 V. The eight tiles take 31.18 mW of it (3.86 to 3.95 mW each) and the
+top's cells 7.81 mW. At 1.25 times full load, the load at which the IR
+budget is set, the block draws 48.7 mW or 69.6 mA.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -419,7 +432,7 @@ package and the bumps is therefore the chip's. At full load the 3% becomes
 2.4%, and the specification splits it between the levels, because their
 drops add. Each level's sign-off limit holds it to its share at full load.
 
-.. list-table:: Static IR drop, percent of 0.70 V, run 012 (tile as in run 011)
+.. list-table:: Static IR drop, percent of 0.70 V, run 014 (tile of run 007)
    :header-rows: 1
 
    * - level
@@ -435,23 +448,26 @@ drops add. Each level's sign-off limit holds it to its share at full load.
    * - ``xbar_top``, bumps to the tile pins
      - 1.8
      - 2.25
-     - 1.424
-     - 1.296
+     - 1.167
+     - 1.224
    * - both
      - 2.4
      - 3
-     - 2.01
-     - 1.87
+     - 1.75
+     - 1.80
 
-These figures come from the project's IR-drop check. At full load the top
-drops 7.97 mV on VDD and 7.25 mV on VSS (run 012), and the tile 3.28 and
-3.21 mV (run 011, on the tile of run 007). The IR check of the sign-off at
-full load reads 1.30% for the top (run 012) and 0.38% for the tile (run 007).
+These figures come from the project's IR-drop check on run 014. At full
+load the top drops 6.53 mV on VDD and 6.85 mV on VSS, and the tile 3.28 and
+3.21 mV (on the tile of run 007). The worst VDD spot of the top lies in the
+spine beside tile 1, and the worst VSS spot at the supply pins of tile 0.
+The IR check of the sign-off at full load read 1.30% for the top in run 012
+and 0.38% for the tile in run 007. Its reading on run 014 is part of the
+whole sign-off of that run.
 
 Power by workload
 -----------------
 
-.. list-table:: Block power at TT, routed netlists, run 012
+.. list-table:: Block power at TT, routed netlists, run 014
    :header-rows: 1
 
    * - testbench run
@@ -459,20 +475,64 @@ Power by workload
      - share of full load
      - specification's limit
    * - ``workload`` (full load)
-     - 40.344 mW
+     - 38.989 mW
      - 100%
      -
    * - ``partial``
-     - 11.511 mW
-     - 28.5%
+     - 11.282 mW
+     - 28.9%
      - 35%
    * - ``idle``
-     - 2.873 mW
+     - 2.768 mW
      - 7.1%
      - 18%
 
 The power check takes the activity of each testbench run on the routed
-netlists of both levels, with extracted wires.
+netlists of both levels, with extracted wires. At full load the power
+splits as below. The clock tree is every cell that drives a clock net, clock
+gates included, and registers are the other flops and latches.
+
+.. list-table:: Full-load power at TT in mW, by level and part, run 014
+   :header-rows: 1
+
+   * - level
+     - internal
+     - switching
+     - leakage
+     - clock tree
+     - registers
+     - logic
+     - total
+   * - top
+     - 4.015
+     - 3.774
+     - 0.015
+     - 1.729
+     - 2.723
+     - 3.353
+     - 7.805
+   * - eight tiles
+     - 20.716
+     - 10.418
+     - 0.050
+     - 7.126
+     - 18.343
+     - 5.714
+     - 31.184
+   * - block
+     - 24.732
+     - 14.192
+     - 0.065
+     - 8.855
+     - 21.067
+     - 9.067
+     - 38.989
+
+The tiles' registers take 18.3 mW, almost half of the full load. In
+``idle`` the root clock gates stop the tiles, which draw 0.080 mW together,
+while the top's clock tree and registers keep running and draw 2.63 of the
+top's 2.688 mW. In ``partial`` tiles 2 and 5 draw 2.24 and 2.16 mW and the
+other six 0.45 to 0.65 mW each. Leakage stays below 0.1 mW in every run.
 
 Test
 ----
@@ -487,7 +547,7 @@ the spine, then through chain ``k mod 4`` of tile ``k div 4``, and ends at
 ``clk`` flops after them, in order of place from the east edge towards its
 tile.
 
-.. list-table:: Chain lengths, run 012 (tile chains from run 007)
+.. list-table:: Chain lengths, run 014 (tile chains from run 007)
    :header-rows: 1
 
    * - chains
@@ -507,22 +567,29 @@ tile.
      - inverted
 
 Each scan flop shifts from its inverting output, and a chain of odd length
-returns its data inverted. The scan shift check of run 012 shifted all 32
-chains through in their length, with the polarity above.
+returns its data inverted. The project's scan shift check passes on
+run 014: its simulation shifts all 32 chains, of 1,547 to 1,548 flops,
+through in exactly their length (3,224 cycles), with the polarity above. Its
+trace of the netlist now follows the clock inverters (``CKINVDCx16``) that
+repair put behind ``scan_in[16]`` and ``scan_in[17]``.
 
-Two chains pass from the ``axil_clk`` tree to the ``clk`` tree: chain 1 (50
-``axil_clk`` flops) and chain 16 (54). Each has one lockup latch on
+Two chains pass from the ``axil_clk`` tree to the ``clk`` tree: chain 1 (49
+``axil_clk`` flops) and chain 16 (55). Each has one lockup latch on
 ``axil_clk``, open while that clock is low, placed at its last ``axil_clk``
 flop.
 
 Neither mode times ``scan_en``. Both hold it constant by case analysis, and
-it has no budget, nor does the block bound its tree. We measured that tree
-with OpenROAD on the run 012 and run 007 databases, with the case analysis
-left out. At SS ``scan_en`` reaches the last load in the spine 1.02 ns after
-the pin, a tile's ``scan_en`` pin after up to 0.97 ns, and the last flop in a
-tile 0.41 ns after that, about 1.4 ns in all. The tester should therefore
-switch ``scan_en`` only with the clocks stopped or at a falling edge of the
-shift clock, which leaves 5 ns before the next rising edge.
+it has no budget, nor does the block bound the delay of its tree, which has
+75 buffers of its own in the top (run 014). Since run 014 the top's design
+repair runs with the case analysis lifted, so that it repairs the slew of
+that tree, and 12 of its slew and load buffers stand in it. We measured the
+tree with OpenROAD on the run 014 and run 007 databases, with the case
+analysis left out. At SS ``scan_en`` reaches the last load in the spine
+0.85 ns after the pin, a tile's
+``scan_en`` pin after up to 0.65 ns, and the last flop in a tile 0.41 ns
+after that, about 1.1 ns in all. The tester should therefore switch
+``scan_en`` only with the clocks stopped or at a falling edge of the shift
+clock, which leaves 5 ns before the next rising edge.
 
 In ``func`` the scan ports stay timed at the core clock, because
 ``scan_out`` follows the last flop of its chain and toggles in normal
@@ -555,7 +622,7 @@ Every corner carries 5% on-chip variation, early and late, on cells and
 nets. The kit has one set of extraction rules, and one extraction serves all
 three corners. Sign-off checks setup and hold at all three, in both modes.
 
-.. list-table:: Worst slack in ``func`` in ps, sign-off and flat timing check
+.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check
    :header-rows: 1
 
    * - view
@@ -572,20 +639,34 @@ three corners. Sign-off checks setup and hold at all three, in both modes.
      - +28.7
      - +17.4
      - +8.9
-   * - ``xbar_top`` with tile models (run 012)
+   * - ``xbar_top`` with tile models (run 012, sign-off)
      - +49.0
      - +182.1
      - +255.2
      - +47.4
      - +25.6
      - +14.4
-   * - flat across the hierarchy (run 012)
-     - +36.9
+   * - ``xbar_top`` with tile models (run 014, layout flow)
+     - +47.5
      -
-     - +255.6
-     - +37.1
+     -
+     -
+     -
+     - +10.2
+   * - flat across the hierarchy (run 014)
+     - +39.7
+     -
+     - +287.0
+     - +28.0
      -
      - +10.0
+
+The tile's row is its sign-off (run 007). For the run 014 top the table
+gives the layout flow's own timing after the ECO stage, which checks setup
+at SS and hold at FF only. Its sign-off timing is part of the whole
+sign-off of that run, and the run 012 row is kept beside it. Flat timing of
+run 014 in ``shift`` keeps +723.3 ps of setup at SS and +10.0 ps of hold at
+FF.
 
 Which view to use
 ~~~~~~~~~~~~~~~~~
@@ -631,45 +712,92 @@ relies on the tile's sign-off for those. Inside the tile hold is met by
 repair in both levels works to a 10 ps margin at FF on top of the 5%
 derates, so that sign-off extraction and the few picoseconds that flat
 timing loses inside a block leave hold met. Flat timing
-across the hierarchy keeps +10.0 ps at FF (run 012). A chip flow that derates
+across the hierarchy keeps +10.0 ps at FF (run 014). A chip flow that derates
 more than 5% or adds clock uncertainty inside the block must therefore time
 the block flat, from the netlists and SPEF of both levels.
 
 Cell make-up of the top
 -----------------------
 
-The logic of the top synthesizes to 9,332 cells (run 012), against about
-11,000 planned. In layout it grows to 24,826 placed cells (run 012), with
-1,033 tap cells and the eight tiles beside them. The growth is the port
-buffers, the clock tree and the ``scan_en`` tree, the hold cells, and the
-buffers that repair adds on the spine's long wires.
+The logic of the top synthesizes to 9,332 cells, against about 11,000
+planned. In layout it grows to 17,429 placed cells (run 014), with 5,713 taps
+and endcaps and the eight tiles beside them. The growth is the placement
+and port buffers, the setup and hold repair, the clock tree and the
+``scan_en`` tree.
 
 Cell account by class
 ~~~~~~~~~~~~~~~~~~~~~
 
-The account of these cells by class is given in the run record of the
-closure runs.
+The cell account of the final database sorts every placed cell of the top
+into one class.
+
+.. list-table:: Cells of ``xbar_top`` by class, final layout of run 014
+   :header-rows: 1
+
+   * - class
+     - cells
+     - SLVT
+   * - synthesized flops and logic, root clock gates
+     - 9,208
+     - 6.4%
+   * - scan lockup latches and ``scan_en`` tree
+     - 77
+     - 1.3%
+   * - placement buffers
+     - 4,649
+     - 5.2%
+   * - port buffers
+     - 1,339
+     - 1.2%
+   * - slew and load buffers
+     - 66
+     - 27.3%
+   * - tie copies
+     - 23
+     - 0%
+   * - setup buffers and rebuilt logic
+     - 1,616
+     - 16.3%
+   * - hold buffers
+     - 190
+     - 0%
+   * - clock tree, ``clk`` trunk, ``axil_clk`` delay and enable clocks
+     - 261
+     - 0%
+   * - all cells
+     - 17,429
+     - 6.5%
+   * - taps and endcaps (not counted as cells)
+     - 5,713
+     - 0%
+
+Against run 012 (24,826 cells, 17.6% SLVT), repair no longer buffers nets
+into and over the tiles for coupling noise, which took the slew and load
+buffers from 7,841 to 56 in run 013, and hold repair now mends only the ends
+that miss its margin (189 hold buffers in run 013 instead of 971), as the
+run record "Top rows, repair cells and global-route overflow" describes. In
+run 014 design repair also works on the ``scan_en`` tree, and the slew and
+load buffers number 66.
 
 Open items and known weaknesses
 -------------------------------
 
-The block is not signed off. The whole sign-off of the run 012 top ended
-open, with 28 checks passed and one item of the placement check left, which
-stands in the sign-off's pending list as a fault of the command. OpenROAD's
-``check_placement``, as the command runs it on the top, stops with a vector
-range error (a row index of 563 or more against a table of 107) and gives no
-verdict, in runs 011 and 012. The top has rows only in the spine and the two
-edge strips. In a scratch copy of the command's database, one row a single
-site wide at each missing height was enough for the same command to report
-no violation. The flow's own ``check_placement`` on the final database
-reports none and stands in. The tile passes its whole sign-off (run 007).
+The placement item that was open in runs 011 and 012 is closed. The top now
+has rows at every height, and the sign-off's placement check passes on run
+013, so the sign-off's pending list is empty. The whole sign-off of the run
+013 top is recorded in the README, section Status, and in the run record
+"Top rows, repair cells and global-route overflow". The whole sign-off of
+the run 014 top had not finished when these notes were written, and its
+result is not given here. The tile passes its
+whole sign-off (run 007).
 
 Known weaknesses:
 
 - The block is smaller than planned. By the sign-off's count, buffers and
   ties aside, it holds 100,023 cells (9,327 in the top and 11,337 in each
   tile, run 012) against about 195,000 planned (eight tiles of 23,000 and
-  11,000 in the top). The crosspoint depth is 8, the largest allowed, and
+  11,000 in the top). Runs 013 and 014 changed mostly the top's buffers, which this
+  count leaves aside. The crosspoint depth is 8, the largest allowed, and
   still leaves each tile at 16,628 placed cells (run 007).
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
@@ -678,15 +806,23 @@ Known weaknesses:
   apart from the design by any test, because the four-cycle minimum idle
   threshold or the reset length hides them. The README lists them under
   Open items and known weaknesses.
-- 17.59% of the top's cells are SLVT (run 012), almost all of them repair
-  buffers added on the global and detailed routes. The share is within the
-  specification's limit, and no swap to a higher threshold by slack has been
-  tried. The idle power carries their leakage.
+- The top's global route leaves 987 gcell edges over their adjusted
+  capacity in run 014, and 1,087 after the repair at global route, though
+  detailed routing ends clean. The ECO stage routed 22 nets again and stored
+  no new overflow. The overflow lies in the spine, in the gcell
+  columns under the M7 strap pairs, where the power grid's stacks from the
+  rails take about a third of the horizontal tracks. The run record "Top
+  rows, repair cells and global-route overflow" gives the cause and the
+  change to the spine's grid that would cure it, which has not been made.
+- 6.5% of the top's cells are SLVT (run 014), 589 of them synthesized gates
+  and inverters, 244 placement buffers and 263 setup buffers and rebuilt
+  logic. The share is within the specification's limit. A swap of every
+  cell to the highest threshold that its slack allows was tried in the
+  run 013 layouts and not kept, because setup fell to +27.0 ps. The idle power carries
+  their leakage.
 - The sign-off's DRC checks a sample of windows, 125 of the top's 624 (run
   012) and 36 of the tile's 70 (run 007). Further draws with other seeds,
   one on the top and two on the tile, found no violation either, but
   together they cover an unknown part of each die, and the markers of the
   deck's stock rule classes are not judged. Chip DRC must cover the whole
   block.
-- Flat timing in ``shift`` was last run on the run 011 top, where it passed
-  at SS and FF. Run 012 ran it in ``func`` only.

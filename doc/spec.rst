@@ -33,8 +33,8 @@ memory wrapper.
      - ingress pipeline and credit counters, E0 row-bus registers, eight
        crosspoint buffers, output arbiter, egress skid
    * - ``xbar_top``
-     - planned at 11,000 own cells; 8,790 at synthesis and 20,322 placed
-       with port buffers, repair buffers and taps
+     - planned at 11,000 own cells; 9,332 at synthesis and 17,430 placed
+       with port, repair and hold buffers, besides 5,713 taps (run 013)
      - row-bus repeaters, credit wiring, per-port counters, configuration
        registers, AXI4-Lite slave, idle controllers with the root clock
        gates, reset synchronizers
@@ -345,8 +345,10 @@ Top
 
 The die holds two rows of four tiles. The upper row is placed as drawn and
 the lower row mirrored about the x axis, so every spine edge faces the spine.
-Channels between tiles are at most 12 um wide, and 5.18 um is used: their
-rows are too short for taps, so they hold no logic. The die is
+Channels between tiles are at most 12 um wide, and 5.18 um is used. They
+hold no logic. Their rows, 3 um wide inside the tile halos, and those beside
+the outer tiles carry only taps and fillers, under soft placement
+blockages, so that every height of the core has a row. The die is
 387.07 x 155.52 um.
 
 .. list-table:: Routing layers
