@@ -25,3 +25,16 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 011,2026-12-20,xbar_top,9_eco,9dea221,38.3,0.0,14.4,949,0,2661.7,24562,clock buffer beside each enable register; sign-off FAIL on the routing check time-out alone, placement open (tool)
 012a,2026-12-21,xbar_top,9_eco,75ec816,37.8,0.0,14.5,949,0,2663.3,24584,tile abstract blocked whole below M6 inside a 1 um margin (script not committed); routing check finishes but 296 end-of-line markers at M5 pins a strip
 012,2026-12-21,xbar_top,9_eco,a685608,50.4,0.0,14.4,1326,0,2685.2,24826,pin extensions joined to their pins in the abstract; routing check PASS in 1311 s
+013a,2026-12-21,xbar_top,9_eco,1e565fa,58.6,0.0,13.7,1067,0,2091.0,18199,no noise-cure buffering (script not committed); 1087 edges after repair
+013b,2026-12-21,xbar_top,9_eco,1e565fa,42.8,0.0,16.4,1302,0,2694.0,25011,rows at every height under soft blockages (script not committed); placement check PASS; 1183 after repair
+013c,2026-12-21,xbar_top,9_eco,1e565fa,17.3,0.0,16.9,182,0,,,013a at spine density 0.35 (script not committed); 195 after repair; setup too thin
+013d,2026-12-21,xbar_top,9_eco,1e565fa,41.9,0.0,10.2,1016,0,2034.4,17449,013a with hold repair of missed ends only (script not committed); 1160 after repair
+013e,2026-12-21,xbar_top,9_eco,1e565fa,60.6,0.0,10.5,1263,0,1887.6,15837,013d without the placer's buffers (script not committed); 1348 after repair
+013f,2026-12-21,xbar_top,9_eco,1e565fa,24.6,0.0,10.6,1308,0,,,013e with rows at every height (script not committed); 1139 after repair; setup too thin
+013g,2026-12-21,xbar_top,9_eco,1e565fa,50.6,0.0,10.2,1866,0,,,013f at spine density 0.45 (script not committed); 1771 after repair
+013,2026-12-21,xbar_top,9_eco,5d877ea,44.6,0.0,10.4,987,0,2042.2,17430,rows at every height; no noise cures; hold of missed ends; 1078 edges after repair; sign-off FAIL on electrical alone (scan_en slew 332 ps), placement PASS
+013h,2026-12-21,xbar_top,9_eco,1e565fa,50.2,0.0,10.3,1536,0,,,013 with VDD and VSS M7 straps 5.4 um apart (script not committed); 1944 after repair
+013i,2026-12-21,xbar_top,9_eco,1e565fa,15.4,0.0,10.7,2051,0,2137.7,18046,013 at spine density 0.35 (script not committed); 2066 after repair
+013j,2026-12-21,xbar_top,9_eco,1e565fa,11.0,0.0,10.4,2078,0,2013.4,17286,013 at spine density 0.45 (script not committed); 2554 after repair
+013k,2026-12-21,xbar_top,7_route,1e565fa,3.8,0.0,8.5,1740,0,,,013 with one site of padding on every cell (script not committed); 1635 after repair
+013l,2026-12-21,xbar_top,9_eco,1e565fa,44.6,0.0,10.4,987,0,2042.2,17430,013 with routability-driven placement (script not committed); placed as 013
