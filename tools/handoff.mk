@@ -11,7 +11,9 @@ HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_READ_CORNERS = SS FF
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
-HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain),-dirty)
+# make signoff writes the sign-off's figures into runs/signoff.csv, and
+# that change alone does not make the views differ from the commit.
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- . ':!runs/signoff.csv'),-dirty)
 
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/common.tcl
 HANDOFF_CHECK = checks/handoff_readback.tcl flow/common.tcl
