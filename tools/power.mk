@@ -175,9 +175,10 @@ flat-timing: $(FLAT_RESULTS)
 
 # Each check fails on a bad input: the idle run's power taken from the
 # full-load run, a tile's cell groups without its registers, the top's VDD
-# drop at 1.25 times full load raised by 1% of the supply, a tile layout
-# without its supply nets for the maps, and one flat timing session's setup
-# slack made negative.
+# drop at 1.25 times full load raised by 3% of the supply (so that both
+# levels together are over 3% whatever the layout's own drop), a tile
+# layout without its supply nets for the maps, and one flat timing
+# session's setup slack made negative.
 POWER_BAD = $(POWER_DIR)/bad
 define power_expect_fail
 	@mkdir -p $(POWER_BAD)
@@ -206,7 +207,7 @@ power-bad-inputs: $(call power_done,$(POWER_BLOCK),xbar_tile xbar_top) $(IR_DIR)
 	mkdir -p $(POWER_BAD)/ir/xbar_tile $(POWER_BAD)/ir/xbar_top
 	cp $(IR_DIR)/xbar_tile/*.csv $(IR_DIR)/xbar_tile/scope.txt $(POWER_BAD)/ir/xbar_tile/
 	cp $(IR_DIR)/xbar_top/*.csv $(POWER_BAD)/ir/xbar_top/
-	awk -F, -v OFS=, 'NR > 1 { $$6 = sprintf("%.6f", $$6 - 0.01 * $(POWER_VOLTS)) } 1' $(IR_DIR)/xbar_top/VDD_scaled.csv \
+	awk -F, -v OFS=, 'NR > 1 { $$6 = sprintf("%.6f", $$6 - 0.03 * $(POWER_VOLTS)) } 1' $(IR_DIR)/xbar_top/VDD_scaled.csv \
 	  > $(POWER_BAD)/ir/xbar_top/VDD_scaled.csv
 	$(call power_expect_fail,$(PYTHON) checks/ir_drop.py report --results $(POWER_BAD)/ir --volts $(POWER_VOLTS),ir,^ir both levels VDD FAIL)
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(POWER_TILE_DEF) > $(POWER_BAD)/ir/xbar_tile.def
