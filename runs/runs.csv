@@ -38,3 +38,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 013j,2026-12-21,xbar_top,9_eco,1e565fa,11.0,0.0,10.4,2078,0,2013.4,17286,013 at spine density 0.45 (script not committed); 2554 after repair
 013k,2026-12-21,xbar_top,7_route,1e565fa,3.8,0.0,8.5,1740,0,,,013 with one site of padding on every cell (script not committed); 1635 after repair
 013l,2026-12-21,xbar_top,9_eco,1e565fa,44.6,0.0,10.4,987,0,2042.2,17430,013 with routability-driven placement (script not committed); placed as 013
+014t,2026-12-21,xbar_tile,9_eco,e2f5799,34.3,0.0,10.0,,0,3167.6,16628,tile of run 007 rebuilt bit for bit in the clean make signoff; sign-off PASS (setup +41.9 ps and hold +8.9 ps extracted)
+014,2026-12-21,xbar_top,9_eco,e2f5799,47.5,0.0,10.2,987,0,2040.0,17429,design repair with scan_en free; 1087 edges after repair; clean make signoff: sign-off PASS (setup +72.9 ps and hold +10.0 ps extracted) and own checks PASS

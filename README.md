@@ -11,31 +11,24 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 
 ![xbar_top routed: two rows of four tiles around the spine, lower row mirrored](doc/img/xbar_top_routed.png)
 
-## Status
+## Targets
 
-Both levels are routed to GDS. `xbar_tile` passes the whole sign-off
-(`SIGNOFF PASS`, run 007). `xbar_top` passes 28 checks of its whole
-sign-off (run 012) and ends `SIGNOFF OPEN` on one item: the placement
-check stops inside OpenROAD on this top and gives no verdict. That item
-stands in `signoff/pending` as a fault of the command, with the project's
-stand-in. The block is therefore **not signed off**. The project's own
-checks (scan shift, four-state reset, SLVT share, power ratios, IR drop and
-flat timing) all pass on the final layouts. The RTL is frozen at commit
-`59f02f7`, with the outline below; the freeze was declared at commit
-`f48a68f`. Figures come from the runs named; run 012 was made with the
-scripts of commit `a685608`.
+Measured by run 014: `make signoff` from a fresh clone of commit `e2f5799`,
+with `build/` on an empty folder (run record "Clean sign-off of both
+levels"). The RTL is frozen at commit `59f02f7`, with the outline below.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
-| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +41.9 ps, hold +8.9 ps; top: setup +49.0 ps, hold +14.4 ps; flat across the hierarchy: setup +36.9 ps, hold +10.0 ps | sign-off of each level (runs 007, 012); flat timing (run 012) | met |
+| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +41.9 ps, hold +8.9 ps; top: setup +72.9 ps, hold +10.0 ps; flat across the hierarchy: setup +39.7 ps, hold +10.0 ps | sign-off of each level; flat timing | met |
 | bypass latency | at most 7 cycles | 6 cycles | testbench `latency` run, RTL and netlists | met |
 | throughput, distinct outputs | 512 Gb/s | 512 Gb/s, also at depth 4 | testbench `permutation` run | met |
-| SLVT share | at most 32% | tile 0.41%, top 17.59%, whole block 3.12% | SLVT check, final layouts (run 012) | met |
-| idle power | at most 18% of full load | 7.1% (2.87 of 40.34 mW) | power check, TT, routed netlists (run 012) | met |
-| partial-load power | at most 35% of full load | 28.5% (11.51 of 40.34 mW) | power check (run 012) | met |
-| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.585% + 1.424% = 2.01%, VSS 0.574% + 1.296% = 1.87% | IR-drop check (run 012); sign-off at full load: tile 0.38%, top 1.30% | met |
-| tile size | about 23,000 placed instances | 16,628 placed (11,342 cells synthesized), depth 8 | run 007 | below plan; depth 8 is the nearest |
-| top size | about 11,000 own cells | 9,332 synthesized, 24,826 placed with port, hold and repair buffers | run 012 | |
+| SLVT share | at most 32% | tile 0.41%, top 6.49%, whole block 1.12% | SLVT check, final layouts | met |
+| idle power | at most 18% of full load | 7.1% (2.77 of 38.99 mW) | power check, TT, routed netlists | met |
+| partial-load power | at most 35% of full load | 28.9% (11.28 of 38.99 mW) | power check | met |
+| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.585% + 1.167% = 1.75%, VSS 0.574% + 1.224% = 1.80% | IR-drop check; sign-off at full load: tile 0.38%, top 1.28% | met |
+| die area | at most 5,536 um2 tile, 60,198 um2 top | 5,536 um2 (90.72 x 61.02 um), 60,197 um2 (387.072 x 155.52 um) | sign-off goals | met |
+| tile size | about 23,000 placed instances | 16,628 placed (11,342 cells synthesized), depth 8 | run 007, rebuilt bit for bit | below plan; depth 8 is the nearest |
+| top size | about 11,000 own cells | 9,332 synthesized, 17,429 placed with port, repair and hold buffers, besides 5,713 taps | cell account | |
 
 The crosspoint depth is 8, the largest allowed, because every depth from 4 to
 8 synthesizes well below the planned tile size (run record "First synthesis
@@ -46,70 +39,14 @@ cell counts").
 | `xbar_tile` | 90.72 x 61.02 um | 89.64 x 59.94 um |
 | `xbar_top` | 387.072 x 155.52 um | 385.992 x 154.44 um |
 
-## Open items and known weaknesses
+Power at TT on the routed netlists, with each tile's own activity from the
+testbench runs, in mW (run 014, `build/power/block_9_eco/report/summary.txt`):
 
-The pending list (`signoff/pending`) holds one item of the top's sign-off,
-a fault of the command rather than of the design: `placement`, item
-`legal`. OpenROAD's `check_placement`, as the command runs it, stops with a
-vector range error and no verdict. The top has rows only in the spine and
-the edge strips, and the command fails on rows that do not cover every
-height of the core: in a scratch copy with one row a single site wide at
-each missing height, the same command found no violation. The flow's own
-`check_placement` on the final database stands in.
-
-The routing check's rule pass, pending until run 011 because it did not
-finish in 90 minutes, now passes. The tile's abstract view had kept every
-tile shape as an obstruction; it now blocks M1 to M5 whole inside a 1 um
-margin (run record "Top with a coarse tile abstract").
-
-Known weaknesses:
-
-- Mutant survivors. Three that the sign-off's mutant runs left alive
-  cannot be told apart from the design by any test, because the four-cycle
-  minimum idle threshold or the reset length hides them: the tile's idle
-  status without its E0 term (`xbar_tile.sv`, line 165) and the egress idle
-  flag without its counter event (`xbar_egress.sv`, line 109), since a flit
-  in E0 or an event was in the repeater or in the skid the cycle before and
-  restarts the idle count, and a credit pulse register without its reset
-  (`xbar_xpbuf.sv`, line 89), which loads 0 from the idle arbiter within a
-  cycle of any reset. A fourth, the I0 load enable without its empty term
-  (`xbar_ingress.sv`, line 86), survived the tile's run 007 and led to the
-  exact intake count in the testbench's credit audit. The testbench on a
-  copy of the RTL with that one line changed now fails, and the RTL passes.
-- The design's assertions are checked from the end of the first reset. A
-  netlist simulation starts its flops at random, and the tiles, which run as
-  RTL there, would see that state before the reset reaches them.
-- The SLVT cells of the top (18% of its own cells) are almost all repair
-  buffers added on the global and detailed routes. The share is within the
-  limit, and no Vt swap by slack has been tried to lower it.
-
-## Building and testing
-
-The sign-off command `signoff` is installed on the build machine and is the
-project's sign-off; the limits it holds each level to are in `signoff/`.
-The synthesis, layout, simulation and equivalence tools are named, with their
-versions and the steps each runs, in [tools/README.rst](tools/README.rst).
-Other tools: Verilator, OpenROAD, KLayout and its Python module (for the
-IR-drop maps), Python 3 with pytest, and rumur for the protocol models.
-
-The test command, which CI runs:
-
-    make ci
-
-It runs the sign-off's function checks (lock, design, testbench, coverage,
-mutants) at both levels, the reference model against the RTL, the line-rate
-run at depth 4, the tile's flow through global placement with its floorplan
-check, the equivalence of the placed tile netlist with the RTL, and the early
-sign-off of the placed tile and of the synthesized top.
-
-`make signoff` builds every level from a clean checkout to GDS, runs the
-whole sign-off of the tile and then of the top, and runs the project's own
-checks. It takes a few hours of machine time and runs outside CI.
-
-Other targets: `make bench` (the testbench in Verilator and in the
-simulator), `make model` (protocol models), `make synth`, `make layout-tile`,
-`make layout-top`, `make layout-pictures`, `make checks`, `make power`,
-`make ir-drop`, `make ir-maps`, `make flat-timing`, `make handoff`.
+| run | tiles | top | block | internal | switching | leakage | clock tree | registers | logic | of full load |
+|---|---|---|---|---|---|---|---|---|---|---|
+| full load | 31.18 | 7.81 | 38.99 | 24.73 | 14.19 | 0.07 | 8.86 | 21.07 | 9.07 | 100% |
+| partial (two ports at 25%) | 7.67 | 3.61 | 11.28 | 8.07 | 3.15 | 0.07 | 3.68 | 6.72 | 0.89 | 28.9% (limit 35%) |
+| idle | 0.08 | 2.69 | 2.77 | 2.05 | 0.65 | 0.07 | 0.93 | 1.77 | 0.08 | 7.1% (limit 18%) |
 
 ## Hand-off views
 
@@ -139,6 +76,83 @@ and on a misspelt port.
 | worst slack of the read-back | `make handoff` | `build/handoff/readback.txt` |
 | power reports by workload, level and cell group | `make power` | `build/power/block_9_eco/report/` |
 | IR-drop maps and their worst spots | `make ir-maps` | `build/power/ir_9_eco/maps/` |
+
+## Status
+
+Both levels are signed off. Run 014, one `make signoff` from a fresh clone
+of commit `e2f5799`, gave `SIGNOFF PASS` for `xbar_tile` (27 checks passed)
+and for `xbar_top` (29 checks passed), with the outline goals in force, and
+the project's own checks passed: scan shift through all 32 chains,
+four-state reset at RTL, synthesis and layout, SLVT share, power ratios, IR
+drop and flat timing. Release 1.0 has not been made yet.
+
+## Open items and known weaknesses
+
+No item is open: the pending list (`signoff/pending`) is empty. Known
+weaknesses:
+
+- Global-route overflow. The top's global route still finds 987 gcell edges
+  over their adjusted capacity, and 1,087 after repair, though detailed
+  routing ends clean. They lie in the spine under the M7 strap pairs, where
+  the power grid's stacks from every rail take M4 and M6 tracks (run record
+  "Top rows, repair cells and global-route overflow").
+- The sign-off's DRC checks a sample of windows: 125 of the top's 624 and 36
+  of the tile's 70. Further draws on earlier layouts found nothing, but
+  chip DRC must cover the whole block.
+- Mutant survivors. Three that the sign-off's mutant runs left alive
+  cannot be told apart from the design by any test, because the four-cycle
+  minimum idle threshold or the reset length hides them: the tile's idle
+  status without its E0 term (`xbar_tile.sv`, line 165) and the egress idle
+  flag without its counter event (`xbar_egress.sv`, line 109), since a flit
+  in E0 or an event was in the repeater or in the skid the cycle before and
+  restarts the idle count, and a credit pulse register without its reset
+  (`xbar_xpbuf.sv`, line 89), which loads 0 from the idle arbiter within a
+  cycle of any reset. A fourth, the I0 load enable without its empty term
+  (`xbar_ingress.sv`, line 86), survived the tile's run 007 and led to the
+  exact intake count in the testbench's credit audit. The testbench on a
+  copy of the RTL with that one line changed now fails, and the RTL passes.
+- The design's assertions are checked from the end of the first reset. A
+  netlist simulation starts its flops at random, and the tiles, which run as
+  RTL there, would see that state before the reset reaches them.
+- For an output budget, the layout tool takes the early arrival at its
+  reference register and the sign-off the late one, so the flow times the
+  output ports about 30 ps tighter than the sign-off does (top: +47.5 ps in the
+  flow, +72.9 ps at sign-off). The hand-off SDC writes each budget as a
+  plain number from the sign-off's reading, which is optimistic by the
+  reference register's early-to-late spread (34 ps on the tile at SS).
+- The hand-off's TT views are written but not read back.
+- The block is smaller than planned: 100,023 cells by the sign-off's count
+  (buffers and ties aside) against about 195,000, because every crosspoint
+  depth from 4 to 8 synthesizes well below the planned tile size.
+
+## Building and testing
+
+The sign-off command `signoff` is installed on the build machine and is the
+project's sign-off; the limits it holds each level to are in `signoff/`.
+The synthesis, layout, simulation and equivalence tools are named, with their
+versions and the steps each runs, in [tools/README.rst](tools/README.rst).
+Other tools: Verilator, OpenROAD, KLayout and its Python module (for the
+IR-drop maps), Python 3 with pytest, and rumur for the protocol models.
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the sign-off's function checks (lock, design, testbench, coverage,
+mutants) at both levels, the reference model against the RTL, the line-rate
+run at depth 4, the tile's flow through global placement with its floorplan
+check, the equivalence of the placed tile netlist with the RTL, and the early
+sign-off of the placed tile and of the synthesized top.
+
+`make signoff` builds every level from a clean checkout to GDS, runs the
+whole sign-off of the tile and then of the top with their figures recorded
+in `runs/signoff.csv`, and runs the project's own checks. It took 75
+minutes on the build machine (run 014) and runs outside CI.
+
+Other targets: `make bench` (the testbench in Verilator and in the
+simulator), `make model` (protocol models), `make synth`, `make layout-tile`,
+`make layout-top`, `make layout-pictures`, `make checks`, `make power`,
+`make ir-drop`, `make ir-maps`, `make flat-timing`, `make handoff`.
 
 ## Repository
 
