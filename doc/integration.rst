@@ -222,8 +222,9 @@ We read the propagated clock latency with OpenROAD on the final databases
 of run 014 (top) and run 007 (tile), with the wires as the layout flow
 extracts them and the ``func`` constraints. Each figure is midway between the
 early and the late arrival under the 5% derates, as sign-off takes it. On
-run 012 the sign-off's clocks check, with a separate extraction, gave mean
-arrivals within 3 ps of ours. It has not been compared on runs 013 and 014.
+run 014 the sign-off's clocks check, with its own extraction, gave mean
+arrivals of 430, 325 and 264 ps for ``clk`` at SS, TT and FF, 6 to 7 ps
+above ours, and of 447, 330 and 260 ps for ``axil_clk``.
 
 .. list-table:: Clock latency in ps, runs 014 (top) and 007 (tile)
    :header-rows: 1
@@ -460,9 +461,8 @@ These figures come from the project's IR-drop check on run 014. At full
 load the top drops 6.53 mV on VDD and 6.85 mV on VSS, and the tile 3.28 and
 3.21 mV (on the tile of run 007). The worst VDD spot of the top lies in the
 spine beside tile 1, and the worst VSS spot at the supply pins of tile 0.
-The IR check of the sign-off at full load read 1.30% for the top in run 012
-and 0.38% for the tile in run 007. Its reading on run 014 is part of the
-whole sign-off of that run.
+The IR check of the sign-off at full load read 1.28% for the top in run 014
+and 0.38% for the tile in runs 007 and 014.
 
 Power by workload
 -----------------
@@ -639,13 +639,13 @@ three corners. Sign-off checks setup and hold at all three, in both modes.
      - +28.7
      - +17.4
      - +8.9
-   * - ``xbar_top`` with tile models (run 012, sign-off)
-     - +49.0
-     - +182.1
-     - +255.2
-     - +47.4
-     - +25.6
-     - +14.4
+   * - ``xbar_top`` with tile models (run 014, sign-off)
+     - +72.9
+     - +218.8
+     - +286.2
+     - +29.0
+     - +18.5
+     - +10.0
    * - ``xbar_top`` with tile models (run 014, layout flow)
      - +47.5
      -
@@ -661,11 +661,11 @@ three corners. Sign-off checks setup and hold at all three, in both modes.
      -
      - +10.0
 
-The tile's row is its sign-off (run 007). For the run 014 top the table
-gives the layout flow's own timing after the ECO stage, which checks setup
-at SS and hold at FF only. Its sign-off timing is part of the whole
-sign-off of that run, and the run 012 row is kept beside it. Flat timing of
-run 014 in ``shift`` keeps +723.3 ps of setup at SS and +10.0 ps of hold at
+The tile's row is its sign-off (run 007, the same in run 014). For the
+run 014 top the table gives both the sign-off and the layout flow's own
+timing after the ECO stage, which checks setup at SS and hold at FF only.
+The flow reads output ports about 30 ps tighter than the sign-off. Flat
+timing of run 014 in ``shift`` keeps +723.3 ps of setup at SS and +10.0 ps of hold at
 FF.
 
 Which view to use
@@ -782,22 +782,21 @@ load buffers number 66.
 Open items and known weaknesses
 -------------------------------
 
-The placement item that was open in runs 011 and 012 is closed. The top now
-has rows at every height, and the sign-off's placement check passes on run
-013, so the sign-off's pending list is empty. The whole sign-off of the run
-013 top is recorded in the README, section Status, and in the run record
-"Top rows, repair cells and global-route overflow". The whole sign-off of
-the run 014 top had not finished when these notes were written, and its
-result is not given here. The tile passes its
-whole sign-off (run 007).
+Both levels are signed off. One ``make signoff`` from a fresh clone (run
+014) gave ``SIGNOFF PASS`` for the tile and for the top, with the outline
+goals in force, and the project's own checks passed. Its figures are in the
+README, section Targets, and in the run record "Clean sign-off of both
+levels". The placement item that was open in runs 011 and 012 is closed,
+because the top now has rows at every height, and the sign-off's pending
+list is empty. Release 1.0 has not been made yet.
 
 Known weaknesses:
 
 - The block is smaller than planned. By the sign-off's count, buffers and
   ties aside, it holds 100,023 cells (9,327 in the top and 11,337 in each
-  tile, run 012) against about 195,000 planned (eight tiles of 23,000 and
-  11,000 in the top). Runs 013 and 014 changed mostly the top's buffers, which this
-  count leaves aside. The crosspoint depth is 8, the largest allowed, and
+  tile, runs 012 and 014) against about 195,000 planned (eight tiles of
+  23,000 and 11,000 in the top). Runs 013 and 014 changed mostly the top's
+  buffers, which this count leaves aside. The crosspoint depth is 8, the largest allowed, and
   still leaves each tile at 16,628 placed cells (run 007).
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
