@@ -345,10 +345,11 @@ Top
 
 The die holds two rows of four tiles. The upper row is placed as drawn and
 the lower row mirrored about the x axis, so every spine edge faces the spine.
-Channels between tiles are at most 12 um wide, and 5.18 um is used. They
-hold no logic. Their rows, 3 um wide inside the tile halos, and those beside
-the outer tiles carry only taps and fillers, under soft placement
-blockages, so that every height of the core has a row. The die is
+Channels between tiles are at most 12 um wide, and 5.18 um is used. Their
+rows, 3 um wide inside the tile halos, and those beside the outer tiles lie
+under soft placement blockages, so that every height of the core has a row
+while the logic stays in the spine. They carry taps and fillers, and only
+where legalization needs room a spine cell (two inverters in run 014). The die is
 387.07 x 155.52 um.
 
 .. list-table:: Routing layers

@@ -23,10 +23,10 @@ set core_margin 0.54
 set die_margin(xbar_top) 4.32
 set tile_halo 1.08
 
-# Channels take no logic, so they are kept narrow. Their rows, 3 um wide
-# inside the tile halos, hold only taps and fillers. The spine is sized for
-# its east-west wires at this share of the M4 and M6 tracks: at half the
-# tracks its global route overflowed.
+# Channels take no logic but where legalization needs room, so they are
+# kept narrow. Their rows, 3 um wide inside the tile halos, hold taps and
+# fillers. The spine is sized for its east-west wires at this share of the
+# M4 and M6 tracks: at half the tracks its global route overflowed.
 set channel_width(xbar_top) 5.184
 set spine_track_use(xbar_top) 0.4
 set tap_cell TAPCELL_ASAP7_75t_R

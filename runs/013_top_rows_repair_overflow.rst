@@ -29,8 +29,11 @@ tree stage::
     [ERROR DPL-0033] detailed placement checks failed during check placement.
 
 The blockages are therefore soft. Global placement keeps the spine's
-cells out of them, and fillers fill them after routing. No logic cell
-stands in a channel in run 013. No M7 strap falls in a channel, so an M3
+cells out of them, and fillers fill them after routing. A soft blockage
+still lets legalization use its rows, and in run 013 (and 014) two of the
+spine's inverters stand in the channel between tiles 1 and 2, one at the
+spine's edge and one 16 um up the channel, near the clock trunk's midpoint
+buffer; every other row there holds only taps and fillers. No M7 strap falls in a channel, so an M3
 pair down the middle of each gap between tiles joins the rails of these
 rows to those of the spine and the edge strips.
 
