@@ -248,3 +248,21 @@ load, against 3%.
 .. image:: img/014_ir_xbar_tile_VSS.png
 .. image:: img/014_ir_xbar_top_VDD.png
 .. image:: img/014_ir_xbar_top_VSS.png
+
+Release bars
+------------
+
+In the same clone, after ``make signoff`` and ``make handoff``, we ran
+``signoff run --release`` on each level, the tile first. Both ended
+``SIGNOFF PASS``: the tile with 28 checks passed and the top with 30, the
+record check now comparing each run's figures with those that ``make
+signoff`` had just written into ``runs/signoff.csv``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These runs were made on commit ``e2f5799`` as a check of the release bars.
+They are not release 1.0, which is to be made from a fresh clone of its own
+release commit.
