@@ -9,7 +9,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_STAGE = 9_eco
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_READ_CORNERS = SS FF
+HANDOFF_READ_CORNERS = SS TT FF
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 # make signoff writes the sign-off's figures into runs/signoff.csv, and
 # that change alone does not make the views differ from the commit.
