@@ -690,7 +690,7 @@ its final database into ``build/handoff/<level>/``:
 
 A manifest beside the two folders lists every file with its checksum, the
 stage it comes from and the commit. Before writing it, the target reads the
-views back alone and times both levels in both modes at SS and FF.
+views back alone and times both levels in both modes at SS, TT and FF.
 
 The hand-off constraints are written from the final database, and the chip
 should take them rather than the committed ones, which need the sign-off
@@ -788,7 +788,8 @@ goals in force, and the project's own checks passed. Its figures are in the
 README, section Targets, and in the run record "Clean sign-off of both
 levels". The placement item that was open in runs 011 and 012 is closed,
 because the top now has rows at every height, and the sign-off's pending
-list is empty. Release 1.0 has not been made yet.
+list is empty. Release 1.0 is tagged ``v1.0``, and the run record
+"Release 1.0" gives its release run.
 
 Known weaknesses:
 

@@ -16,6 +16,11 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 Measured by run 014: `make signoff` from a fresh clone of commit `e2f5799`,
 with `build/` on an empty folder (run record "Clean sign-off of both
 levels"). The RTL is frozen at commit `59f02f7`, with the outline below.
+Release 1.0 is the commit tagged `v1.0`. Since run 014 only documents,
+comments and the hand-off read-back have changed, and the layout flow
+repeats exactly at its fixed thread count, so the release run is expected
+to give these same verdicts and figures. Its record, "Release 1.0",
+compares them.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
@@ -60,7 +65,7 @@ integration notes, section Which view to use, describe the views.
 
 Before the manifest is written, each level is read back alone (netlist, the
 kit's Liberty, the tile's hand-off Liberty for the top, SPEF and SDC) and
-timed in both modes at SS and FF, one session each. A read that names a
+timed in both modes at SS, TT and FF, one session each. A read that names a
 missing object, an error, an unconstrained endpoint or any other gap that
 `check_setup` reports, and a negative slack all fail the target.
 `make handoff-bad-inputs` shows it failing on a late output delay removed
@@ -84,7 +89,13 @@ of commit `e2f5799`, gave `SIGNOFF PASS` for `xbar_tile` (27 checks passed)
 and for `xbar_top` (29 checks passed), with the outline goals in force, and
 the project's own checks passed: scan shift through all 32 chains,
 four-state reset at RTL, synthesis and layout, SLVT share, power ratios, IR
-drop and flat timing. Release 1.0 has not been made yet.
+drop and flat timing.
+
+Release 1.0 is tagged `v1.0`. Its release run starts from a fresh clone of
+that commit with `build/` on an empty folder, and runs `make signoff`, then
+`signoff run --release` at each level, then `make handoff`. The expected
+verdicts are `SIGNOFF PASS` at both levels in every step, with the figures
+of run 014. The run record "Release 1.0" gives what the run gave.
 
 ## Open items and known weaknesses
 
@@ -120,7 +131,6 @@ weaknesses:
   flow, +72.9 ps at sign-off). The hand-off SDC writes each budget as a
   plain number from the sign-off's reading, which is optimistic by the
   reference register's early-to-late spread (34 ps on the tile at SS).
-- The hand-off's TT views are written but not read back.
 - The block is smaller than planned: 100,023 cells by the sign-off's count
   (buffers and ties aside) against about 195,000, because every crosspoint
   depth from 4 to 8 synthesizes well below the planned tile size.
