@@ -812,8 +812,12 @@ Known weaknesses:
   no new overflow. The overflow lies in the spine, in the gcell
   columns under the M7 strap pairs, where the power grid's stacks from the
   rails take about a third of the horizontal tracks. The run record "Top
-  rows, repair cells and global-route overflow" gives the cause and the
-  change to the spine's grid that would cure it, which has not been made.
+  rows, repair cells and global-route overflow" gives the cause. A trial
+  of the spine grid it proposes, with stacks from the rails only every few
+  microns (run record "Spine supply stacks and global-route overflow"),
+  left 49 edges after a full global route, but dropped 2.5% on VDD at full
+  load in the lower edge strip and the channel rows, over the top's 1.8%
+  share, and is not in the design.
 - 6.5% of the top's cells are SLVT (run 014), 589 of them synthesized gates
   and inverters, 244 placement buffers and 263 setup buffers and rebuilt
   logic. The share is within the specification's limit. A swap of every

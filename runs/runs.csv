@@ -22,7 +22,7 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 008,2026-12-20,xbar_top,9_eco,a4d32ed,22.9,0.0,13.8,1294,0,,,first top back end (stages of af377c5 before its sign-off fixes); sign-off failed structure crossings gatesim clocks ir
 009,2026-12-20,xbar_top,9_eco,d0f7714,26.8,0.0,13.3,1261,0,2677.8,24835,M8 at 6.25 um; enable registers at their gates; sign-off failed placement (tool) routing (time-out) drc (V6) record
 010,2026-12-20,xbar_top,9_eco,8123f58,34.2,0.0,14.1,1002,0,2663.1,24597,V6 cut pitch in the spine; sign-off stopped after clocks failed (enable register clock slew 72 ps)
-011,2026-12-20,xbar_top,9_eco,9dea221,38.3,0.0,14.4,949,0,2661.7,24562,clock buffer beside each enable register; sign-off FAIL on the routing check time-out alone, placement open (tool)
+011,2026-12-20,xbar_top,9_eco,9dea221,38.3,0.0,14.4,949,0,2661.7,24562,"clock buffer beside each enable register; sign-off FAIL on the routing check time-out alone, placement open (tool)"
 012a,2026-12-21,xbar_top,9_eco,75ec816,37.8,0.0,14.5,949,0,2663.3,24584,tile abstract blocked whole below M6 inside a 1 um margin (script not committed); routing check finishes but 296 end-of-line markers at M5 pins a strip
 012,2026-12-21,xbar_top,9_eco,a685608,50.4,0.0,14.4,1326,0,2685.2,24826,pin extensions joined to their pins in the abstract; routing check PASS in 1311 s
 013a,2026-12-21,xbar_top,9_eco,1e565fa,58.6,0.0,13.7,1067,0,2091.0,18199,no noise-cure buffering (script not committed); 1087 edges after repair
@@ -32,7 +32,7 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 013e,2026-12-21,xbar_top,9_eco,1e565fa,60.6,0.0,10.5,1263,0,1887.6,15837,013d without the placer's buffers (script not committed); 1348 after repair
 013f,2026-12-21,xbar_top,9_eco,1e565fa,24.6,0.0,10.6,1308,0,,,013e with rows at every height (script not committed); 1139 after repair; setup too thin
 013g,2026-12-21,xbar_top,9_eco,1e565fa,50.6,0.0,10.2,1866,0,,,013f at spine density 0.45 (script not committed); 1771 after repair
-013,2026-12-21,xbar_top,9_eco,5d877ea,44.6,0.0,10.4,987,0,2042.2,17430,rows at every height; no noise cures; hold of missed ends; 1078 edges after repair; sign-off FAIL on electrical alone (scan_en slew 332 ps), placement PASS
+013,2026-12-21,xbar_top,9_eco,5d877ea,44.6,0.0,10.4,987,0,2042.2,17430,"rows at every height; no noise cures; hold of missed ends; 1078 edges after repair; sign-off FAIL on electrical alone (scan_en slew 332 ps), placement PASS"
 013h,2026-12-21,xbar_top,9_eco,1e565fa,50.2,0.0,10.3,1536,0,,,013 with VDD and VSS M7 straps 5.4 um apart (script not committed); 1944 after repair
 013i,2026-12-21,xbar_top,9_eco,1e565fa,15.4,0.0,10.7,2051,0,2137.7,18046,013 at spine density 0.35 (script not committed); 2066 after repair
 013j,2026-12-21,xbar_top,9_eco,1e565fa,11.0,0.0,10.4,2078,0,2013.4,17286,013 at spine density 0.45 (script not committed); 2554 after repair
@@ -40,3 +40,13 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 013l,2026-12-21,xbar_top,9_eco,1e565fa,44.6,0.0,10.4,987,0,2042.2,17430,013 with routability-driven placement (script not committed); placed as 013
 014t,2026-12-21,xbar_tile,9_eco,e2f5799,34.3,0.0,10.0,,0,3167.6,16628,tile of run 007 rebuilt bit for bit in the clean make signoff; sign-off PASS (setup +41.9 ps and hold +8.9 ps extracted)
 014,2026-12-21,xbar_top,9_eco,e2f5799,47.5,0.0,10.2,987,0,2040.0,17429,design repair with scan_en free; 1087 edges after repair; clean make signoff: sign-off PASS (setup +72.9 ps and hold +10.0 ps extracted) and own checks PASS
+016a,2026-12-21,xbar_top,7_route,74eb42a,,,,987,,,,014 with one full global route after the repair (script not committed); 1225 edges after it
+016b,2026-12-21,xbar_top,7_route,74eb42a,36.9,0.0,9.5,650,,,,sparse spine stacks through M3 and M4 pieces (script not committed); 1204 edges after repair
+016c,2026-12-21,xbar_top,7_route,74eb42a,,,,650,,,,016b with one full global route after the repair (script not committed); 620 edges after it
+016d,2026-12-21,xbar_top,7_route,74eb42a,57.8,0.0,6.8,663,,,,016b at top density 0.45 (script not committed); 360 edges after repair
+016e,2026-12-21,xbar_top,7_route,74eb42a,-32.1,,6.9,692,,,,016b at top density 0.40 (script not committed); 416 edges after repair
+016f,2026-12-21,xbar_top,7_route,74eb42a,10.1,0.0,4.3,743,,,,016b at top density 0.35 (script not committed); 2008 edges after repair
+016g,2026-12-21,xbar_top,7_route,74eb42a,69.2,0.0,10.0,73,,,,016b at density 0.5 in global placement only (script not committed); 203 edges after repair
+016h,2026-12-21,xbar_top,7_route,74eb42a,46.2,0.0,9.5,538,,,,016b at top density 0.55 (script not committed); 1419 edges after repair
+016i,2026-12-21,xbar_top,9_eco,74eb42a,10.4,0.0,10.2,661,0,,,016b at top density 0.5 (script not committed); 854 edges after repair
+016,2026-12-21,xbar_top,9_eco,74eb42a,20.9,0.0,10.3,661,0,2008.9,17068,016i with one full global route after the repair (script not committed); 854 edges after repair and 49 after the full route; sign-off IR FAIL (VDD 2.51% at full load); setup +54.4 ps and hold +6.1 ps extracted

@@ -106,7 +106,11 @@ weaknesses:
   over their adjusted capacity, and 1,087 after repair, though detailed
   routing ends clean. They lie in the spine under the M7 strap pairs, where
   the power grid's stacks from every rail take M4 and M6 tracks (run record
-  "Top rows, repair cells and global-route overflow").
+  "Top rows, repair cells and global-route overflow"). A trial grid with
+  stacks only every few microns left 49 edges after a full global route,
+  but dropped 2.5% on VDD in the lower edge strip, over the top's 1.8%
+  share, and is not in the design (run record "Spine supply stacks and
+  global-route overflow").
 - The sign-off's DRC checks a sample of windows: 125 of the top's 624 and 36
   of the tile's 70. Further draws on earlier layouts found nothing, but
   chip DRC must cover the whole block.
