@@ -788,11 +788,22 @@ goals in force, and the project's own checks passed. Its figures are in the
 README, section Targets, and in the run record "Clean sign-off of both
 levels". The placement item that was open in runs 011 and 012 is closed,
 because the top now has rows at every height, and the sign-off's pending
-list is empty. Release 1.0 is tagged ``v1.0``, and the run record
-"Release 1.0" gives its release run.
+list is empty. Release 1.0 is commit ``74eb42a``, tagged ``v1.0``. Its
+release run, from a fresh clone, gave ``SIGNOFF PASS`` at both levels in
+``make signoff`` and with ``--release``, passed the project's own checks
+and the hand-off read-back, and repeated run 014's figures (run record
+"Release 1.0").
 
 Known weaknesses:
 
+- 64 buffers drive nothing: 32 in the top and four in each tile, 5.2 um2
+  in all. They were buffers on the scan-out nets: in the tile, synthesis
+  drove the scan outputs, which the RTL ties low, through them, and in the
+  top the placer had buffered the nets from the tiles' scan outputs to the
+  top's ports. The scan stitch rewired those nets to the chain ends and
+  left these buffers without a load. Each still loads its input net by one
+  pin, which the hand-off SPEF and Liberty include. The read-back's
+  parasitic annotation lists them as drivers without parasitics.
 - The block is smaller than planned. By the sign-off's count, buffers and
   ties aside, it holds 100,023 cells (9,327 in the top and 11,337 in each
   tile, runs 012 and 014) against about 195,000 planned (eight tiles of

@@ -40,6 +40,8 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 013l,2026-12-21,xbar_top,9_eco,1e565fa,44.6,0.0,10.4,987,0,2042.2,17430,013 with routability-driven placement (script not committed); placed as 013
 014t,2026-12-21,xbar_tile,9_eco,e2f5799,34.3,0.0,10.0,,0,3167.6,16628,tile of run 007 rebuilt bit for bit in the clean make signoff; sign-off PASS (setup +41.9 ps and hold +8.9 ps extracted)
 014,2026-12-21,xbar_top,9_eco,e2f5799,47.5,0.0,10.2,987,0,2040.0,17429,design repair with scan_en free; 1087 edges after repair; clean make signoff: sign-off PASS (setup +72.9 ps and hold +10.0 ps extracted) and own checks PASS
+015t,2026-12-21,xbar_tile,9_eco,74eb42a,34.3,0.0,10.0,,0,3167.6,16628,release 1.0 run from a fresh clone: sign-off PASS (setup +41.9 ps and hold +8.9 ps extracted) and PASS with --release
+015,2026-12-21,xbar_top,9_eco,74eb42a,47.5,0.0,10.2,987,0,2040.0,17429,release 1.0 run from a fresh clone: 1087 edges after repair; sign-off PASS (setup +72.9 ps and hold +10.0 ps extracted) and PASS with --release; own checks and hand-off read-back PASS
 016a,2026-12-21,xbar_top,7_route,74eb42a,,,,987,,,,014 with one full global route after the repair (script not committed); 1225 edges after it
 016b,2026-12-21,xbar_top,7_route,74eb42a,36.9,0.0,9.5,650,,,,sparse spine stacks through M3 and M4 pieces (script not committed); 1204 edges after repair
 016c,2026-12-21,xbar_top,7_route,74eb42a,,,,650,,,,016b with one full global route after the repair (script not committed); 620 edges after it

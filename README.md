@@ -16,11 +16,9 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 Measured by run 014: `make signoff` from a fresh clone of commit `e2f5799`,
 with `build/` on an empty folder (run record "Clean sign-off of both
 levels"). The RTL is frozen at commit `59f02f7`, with the outline below.
-Release 1.0 is the commit tagged `v1.0`. Since run 014 only documents,
-comments and the hand-off read-back have changed, and the layout flow
-repeats exactly at its fixed thread count, so the release run is expected
-to give these same verdicts and figures. Its record, "Release 1.0",
-compares them.
+Release 1.0 is commit `74eb42a`, tagged `v1.0`. Its release run (run 015,
+run record "Release 1.0") gave every verdict and figure below again,
+unchanged.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
@@ -45,7 +43,8 @@ cell counts").
 | `xbar_top` | 387.072 x 155.52 um | 385.992 x 154.44 um |
 
 Power at TT on the routed netlists, with each tile's own activity from the
-testbench runs, in mW (run 014, `build/power/block_9_eco/report/summary.txt`):
+testbench runs, in mW (run 014, and the same in the release run;
+`build/power/block_9_eco/report/summary.txt`):
 
 | run | tiles | top | block | internal | switching | leakage | clock tree | registers | logic | of full load |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -91,11 +90,13 @@ the project's own checks passed: scan shift through all 32 chains,
 four-state reset at RTL, synthesis and layout, SLVT share, power ratios, IR
 drop and flat timing.
 
-Release 1.0 is tagged `v1.0`. Its release run starts from a fresh clone of
-that commit with `build/` on an empty folder, and runs `make signoff`, then
-`signoff run --release` at each level, then `make handoff`. The expected
-verdicts are `SIGNOFF PASS` at both levels in every step, with the figures
-of run 014. The run record "Release 1.0" gives what the run gave.
+Release 1.0 is commit `74eb42a`, tagged `v1.0`. Its release run started
+from a fresh clone of that commit with `build/` on an empty folder, and ran
+`make signoff`, then `signoff run --release` at each level, then `make
+handoff`. Every step passed: `SIGNOFF PASS` for `xbar_tile` (27 checks, 28
+with `--release`) and for `xbar_top` (29 checks, 30 with `--release`), the
+project's own checks, and the hand-off read-back at SS, TT and FF, with the
+figures of run 014 (run record "Release 1.0").
 
 ## Open items and known weaknesses
 
@@ -135,6 +136,13 @@ weaknesses:
   flow, +72.9 ps at sign-off). The hand-off SDC writes each budget as a
   plain number from the sign-off's reading, which is optimistic by the
   reference register's early-to-late spread (34 ps on the tile at SS).
+- 64 buffers drive nothing, 32 in the top and four in each tile (5.2 um2
+  in all). They were buffers on the scan-out nets: in the tile, synthesis
+  drove the scan outputs, which the RTL ties low, through them, and in the
+  top the placer had buffered the nets from the tiles' scan outputs to the
+  top's ports. The scan stitch rewired those nets to the chain ends and
+  left these buffers without a load. They were found after the release
+  run, from its hand-off read-back, whose parasitic annotation lists them.
 - The block is smaller than planned: 100,023 cells by the sign-off's count
   (buffers and ties aside) against about 195,000, because every crosspoint
   depth from 4 to 8 synthesizes well below the planned tile size.
