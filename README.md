@@ -13,12 +13,12 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 
 ## Targets
 
-Measured by run 014: `make signoff` from a fresh clone of commit `e2f5799`,
-with `build/` on an empty folder (run record "Clean sign-off of both
-levels"). The RTL is frozen at commit `59f02f7`, with the outline below.
-Release 1.0 is commit `74eb42a`, tagged `v1.0`. Its release run (run 015,
-run record "Release 1.0") gave every verdict and figure below again,
-unchanged.
+Measured by the release run of release 1.0 (run 015): `make signoff` from
+a fresh clone of commit `74eb42a`, tagged `v1.0`, with `build/` on an
+empty folder (run record "Release 1.0"). Run 014, from a fresh clone of
+commit `e2f5799`, had given the same verdicts and figures (run record
+"Clean sign-off of both levels"). The RTL is frozen at commit `59f02f7`,
+with the outline below.
 
 | target | limit | measured | where | state |
 |---|---|---|---|---|
