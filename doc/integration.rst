@@ -836,8 +836,9 @@ Known weaknesses:
   run 013 layouts and not kept, because setup fell to +27.0 ps. The idle power carries
   their leakage.
 - The sign-off's DRC checks a sample of windows, 125 of the top's 624 (run
-  012) and 36 of the tile's 70 (run 007). Further draws with other seeds,
-  one on the top and two on the tile, found no violation either, but
+  012) and 36 of the tile's 70 (run 007), and as many on the release
+  layouts. Further draws with other seeds, one on the top and two on the
+  tile, and one of each on the release layouts, found no violation either, but
   together they cover an unknown part of each die, and the markers of the
   deck's stock rule classes are not judged. Chip DRC must cover the whole
   block.

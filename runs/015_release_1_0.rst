@@ -77,7 +77,9 @@ The last lines of each step::
     SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The DRC check ran on 36 of the tile's 70 windows and 125 of the top's 624
-in every run, as in run 014.
+in every run, as in run 014. After the release run, one more draw of each
+(``signoff run --only drc --seed 4``, on the release clone's layouts) also
+passed, on as many windows, some of which may repeat the first draw's.
 
 Own checks
 ----------

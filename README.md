@@ -113,8 +113,9 @@ weaknesses:
   share, and is not in the design (run record "Spine supply stacks and
   global-route overflow").
 - The sign-off's DRC checks a sample of windows: 125 of the top's 624 and 36
-  of the tile's 70. Further draws on earlier layouts found nothing, but
-  chip DRC must cover the whole block.
+  of the tile's 70. Further draws on earlier layouts, and one more on the
+  release layouts (seed 4), found nothing, but chip DRC must cover the
+  whole block.
 - Mutant survivors. Three that the sign-off's mutant runs left alive
   cannot be told apart from the design by any test, because the four-cycle
   minimum idle threshold or the reset length hides them: the tile's idle
