@@ -82,11 +82,12 @@ model:
 # tile first, since the top's check of levels reads its verdict) with its
 # figures recorded, the project's own checks (scan shift, four-state reset,
 # SLVT share, power ratios and reports, IR drop and its maps, and flat
-# timing), the top's views for chip integration, and the top's cell account
-# and congestion map. Outside CI; it takes hours.
+# timing), the top's views for chip integration, the top's cell account, the
+# tile's check for load-free cells and the congestion map. Outside CI; it takes
+# hours.
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-xbar-tile
 	$(MAKE) signoff-xbar-top
 	$(MAKE) checks power ir-drop ir-maps flat-timing
-	$(MAKE) layout-abstract-top layout-cell-account layout-congestion-map
+	$(MAKE) layout-abstract-top layout-cell-account layout-load-free-tile layout-congestion-map

@@ -130,6 +130,12 @@ if {[llength $ambiguous] > 0} {
   error "cell account: [llength $ambiguous] instances match several classes: [lrange $ambiguous 0 9]"
 }
 
+# No cell may stand without a load.
+set load_free [lmap inst [load_free_cells] {string cat [$inst getName] " " [[$inst getMaster] getName]}]
+if {[llength $load_free] > 0} {
+  error "cell account: [llength $load_free] cells drive no load: [lrange $load_free 0 9]"
+}
+
 # class table
 set report_file $reports_dir/cell_account.txt
 set out [open $report_file.new w]

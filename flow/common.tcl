@@ -294,3 +294,67 @@ proc report_placement_groups {stage groups} {
   }
   close $out
 }
+
+# Cells none of whose outputs reach a load (an input pin or a port). Taps,
+# endcaps and fillers have no signal output and are left out by their type;
+# any other cell without one is listed too, since nothing should stand there.
+proc load_free_cells {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+      continue
+    }
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        set loaded 1
+        break
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          set loaded 1
+          break
+        }
+      }
+      if {$loaded} {
+        break
+      }
+    }
+    if {!$loaded} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Removal until none is left, since a driver whose only load goes becomes
+# load-free in turn. Nets left with no pin go too.
+proc remove_load_free_cells {} {
+  set removed {}
+  while {[llength [set cells [load_free_cells]]] > 0} {
+    foreach inst $cells {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      lappend removed "[$inst getName] [[$inst getMaster] getName]"
+      odb::dbInst_destroy $inst
+      foreach net [lsort -unique $nets] {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  return $removed
+}

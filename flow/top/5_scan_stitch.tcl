@@ -107,6 +107,13 @@ foreach entry $entries {
 close $report
 puts "scan stitch: $chains segments of [expr {$flop_count / $chains}] to [expr {($flop_count + $chains - 1) / $chains}] flops, $lockups lockup latches"
 
+# The old drivers of the scan outputs, which the chains replaced
+set removed [remove_load_free_cells]
+set out [open $reports_dir/5_scan_stitch_removed.txt w]
+puts $out [join $removed \n]
+close $out
+puts "scan stitch: [llength $removed] load-free cells removed"
+
 set buffers [build_scan_enable_tree]
 check_supply_pins
 
