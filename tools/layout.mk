@@ -241,6 +241,40 @@ layout-cell-account-bad-input: $(TOP_DIR)/9_eco.odb
 	  || { tail -n 5 $(CELL_ACCOUNT_BAD)/cell_account.log; echo "layout-cell-account-bad-input: the account failed for another reason"; exit 1; }
 	@echo "layout-cell-account-bad-input: the account stopped on the renamed cell"
 
+# No cell of the final tile may drive nothing. The top's cell account holds
+# the top to the same rule.
+$(TILE_DIR)/reports/load_free.txt: $(TILE_DIR)/9_eco.odb $(call hashed,flow/load_free.tcl flow/common.tcl)
+	set -o pipefail; DESIGN=xbar_tile RESULTS_DIR=$(TILE_DIR) THREADS=1 DATABASE=$(TILE_DIR)/9_eco.odb REPORT=$@ \
+	  $(LAYPNR) -threads 1 -exit flow/load_free.tcl 2>&1 | tee $(TILE_DIR)/logs/load_free.log
+.PHONY: layout-load-free-tile layout-load-free-bad-input
+layout-load-free-tile: $(TILE_DIR)/reports/load_free.txt
+
+# Both checks must stop on a copy of the final database with one buffer
+# added that drives nothing.
+LOAD_FREE_BAD ?= build/checks/load_free_bad
+layout-load-free-bad-input: $(TILE_DIR)/9_eco.odb $(TOP_DIR)/9_eco.odb
+	rm -rf $(LOAD_FREE_BAD)
+	mkdir -p $(LOAD_FREE_BAD)/xbar_tile $(LOAD_FREE_BAD)/xbar_top/reports
+	DESIGN=xbar_tile RESULTS_DIR=$(LOAD_FREE_BAD)/xbar_tile THREADS=1 SOURCE_DB=$(TILE_DIR)/9_eco.odb \
+	  TARGET_DB=$(LOAD_FREE_BAD)/xbar_tile/9_eco.odb $(LAYPNR) -threads 1 -exit flow/load_free_bad_input.tcl \
+	  > $(LOAD_FREE_BAD)/xbar_tile/add.log 2>&1
+	@if DESIGN=xbar_tile RESULTS_DIR=$(LOAD_FREE_BAD)/xbar_tile THREADS=1 DATABASE=$(LOAD_FREE_BAD)/xbar_tile/9_eco.odb \
+	    REPORT=$(LOAD_FREE_BAD)/xbar_tile/load_free.txt $(LAYPNR) -threads 1 -exit flow/load_free.tcl \
+	    > $(LOAD_FREE_BAD)/xbar_tile/load_free.log 2>&1; then \
+	  echo "layout-load-free-bad-input: the tile check passed a load-free buffer"; exit 1; fi
+	@grep -E 'load-free cells: 1 in ' $(LOAD_FREE_BAD)/xbar_tile/load_free.log \
+	  || { tail -n 5 $(LOAD_FREE_BAD)/xbar_tile/load_free.log; echo "layout-load-free-bad-input: the tile check failed for another reason"; exit 1; }
+	for stage in $(CELL_ACCOUNT_STAGES); do ln -s $(abspath $(TOP_DIR))/$$stage.odb $(LOAD_FREE_BAD)/xbar_top/; done
+	DESIGN=xbar_top RESULTS_DIR=$(LOAD_FREE_BAD)/xbar_top THREADS=1 SOURCE_DB=$(TOP_DIR)/9_eco.odb \
+	  TARGET_DB=$(LOAD_FREE_BAD)/xbar_top/9_eco.odb BLOCK_LEFS=$(ABSTRACT_DIR)/xbar_tile.lef \
+	  $(LAYPNR) -threads 1 -exit flow/load_free_bad_input.tcl > $(LOAD_FREE_BAD)/xbar_top/add.log 2>&1
+	@if DESIGN=xbar_top RESULTS_DIR=$(LOAD_FREE_BAD)/xbar_top THREADS=1 $(LAYPNR) -threads 1 -exit flow/cell_account.tcl \
+	    > $(LOAD_FREE_BAD)/xbar_top/cell_account.log 2>&1; then \
+	  echo "layout-load-free-bad-input: the cell account passed a load-free buffer"; exit 1; fi
+	@grep -E 'cell account: 1 cells drive no load: hold999999 ' $(LOAD_FREE_BAD)/xbar_top/cell_account.log \
+	  || { tail -n 5 $(LOAD_FREE_BAD)/xbar_top/cell_account.log; echo "layout-load-free-bad-input: the cell account failed for another reason"; exit 1; }
+	@echo "layout-load-free-bad-input: both checks stopped on the added buffer"
+
 # Map of the top's overflowed gcell edges after repair at global route, over
 # the placement density, drawn by openroad
 $(TOP_DIR)/reports/7_repaired_congestion.png: $(TOP_DIR)/7_route.odb $(call hashed,flow/congestion_map.tcl)
