@@ -133,7 +133,7 @@ if {[llength $ambiguous] > 0} {
 # No cell may stand without a load.
 set load_free [lmap inst [load_free_cells] {string cat [$inst getName] " " [[$inst getMaster] getName]}]
 if {[llength $load_free] > 0} {
-  error "cell account: [llength $load_free] cells drive no load: [lrange $load_free 0 9]"
+  error "cell account: [llength $load_free] cells drive no load: [join [lrange $load_free 0 9] {, }]"
 }
 
 # class table
