@@ -35,8 +35,10 @@ set clock_max_slew 50
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# further options of hold repair, from a level's repair hook
+# further options of hold repair, and of setup repair at global route,
+# from a level's repair hook
 set hold_options {}
+set route_setup_options {}
 set setup_margin 10
 
 # routing

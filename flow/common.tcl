@@ -8,6 +8,16 @@ set vt_tags {R L SL}
 set site_name asap7sc7p5t
 set row_height 0.27
 
+# A setting that a trial may take from the environment. Its default is the
+# design, and a trial's record names the values it was run with.
+proc flow_setting {name default} {
+  if {[info exists ::env($name)]} {
+    puts "setting: $name = $::env($name), in place of $default"
+    return $::env($name)
+  }
+  return $default
+}
+
 # run
 set design $::env(DESIGN)
 set results_dir $::env(RESULTS_DIR)
@@ -61,6 +71,14 @@ set m8_strap_spacing 1.0
 # columns, 50 um apart, along M8. M8 carries nothing else, and at a quarter
 # of the pitch the drop fell to 1.03% (1.45% at half).
 set m8_strap_pitch 6.25
+# The spine's rails reach M7 through a stack every spine_stack_pitch along
+# each M7 strap, and through an M3 strap in between (0: a stack on every
+# rail). The pitch is derived in the specification, section Power grid. The
+# stacks stand at the same heights under every strap: a stagger from strap
+# to strap left no gcell row free of them and overflowed far more.
+set spine_stack_pitch [flow_setting SPINE_STACK_PITCH 5.4]
+set spine_stack_stagger [flow_setting SPINE_STACK_STAGGER 0]
+set spine_strap_keepout [flow_setting SPINE_STRAP_KEEPOUT 1]
 set m9_strap_width 1.6
 set m9_strap_spacing 1.0
 set bump_pitch 50.0
@@ -84,6 +102,10 @@ set placement_groups(xbar_top) {
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set place_density 0.60
+
+# The spine's cells share its tracks with the east-west wires that cross it.
+# Its density is derived in the specification, section Power grid.
+set spine_place_density [flow_setting SPINE_PLACE_DENSITY 0.60]
 
 # scan
 set scan_chains(xbar_tile) 4

@@ -9,9 +9,10 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $::env(DEF)
 
-# Each gcell edge over its adjusted capacity is a marker of the report.
+# The report marks each gcell whose use passes its adjusted capacity, once
+# for each direction. The runs table and the records count the same markers.
 set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(REPORT)]
-puts "congestion map: [$category getMarkerCount] overflowed gcell edges"
+puts "congestion map: [$category getMarkerCount] overflowed gcells"
 gui::select_marker_category $category
 
 gui::set_display_controls "Layers/*" visible false

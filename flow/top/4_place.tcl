@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 
 load_stage 3_scan_swap
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $spine_place_density
 
 set figures [report_stage_timing 4_place]
 puts "place: [format {wns %.1f ps, tns %.1f ps, hold %.1f ps} {*}[dict values $figures]]"

@@ -118,7 +118,7 @@ set buffers [build_scan_enable_tree]
 check_supply_pins
 
 # Placement again with the chains wired.
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $spine_place_density
 
 report_constraints 5_scan_stitch
 set figures [report_stage_timing 5_scan_stitch]

@@ -20,7 +20,7 @@ puts "global route: $figures"
 
 global_route -start_incremental
 repair_limits
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/7_repaired_congestion.rpt
