@@ -196,10 +196,12 @@ layout-ci-top: layout-top-placed
 doc/img/xbar_tile_placed.png: flow/picture.tcl $(TILE_DIR)/5_scan_stitch.odb
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/5_scan_stitch.def IMAGE=$@ $(OPENROAD) -no_init -exit -threads $(LAYOUT_THREADS) flow/picture.tcl
-doc/img/xbar_top_placed.png: flow/picture.tcl $(TOP_DIR)/5_scan_stitch.odb
+# The top's placed picture shows the spine's cells by their density, since
+# each is a fraction of a pixel at this scale.
+doc/img/xbar_top_placed.png: flow/density_picture.tcl $(TOP_DIR)/5_scan_stitch.odb
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/5_scan_stitch.def IMAGE=$@ BLOCK_LEFS=$(ABSTRACT_DIR)/xbar_tile.lef \
-	  $(OPENROAD) -no_init -exit -threads $(LAYOUT_THREADS) flow/picture.tcl
+	  $(OPENROAD) -gui -no_init -threads $(LAYOUT_THREADS) flow/density_picture.tcl
 doc/img/xbar_top_routed.png: flow/picture.tcl $(TOP_DIR)/9_eco.odb
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/9_eco.def IMAGE=$@ BLOCK_LEFS=$(ABSTRACT_DIR)/xbar_tile.lef \

@@ -5,3 +5,8 @@
 # it had padded about 750 of them.
 set_signoff_parts -noise_cures 0
 set hold_options {-hold_missed_only}
+# At global route, setup repair mends only the paths that the routes show
+# to fail. Sizing every cell together there resized about 2,500 cells and
+# moved others, and the incremental route of their nets overflowed about
+# twenty times as many gcells as the route before it (run 017).
+set route_setup_options [flow_setting ROUTE_SETUP_OPTIONS {-few_cells -skip_cell_moves}]
