@@ -85,6 +85,36 @@ def substitute_slvt(args):
     print(f"bad input: {wanted} of {len(logic)} cells moved to SLVT in {args.out}")
 
 
+def optimistic_outputs(args):
+    """Moves every output delay of a hand-off SDC to its optimistic side: -max counted back from the reference
+    register's late clock arrival and -min from its early one."""
+    text = Path(args.sdc).read_text()
+    spreads = {}
+    for clock, late, early in re.findall(r"(?m)^#\s+(\S+): \S+, late (-?[\d.]+) ps, early (-?[\d.]+) ps$", text):
+        spreads[clock] = float(late) - float(early)
+    if not spreads:
+        raise ValueError(f"{args.sdc} names no reference register")
+    lines = []
+    moved = 0
+    for line in text.splitlines():
+        match = re.match(r"set_output_delay (-?[\d.]+) -clock \[get_clocks \{([^}]*)\}\] (.*)$", line)
+        if match:
+            value, clock, rest = match.groups()
+            side = re.search(r"-(max|min)\b", rest)
+            if clock not in spreads or not side:
+                raise ValueError(f"no reference register or side for: {line}")
+            shift = -spreads[clock] if side.group(1) == "max" else spreads[clock]
+            line = f"set_output_delay {float(value) + shift:.4f} -clock [get_clocks {{{clock}}}] {rest}"
+            moved += 1
+        lines.append(line)
+    if not moved:
+        raise ValueError(f"{args.sdc} has no output delay")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"bad input: {moved} output delays moved to their optimistic side in {args.out} "
+          f"({', '.join(f'{clock} by {spread:.1f} ps' for clock, spread in spreads.items())})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -101,12 +131,17 @@ def main():
     slvt.add_argument("--lef", action="append", required=True)
     slvt.add_argument("--share", type=float, required=True, help="share to exceed, in percent")
     slvt.add_argument("--out", required=True)
+    optimistic = commands.add_parser("optimistic-outputs")
+    optimistic.add_argument("--sdc", required=True, help="a hand-off SDC")
+    optimistic.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
         if args.command == "break-chain":
             break_chain(args)
         elif args.command == "close-gate":
             close_gate(args)
+        elif args.command == "optimistic-outputs":
+            optimistic_outputs(args)
         else:
             substitute_slvt(args)
     except (OSError, ValueError, netlist.NetlistError, scan_shift.ChainError) as error:

@@ -64,6 +64,76 @@ foreach line [split $gaps \n] {
   }
 }
 
+# Worst slack of each port group, on paths from its inputs or to its
+# outputs. Every port but the clocks must be in exactly one group.
+set table [open $::env(HANDOFF_GROUPS)]
+set rows [split [read $table] \n]
+close $table
+set members [dict create]
+set group_lines {}
+foreach row $rows {
+  if {[string trim $row] eq "" || [string index $row 0] eq "#"} {
+    continue
+  }
+  if {[llength [split $row \t]] != 4} {
+    lappend failures "port groups: cannot read the line: $row"
+    continue
+  }
+  lassign [split $row \t] level group direction patterns
+  if {$level ne $design} {
+    continue
+  }
+  if {$direction ni {input output}} {
+    lappend failures "port groups: $group has direction $direction"
+    continue
+  }
+  set ports [get_ports -quiet $patterns -filter "direction == $direction"]
+  if {![llength $ports]} {
+    lappend failures "port groups: $group matches no $direction port"
+    continue
+  }
+  foreach port $ports {
+    dict lappend members [get_full_name $port] $group
+  }
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  set worst [dict create]
+  foreach {side check} {max setup min hold} {
+    puts "Port group $group, $check, paths $option its ports"
+    report_checks -path_delay $side $option $ports -digits 1
+    foreach end [find_timing_paths -path_delay $side $option $ports -group_path_count 1] {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {![dict exists $worst $check] || $slack < [dict get $worst $check]} {
+        dict set worst $check $slack
+      }
+    }
+  }
+  set slacks {}
+  foreach check {setup hold} {
+    if {[dict exists $worst $check]} {
+      lappend slacks [format %.2f [dict get $worst $check]]
+    } else {
+      lappend slacks none
+    }
+  }
+  lappend group_lines [join [list $design $mode $corner $group $direction [llength $ports] {*}$slacks] \t]
+}
+if {![llength $group_lines]} {
+  lappend failures "port groups: none for $design"
+}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_full_name $port]
+  if {![dict exists $members $name]} {
+    lappend failures "port groups: $name is in no group"
+  } elseif {[llength [dict get $members $name]] > 1} {
+    lappend failures "port groups: $name is in [join [dict get $members $name] { and }]"
+  }
+}
+set out [open $::env(HANDOFF_GROUP_FIGURES) w]
+foreach line $group_lines {
+  puts $out $line
+}
+close $out
+
 set figures [open $::env(HANDOFF_FIGURES) w]
 puts $figures [format "%s\t%s\t%s\t%.1f\t%.1f" $design $mode $corner $setup $hold]
 close $figures
