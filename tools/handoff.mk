@@ -16,7 +16,8 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- . ':!runs/signoff.csv'),-dirty)
 
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/common.tcl
-HANDOFF_CHECK = checks/handoff_readback.tcl flow/common.tcl
+HANDOFF_GROUP_TABLE = checks/port_groups.tsv
+HANDOFF_CHECK = checks/handoff_readback.tcl flow/common.tcl $(HANDOFF_GROUP_TABLE)
 
 # The top is read with the tile's hand-off views.
 HANDOFF_TILE = $(HANDOFF_DIR)/xbar_tile
@@ -66,16 +67,19 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DI
 	  HANDOFF_SDC_DIR=constraints HANDOFF_WORK=$(HANDOFF_DIR)/work \
 	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)/$$*.log
 
-# Read-back of the views alone, into MODE_CORNER figures; a file is kept
-# only if its session passed.
-$(HANDOFF_DIR)/readback/$(1)_%.txt: $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_BLOCK_VIEWS_$(1)) $(call hashed,$(HANDOFF_CHECK))
+# Read-back of the views alone, into MODE_CORNER figures, the whole level's
+# and each port group's; files are kept only if their session passed.
+$(HANDOFF_DIR)/readback/$(1)_%.txt $(HANDOFF_DIR)/readback/$(1)_%.groups.tsv: $$(HANDOFF_VIEWS_$(1)) \
+    $(HANDOFF_BLOCK_VIEWS_$(1)) $(call hashed,$(HANDOFF_CHECK))
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)/readback
-	rm -f $$@ $$@.new
+	rm -f $(HANDOFF_DIR)/readback/$(1)_$$*.txt* $(HANDOFF_DIR)/readback/$(1)_$$*.groups.tsv*
 	set -o pipefail; env DESIGN=$(1) RESULTS_DIR=$(HANDOFF_LOGS)/readback THREADS=$(HANDOFF_THREADS) $(HANDOFF_BLOCKS_$(1)) \
 	  HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) HANDOFF_MODE=$$(word 1,$$(subst _, ,$$*)) HANDOFF_CORNER=$$(word 2,$$(subst _, ,$$*)) \
-	  HANDOFF_READ_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$*.sdc HANDOFF_FIGURES=$$@.new \
+	  HANDOFF_READ_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$*.sdc HANDOFF_FIGURES=$(HANDOFF_DIR)/readback/$(1)_$$*.txt.new \
+	  HANDOFF_GROUPS=$(HANDOFF_GROUP_TABLE) HANDOFF_GROUP_FIGURES=$(HANDOFF_DIR)/readback/$(1)_$$*.groups.tsv.new \
 	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit checks/handoff_readback.tcl 2>&1 | tee $(HANDOFF_LOGS)/readback/$(1)_$$*.log
-	mv $$@.new $$@
+	mv $(HANDOFF_DIR)/readback/$(1)_$$*.groups.tsv.new $(HANDOFF_DIR)/readback/$(1)_$$*.groups.tsv
+	mv $(HANDOFF_DIR)/readback/$(1)_$$*.txt.new $(HANDOFF_DIR)/readback/$(1)_$$*.txt
 endef
 $(eval $(call handoff_level,xbar_tile,$(ABSTRACT_DIR)))
 $(eval $(call handoff_level,xbar_top,$(TOP_ABSTRACT_DIR)))
@@ -88,12 +92,28 @@ $(HANDOFF_DIR)/readback.txt: $(HANDOFF_READBACK)
 	test `wc -l < $@.new` -eq `expr 1 + $(words $^)`
 	mv $@.new $@
 
+# Worst slack of each port group in the read-back against the sign-off's
+# own figures, at SS and FF in both modes
+HANDOFF_SIGNOFF_DIR ?= build/signoff
+HANDOFF_COMPARE_CORNERS = SS FF
+HANDOFF_COMPARE = checks/handoff_slack.py
+HANDOFF_GROUP_FIGURES = $(foreach level,xbar_tile xbar_top,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_DIR)/readback/$(level)_$(mode)_$(corner).groups.tsv)))
+
+$(HANDOFF_DIR)/port_slack.tsv: $(HANDOFF_GROUP_FIGURES) $(call hashed,$(HANDOFF_COMPARE) $(HANDOFF_GROUP_TABLE)) \
+    $(wildcard $(HANDOFF_SIGNOFF_DIR)/xbar_*_full/report.json $(HANDOFF_SIGNOFF_DIR)/xbar_*_full/timing/*/*/*.tsv)
+	rm -f $@ $@.new
+	$(PYTHON) $(HANDOFF_COMPARE) --groups $(HANDOFF_GROUP_TABLE) --signoff $(HANDOFF_SIGNOFF_DIR) \
+	  --levels xbar_tile xbar_top --modes $(HANDOFF_MODES) --corners $(HANDOFF_COMPARE_CORNERS) --out $@.new \
+	  $(HANDOFF_GROUP_FIGURES)
+	mv $@.new $@
+
 # The manifest is written on every call, so that it names the checkout at
 # hand.
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/readback.txt
+handoff: $(HANDOFF_DIR)/readback.txt $(HANDOFF_DIR)/port_slack.tsv
 	cd $(HANDOFF_DIR) && { printf 'file\tsha256\tbytes\tstage\tcommit\n'; \
-	  find xbar_tile xbar_top readback.txt -type f | LC_ALL=C sort | while read -r file; do \
+	  find xbar_tile xbar_top readback.txt port_slack.tsv -type f | LC_ALL=C sort | while read -r file; do \
 	    printf '%s\t%s\t%s\t%s\t%s\n' "$$file" "$$(sha256sum "$$file" | cut -d ' ' -f 1)" "$$(stat -c %s "$$file")" \
 	      $(HANDOFF_STAGE) $(HANDOFF_COMMIT); \
 	  done; } > manifest.tsv.new
@@ -106,7 +126,8 @@ HANDOFF_BAD = $(HANDOFF_DIR)/bad
 define handoff_expect_fail
 	@if env DESIGN=xbar_tile RESULTS_DIR=$(HANDOFF_BAD) THREADS=$(HANDOFF_THREADS) \
 	    HANDOFF_VIEWS=$(HANDOFF_TILE) HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_READ_SDC=$(HANDOFF_BAD)/$(1).sdc \
-	    HANDOFF_FIGURES=$(HANDOFF_BAD)/$(1).txt $(LAYPNR) -threads $(HANDOFF_THREADS) -exit checks/handoff_readback.tcl \
+	    HANDOFF_FIGURES=$(HANDOFF_BAD)/$(1).txt HANDOFF_GROUPS=$(HANDOFF_GROUP_TABLE) HANDOFF_GROUP_FIGURES=$(HANDOFF_BAD)/$(1).groups.tsv \
+	    $(LAYPNR) -threads $(HANDOFF_THREADS) -exit checks/handoff_readback.tcl \
 	    > $(HANDOFF_BAD)/$(1).log 2>&1; then \
 	  tail -n 3 $(HANDOFF_BAD)/$(1).log; echo "handoff-bad-inputs: $(1) passed a bad input"; exit 1; fi
 	@grep -E '$(2)' $(HANDOFF_BAD)/$(1).log \
@@ -124,3 +145,36 @@ handoff-bad-inputs: $(HANDOFF_VIEWS_xbar_tile) $(call hashed,$(HANDOFF_CHECK))
 	! cmp -s $(HANDOFF_TILE)/xbar_tile_func_SS.sdc $(HANDOFF_BAD)/bad_port.sdc
 	$(call handoff_expect_fail,bad_port,^handoff read-back FAIL: read_sdc .*not found)
 	@echo "handoff-bad-inputs: the read-back failed on both bad inputs"
+
+# The slack comparison fails on a bad input: the tile's func SS constraints
+# with every output delay on its optimistic side, -max counted back from the
+# reference register's late clock arrival and -min from its early one. Only
+# failures on output groups count, so the hand-off's own constraints are
+# compared first and must fail none.
+HANDOFF_BAD_BUDGETS = $(HANDOFF_DIR)/bad_budgets
+HANDOFF_BAD_COMPARE = $(PYTHON) $(HANDOFF_COMPARE) --groups $(HANDOFF_GROUP_TABLE) --signoff $(HANDOFF_SIGNOFF_DIR) \
+  --levels xbar_tile --modes func --corners SS
+
+.PHONY: handoff-bad-budgets
+handoff-bad-budgets: $(HANDOFF_VIEWS_xbar_tile) $(HANDOFF_DIR)/readback/xbar_tile_func_SS.groups.tsv \
+    $(call hashed,$(HANDOFF_CHECK) $(HANDOFF_COMPARE) checks/bad_inputs.py)
+	rm -rf $(HANDOFF_BAD_BUDGETS)
+	mkdir -p $(HANDOFF_BAD_BUDGETS)
+	$(HANDOFF_BAD_COMPARE) --out $(HANDOFF_BAD_BUDGETS)/good.tsv $(HANDOFF_DIR)/readback/xbar_tile_func_SS.groups.tsv \
+	  > $(HANDOFF_BAD_BUDGETS)/good.log 2>&1 || true
+	test -s $(HANDOFF_BAD_BUDGETS)/good.tsv
+	! grep -E '^handoff-slack FAIL: .* \(output\) ' $(HANDOFF_BAD_BUDGETS)/good.log
+	$(PYTHON) checks/bad_inputs.py optimistic-outputs --sdc $(HANDOFF_TILE)/xbar_tile_func_SS.sdc \
+	  --out $(HANDOFF_BAD_BUDGETS)/xbar_tile_func_SS.sdc
+	env DESIGN=xbar_tile RESULTS_DIR=$(HANDOFF_BAD_BUDGETS) THREADS=$(HANDOFF_THREADS) \
+	  HANDOFF_VIEWS=$(HANDOFF_TILE) HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_READ_SDC=$(HANDOFF_BAD_BUDGETS)/xbar_tile_func_SS.sdc \
+	  HANDOFF_FIGURES=$(HANDOFF_BAD_BUDGETS)/xbar_tile_func_SS.txt HANDOFF_GROUPS=$(HANDOFF_GROUP_TABLE) \
+	  HANDOFF_GROUP_FIGURES=$(HANDOFF_BAD_BUDGETS)/xbar_tile_func_SS.groups.tsv \
+	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit checks/handoff_readback.tcl > $(HANDOFF_BAD_BUDGETS)/readback.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_BAD_BUDGETS)/readback.log; echo "handoff-bad-budgets: the read-back of the bad input failed"; exit 1; }
+	@if $(HANDOFF_BAD_COMPARE) --out $(HANDOFF_BAD_BUDGETS)/port_slack.tsv $(HANDOFF_BAD_BUDGETS)/xbar_tile_func_SS.groups.tsv \
+	    > $(HANDOFF_BAD_BUDGETS)/compare.log 2>&1; then \
+	  cat $(HANDOFF_BAD_BUDGETS)/compare.log; echo "handoff-bad-budgets: the comparison passed a bad input"; exit 1; fi
+	@grep -E '^handoff-slack FAIL: xbar_tile func SS \S+ \(output\) ' $(HANDOFF_BAD_BUDGETS)/compare.log \
+	  || { tail -n 5 $(HANDOFF_BAD_BUDGETS)/compare.log; echo "handoff-bad-budgets: the comparison failed for another reason"; exit 1; }
+	@echo "handoff-bad-budgets: the comparison failed on output delays on their optimistic side"
