@@ -690,7 +690,9 @@ its final database into ``build/handoff/<level>/``:
 
 A manifest beside the two folders lists every file with its checksum, the
 stage it comes from and the commit. Before writing it, the target reads the
-views back alone and times both levels in both modes at SS, TT and FF.
+views back alone, times both levels in both modes at SS, TT and FF, and
+compares the worst slack of each port group with the sign-off's (section
+Hand-off against sign-off).
 
 The hand-off constraints are written from the final database, and the chip
 should take them rather than the committed ones, which need the sign-off
@@ -702,6 +704,286 @@ differs by corner, the constraints are written for each mode at each corner.
 They name only ports and clocks, which lets the same files apply to the
 Liberty models and to the netlists, and each exception carries its reason as
 a comment.
+
+Port budgets in the hand-off constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A committed budget counts from the clock arrival at one reference register,
+the register nearest the mean arrival of its clock at that corner. Under the
+5% derates that register has an early and a late arrival, and a plain number
+can carry only one of them. Each hand-off delay takes the one that makes its
+own check tighter.
+
+.. list-table:: Reference arrival taken by each kind of port delay
+   :header-rows: 1
+
+   * - delay
+     - the timer uses it as
+     - arrival taken
+     - plain number
+   * - input, ``-max``
+     - data arrival for setup
+     - late
+     - budget + late arrival
+   * - input, ``-min``
+     - data arrival for hold
+     - early
+     - budget + early arrival
+   * - output, ``-max``
+     - setup requirement
+     - early
+     - budget - early arrival
+   * - output, ``-min``
+     - hold requirement
+     - late
+     - budget - late arrival
+
+An input delay is a data arrival, so a later one is harder on setup and an
+earlier one on hold. An output delay is counted back from the reference
+arrival, which stands for the clock at the capturing register outside the
+block. The setup requirement is that arrival plus the period less the
+``-max`` delay, and the early arrival brings it forward. The hold requirement
+is that arrival less the ``-min`` delay, and the late arrival pushes it back.
+When the timer reads the committed constraints, it also credits clock
+reconvergence between the launching register and the reference register
+(5.6 ps on the ``tile_idle`` path below, run 015), and a plain number gets
+no such credit. Up to
+release 1.0 the output delays took the late arrival for ``-max`` and the early
+one for ``-min``, which made every output budget optimistic by the reference
+register's early-to-late spread.
+
+Each hand-off SDC lists its reference registers with both arrivals in its
+header. On the tile at SS the reference is
+``g_xp[7].u_xpbuf.u_mem.g_entry[5].stored[46]``, which the clock reaches at
+178.4 ps early and 212.3 ps late. The ``tile_idle`` output has a budget of
+500 ps, and its worst setup path, from ``u_ingress.credit[5]``, reaches the
+port at 608.2 ps. With 30 ps of setup uncertainty the slack works out as
+follows.
+
+.. list-table:: ``tile_idle`` setup at SS in ``func``, read-back of the release 1.0 databases (run 015)
+   :header-rows: 1
+
+   * - constraints
+     - output delay
+     - required time
+     - slack
+   * - hand-off up to release 1.0, late arrival
+     - 500 - 212.3 = 287.7 ps
+     - 1000 - 30 - 287.7 = 682.3 ps
+     - +74.1 ps
+   * - hand-off now, early arrival
+     - 500 - 178.4 = 321.6 ps
+     - 1000 - 30 - 321.6 = 648.4 ps
+     - +40.2 ps
+   * - sign-off of release 1.0, committed constraints
+     -
+     -
+     - +80.6 ps
+
+On the hold side the ``-min`` delay of 0 ps now counts back from the late
+arrival, and the worst hold path to the status outputs, to ``stat_pkt_out``,
+drops from +163.1 to +129.2 ps (run 015). The input delays are as before: the
+``credit_in`` ports take 650 + 212.3 = 862.3 ps for setup and 0 + 178.4 ps for
+hold.
+
+Hand-off against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back reports the worst setup and hold slack of every port group, on
+the paths from the group's inputs or to its outputs. ``make handoff``
+compares them with the sign-off's own figures in both modes at SS and FF, and
+it fails where the read-back's slack is larger than the sign-off's, or where
+a group has a figure on one side only. The groups follow from the port names
+as below, and every port but the clocks must fall in exactly one.
+
+.. list-table:: Port groups of the comparison
+   :header-rows: 1
+
+   * - level
+     - group
+     - ports
+   * - both
+     - ``stream_in``, ``stream_out``
+     - inputs and outputs named ``s_axis_*`` or ``m_axis_*``
+   * - both
+     - ``scan_in``, ``scan_out``
+     - ``scan_in*`` and ``scan_en``, and ``scan_out*``
+   * - both
+     - ``reset``
+     - ``rst_n``, and at the top ``axil_rst_n``
+   * - ``xbar_tile``
+     - ``rowbus_in``, ``rowbus_out``
+     - ``rb_in_*``, ``rb_out_*``
+   * - ``xbar_tile``
+     - ``credit_in``, ``credit_out``
+     - ``credit_in*``, ``credit_out*``
+   * - ``xbar_tile``
+     - ``config``
+     - ``cfg_*`` and ``port_id*``
+   * - ``xbar_tile``
+     - ``status``
+     - ``stat_*`` and ``tile_idle``
+   * - ``xbar_top``
+     - ``axil_in``, ``axil_out``
+     - inputs and outputs named ``s_axil_*``
+
+The sign-off lists the worst path of each endpoint with its startpoint. For
+an output group that gives the ports' own slack. For an input group it gives
+the worst of the endpoints whose worst path starts in the group, so a path
+from the group that ends where a worse path from a register also ends is not
+counted, and the sign-off's figure can be looser than the group's true worst.
+A group with no path on either side is listed as "no path" if the sign-off's
+audit of that mode, which it runs at SS, also times none of its ports. Only
+the top's resets on hold are such a group, because their hold checks are
+false paths.
+
+.. list-table:: Read-back less sign-off in ``func``, in ps, release 1.0 databases (run 015)
+   :header-rows: 1
+
+   * - level
+     - group
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``xbar_tile``
+     - ``stream_in``
+     - -9.69
+     - -0.66
+     - -1.50
+     - +1.73
+   * - ``xbar_tile``
+     - ``stream_out``
+     - -41.94
+     - -30.49
+     - -21.92
+     - -16.81
+   * - ``xbar_tile``
+     - ``rowbus_in``
+     - -6.12
+     - +1.48
+     - -2.44
+     - +0.87
+   * - ``xbar_tile``
+     - ``rowbus_out``
+     - -35.00
+     - -32.79
+     - -18.76
+     - -17.84
+   * - ``xbar_tile``
+     - ``credit_in``
+     - -2.05
+     - -10.10
+     - -0.20
+     - -3.89
+   * - ``xbar_tile``
+     - ``credit_out``
+     - -33.85
+     - -33.13
+     - -17.73
+     - -17.99
+   * - ``xbar_tile``
+     - ``config``
+     - -3.54
+     - +1.72
+     - -1.13
+     - +0.90
+   * - ``xbar_tile``
+     - ``status``
+     - -40.44
+     - -30.92
+     - -20.67
+     - -17.18
+   * - ``xbar_tile``
+     - ``reset``
+     - -3.38
+     - +2.13
+     - -0.90
+     - +1.27
+   * - ``xbar_tile``
+     - ``scan_in``
+     - -0.49
+     - +0.32
+     - +0.32
+     - +0.69
+   * - ``xbar_tile``
+     - ``scan_out``
+     - -35.50
+     - -32.56
+     - -19.29
+     - -17.86
+   * - ``xbar_top``
+     - ``stream_in``
+     - +1.15
+     - +0.19
+     - +9.09
+     - +0.54
+   * - ``xbar_top``
+     - ``stream_out``
+     - -57.75
+     - -54.04
+     - -34.05
+     - -25.82
+   * - ``xbar_top``
+     - ``axil_in``
+     - -90.76
+     - -0.92
+     - -47.34
+     - -0.47
+   * - ``xbar_top``
+     - ``axil_out``
+     - -64.49
+     - -51.53
+     - -32.43
+     - -29.65
+   * - ``xbar_top``
+     - ``reset``
+     - -10.26
+     - no path
+     - -4.52
+     - no path
+   * - ``xbar_top``
+     - ``scan_in``
+     - -1.08
+     - +0.18
+     - -9.32
+     - +1.00
+   * - ``xbar_top``
+     - ``scan_out``
+     - -77.77
+     - -57.00
+     - -30.57
+     - -34.10
+
+In ``shift`` the differences are the same, except on setup from the top's
+AXI4-Lite inputs (-9.46 ps at SS, -4.26 ps at FF). ``make handoff`` prints
+every row with both slacks, and once the comparison passes it keeps them in
+``build/handoff/port_slack.tsv``.
+
+Every output group is now tighter than the sign-off, by 16.8 to 77.8 ps,
+mostly the reference register's spread (33.9 ps on the tile and 56.8 ps on
+the top at SS, run 015). The input budgets did not change, and most input
+groups come out tighter too, but 16 rows in each mode are looser, so ``make
+handoff`` fails on the release 1.0 databases:
+
+- hold from the tile's row-bus, configuration, reset and scan inputs at SS
+  and FF and from its stream inputs at FF, by 0.3 to 2.1 ps, and setup from
+  its scan inputs at FF by 0.3 ps,
+- setup from the top's stream inputs by 1.2 ps at SS and 9.1 ps at FF, and
+  hold from its stream and scan inputs by 0.2 to 1.0 ps.
+
+The cause is in the views rather than in the budgets. The hand-off SPEF is
+extracted by the layout flow, and the reference register and its arrival are
+read from it, while the sign-off extracts its own. On the tile at SS the
+hand-off's reference register is clocked 1.3 ps later than the sign-off's
+(178.4 against 177.1 ps early), which delays every input's hold arrival by
+as much. On the top at FF the hand-off reads its reference register 6.9 ps
+earlier (274.6 against 281.5 ps late), and the worst path, from
+``s_axis_tvalid[3]`` to the clock enable register of port 3's idle
+controller, takes 110.2 ps in the views against 118.5 ps at sign-off. A
+plain budget cannot make up for that path by path. Passing the comparison
+needs either the sign-off's own parasitics in the hand-off or a margin on the
+input budgets that the chip team agrees to.
 
 Hold inside the tile
 ~~~~~~~~~~~~~~~~~~~~
@@ -796,6 +1078,12 @@ and the hand-off read-back, and repeated run 014's figures (run record
 
 Known weaknesses:
 
+- The hand-off read-back is looser than the sign-off in 32 of the 144 rows
+  of its port-group comparison (run 015), all on input groups, by 0.2 to
+  2.1 ps on hold and 0.3 to 9.1 ps on setup, the most from the top's stream
+  inputs at FF, so ``make handoff`` fails. The section Hand-off against
+  sign-off gives the cause, which lies in the hand-off SPEF rather than in
+  the budgets.
 - 64 buffers drive nothing: 32 in the top and four in each tile, 5.2 um2
   in all. They were buffers on the scan-out nets: in the tile, synthesis
   drove the scan outputs, which the RTL ties low, through them, and in the

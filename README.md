@@ -70,6 +70,14 @@ missing object, an error, an unconstrained endpoint or any other gap that
 `make handoff-bad-inputs` shows it failing on a late output delay removed
 and on a misspelt port.
 
+Each session also gives the worst setup and hold slack of every port group,
+and the target compares them with the sign-off's own figures in both modes
+at SS and FF. A group whose read-back slack is larger than the sign-off's,
+or that has a figure on one side only, fails it (integration notes, section
+Hand-off against sign-off). `make handoff-bad-budgets` shows the comparison
+failing on the tile's `func` constraints at SS with every output delay moved
+to its optimistic side.
+
 | view | built by | file |
 |---|---|---|
 | database, DEF, GDS, netlist | `make handoff` | `build/handoff/LEVEL/LEVEL.odb`, `.def`, `.gds`, `.v` |
@@ -78,6 +86,7 @@ and on a misspelt port.
 | SDC, each mode and corner | `make handoff` | `build/handoff/LEVEL/LEVEL_MODE_CORNER.sdc` |
 | checksums, stage and commit of each file | `make handoff` | `build/handoff/manifest.tsv` |
 | worst slack of the read-back | `make handoff` | `build/handoff/readback.txt` |
+| worst slack of each port group, read-back against sign-off | `make handoff` | `build/handoff/port_slack.tsv` |
 | power reports by workload, level and cell group | `make power` | `build/power/block_9_eco/report/` |
 | IR-drop maps and their worst spots | `make ir-maps` | `build/power/ir_9_eco/maps/` |
 
@@ -133,10 +142,20 @@ weaknesses:
   RTL there, would see that state before the reset reaches them.
 - For an output budget, the layout tool takes the early arrival at its
   reference register and the sign-off the late one, so the flow times the
-  output ports about 30 ps tighter than the sign-off does (top: +47.5 ps in the
-  flow, +72.9 ps at sign-off). The hand-off SDC writes each budget as a
-  plain number from the sign-off's reading, which is optimistic by the
-  reference register's early-to-late spread (34 ps on the tile at SS).
+  output ports about 30 ps tighter than the sign-off does (top in run 014:
+  +47.5 ps in the flow, +72.9 ps at sign-off). The hand-off SDC now writes
+  each budget on the side that makes its check tighter, which for an output
+  is the early arrival for `-max` and the late one for `-min`. In a
+  read-back of the release 1.0 databases (run 015), every output group is
+  16.8 to 77.8 ps tighter than at sign-off, mostly by the reference
+  register's early-to-late spread (33.9 ps on the tile at SS). The input
+  delays were on that side already, but the hand-off SPEF reads the clock
+  and some paths faster than the sign-off's own extraction does. In the same
+  read-back 32 of the 144 rows of the comparison with the sign-off, all on
+  input groups, come out looser, by 0.2 to 2.1 ps on hold and 0.3 to 9.1 ps
+  on setup (the most from the top's stream inputs at FF), so `make handoff`
+  fails. The integration notes, section Hand-off against sign-off, give the
+  cause.
 - 64 buffers drive nothing, 32 in the top and four in each tile (5.2 um2
   in all). They were buffers on the scan-out nets: in the tile, synthesis
   drove the scan outputs, which the RTL ties low, through them, and in the
