@@ -32,7 +32,7 @@ help:
 	@echo "make layout-tile the tile through global placement and scan stitching"
 	@echo "make layout-top  the top through global placement and scan stitching"
 	@echo "make signoff     every level, then the whole sign-off of each"
-	@echo "make handoff     the views for chip integration, read back alone"
+	@echo "make handoff     the views for chip integration, read back alone (after make signoff)"
 
 # Function checks of sign-off: the lock, design.json, the bench on the RTL,
 # line and branch coverage, and mutants. Each level gets its own output
@@ -84,7 +84,9 @@ model:
 # SLVT share, power ratios and reports, IR drop and its maps, and flat
 # timing), the top's views for chip integration, the top's cell account, the
 # tile's check for load-free cells and the congestion map. Outside CI; it takes
-# hours.
+# hours. make handoff must come after it, because the hand-off ships the
+# parasitics that each level was signed off with and compares its timing with
+# the sign-off's.
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-xbar-tile

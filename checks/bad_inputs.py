@@ -1,5 +1,6 @@
 """Broken copies of the layout's outputs, on which each check must fail."""
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -115,6 +116,31 @@ def optimistic_outputs(args):
           f"({', '.join(f'{clock} by {spread:.1f} ps' for clock, spread in spreads.items())})")
 
 
+def other_layout(args):
+    """A copy of a sign-off report whose layout DEF has another digest, as after a layout run that was not
+    signed off again."""
+    report = json.loads(Path(args.report).read_text())
+    keys = [key for key in report.get("inputs", {}) if key.endswith(".def")]
+    if len(keys) != 1:
+        raise ValueError(f"{args.report} gives {len(keys)} layout DEFs")
+    report["inputs"][keys[0]] = "0" * 64
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(json.dumps(report, indent=1))
+    print(f"bad input: {keys[0]} of another digest in {args.out}")
+
+
+def renamed_net(args):
+    """A copy of a SPEF file with one net of its name map renamed, its capacitance unchanged."""
+    text = Path(args.spef).read_text()
+    start = text.index("\n*NAME_MAP")
+    match = re.compile(r"^\*\d+ (_\d+_)$", re.M).search(text, start)
+    if not match:
+        raise ValueError(f"{args.spef} has no net named _N_ in its name map")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text[:match.end(1)] + "renamed" + text[match.end(1):])
+    print(f"bad input: {match.group(1)} renamed to {match.group(1)}renamed in {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -134,6 +160,12 @@ def main():
     optimistic = commands.add_parser("optimistic-outputs")
     optimistic.add_argument("--sdc", required=True, help="a hand-off SDC")
     optimistic.add_argument("--out", required=True)
+    layout = commands.add_parser("other-layout")
+    layout.add_argument("--report", required=True, help="a sign-off's report.json")
+    layout.add_argument("--out", required=True)
+    renamed = commands.add_parser("renamed-net")
+    renamed.add_argument("--spef", required=True)
+    renamed.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
         if args.command == "break-chain":
@@ -142,6 +174,10 @@ def main():
             close_gate(args)
         elif args.command == "optimistic-outputs":
             optimistic_outputs(args)
+        elif args.command == "other-layout":
+            other_layout(args)
+        elif args.command == "renamed-net":
+            renamed_net(args)
         else:
             substitute_slvt(args)
     except (OSError, ValueError, netlist.NetlistError, scan_shift.ChainError) as error:

@@ -1,4 +1,4 @@
-# Hand-off views of one level from its final database: parasitics, or the constraints of one mode and corner
+# Hand-off views of one level from its final database: its loaded nets, or the constraints of one mode and corner
 source [file join [file dirname [info script]] common.tcl]
 
 set database $::env(HANDOFF_DATABASE)
@@ -6,24 +6,37 @@ set out_dir $::env(HANDOFF_OUT)
 file mkdir $out_dir
 set step $::env(HANDOFF_STEP)
 
-# The kit has one set of extraction rules, so one extraction serves every
-# corner, as at sign-off.
-if {$step eq "parasitics"} {
-  read_technology SS
+# The hand-off ships the sign-off's own parasitics, and this step lists the
+# nets that they must cover: every net of the database with a load.
+if {$step eq "nets"} {
   read_db $database
-  set_wire_values
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  foreach corner {SS TT FF} {
-    write_spef $out_dir/${design}_$corner.spef
-    if {![file exists $out_dir/${design}_$corner.spef]} {
-      error "no parasitics written for $corner"
+  set block [ord::get_db_block]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach term [$net getITerms] {
+      incr loads [$term isInputSignal]
+    }
+    foreach port [$net getBTerms] {
+      incr loads [expr {[$port getIoType] eq "OUTPUT"}]
+    }
+    if {$loads} {
+      lappend names [$net getName]
     }
   }
+  set out [open $::env(HANDOFF_NETS) w]
+  puts $out "design [$block getName]"
+  puts $out [join [lsort $names] \n]
+  close $out
+  puts "handoff: [llength $names] nets with a load of [llength [$block getNets]] in [$block getName]"
   exit
 }
 
 if {$step ne "constraints"} {
-  error "HANDOFF_STEP must be parasitics or constraints"
+  error "HANDOFF_STEP must be nets or constraints"
 }
 
 # The committed SDC on the final database with this corner's parasitics, read
