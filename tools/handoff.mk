@@ -1,6 +1,8 @@
 # Hand-off views of both levels for chip integration, from the project's root.
-# laypnr writes each level's parasitics and constraints from its final
-# database, and reads every view back, one level, mode and corner a session.
+# The parasitics are the sign-off's own, so make signoff must have signed off
+# both levels first. laypnr lists each level's nets for their check, writes
+# its constraints from the final database, and reads every view back, one
+# level, mode and corner a session.
 
 LAYPNR ?= laypnr
 LAYOUT_DIR ?= build/layout
@@ -16,6 +18,8 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- . ':!runs/signoff.csv'),-dirty)
 
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/common.tcl
+HANDOFF_PARASITICS = flow/handoff_parasitics.py
+HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_GROUP_TABLE = checks/port_groups.tsv
 HANDOFF_CHECK = checks/handoff_readback.tcl flow/common.tcl $(HANDOFF_GROUP_TABLE)
 
@@ -28,8 +32,17 @@ HANDOFF_BLOCKS_xbar_top = BLOCK_LEFS=$(HANDOFF_TILE)/xbar_tile.lef \
 HANDOFF_BLOCK_VIEWS_xbar_tile =
 HANDOFF_BLOCK_VIEWS_xbar_top = $(HANDOFF_TILE)/xbar_tile.lef $(HANDOFF_TILE_LIBS)
 
-# One level: copies of the final database, DEF, GDS and netlist and of the
-# abstract LEF and Liberty, then parasitics, constraints and read-back.
+# A sign-off's report and parasitics that are missing stop the hand-off with
+# a message of our own rather than make's.
+HANDOFF_SIGNOFF_FILES = $(foreach level,xbar_tile xbar_top,$(HANDOFF_SIGNOFF_DIR)/$(level)_full/report.json \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_DIR)/$(level)_full/parasitics/$(corner).spef))
+$(HANDOFF_SIGNOFF_FILES):
+	@echo "handoff: no $@. The hand-off ships the parasitics that each level was signed off with, so make signoff must run before make handoff."
+	@exit 1
+
+# One level: copies of the final database, DEF, GDS and netlist, of the
+# abstract LEF and Liberty and of the sign-off's parasitics, then
+# constraints and read-back.
 # $(1) level, $(2) abstract folder
 define handoff_level
 HANDOFF_VIEWS_$(1) = $(foreach suffix,odb def gds v lef,$(HANDOFF_DIR)/$(1)/$(1).$(suffix)) \
@@ -50,12 +63,20 @@ $(HANDOFF_DIR)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/
 	done
 	cp $(2)/$(1).lef $$(@D)/$(1).lef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) &: $(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).odb \
-    $(HANDOFF_BLOCK_VIEWS_$(1)) $(call hashed,$(HANDOFF_SCRIPTS))
-	@mkdir -p $(HANDOFF_LOGS)/$(1)
-	set -o pipefail; env DESIGN=$(1) RESULTS_DIR=$(HANDOFF_LOGS)/$(1) THREADS=$(HANDOFF_THREADS) $(HANDOFF_BLOCKS_$(1)) \
-	  HANDOFF_STEP=parasitics HANDOFF_DATABASE=$(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).odb HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
-	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)/parasitics.log
+# The sign-off's SPEF of each corner, once it is shown to belong to the final
+# database
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) &: \
+    $(foreach suffix,odb def,$(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).$(suffix)) \
+    $(filter $(HANDOFF_SIGNOFF_DIR)/$(1)_full/%,$(HANDOFF_SIGNOFF_FILES)) $(call hashed,$(HANDOFF_SCRIPTS) $(HANDOFF_PARASITICS))
+	@mkdir -p $(HANDOFF_LOGS)/$(1) $(HANDOFF_DIR)/work
+	rm -f $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
+	set -o pipefail; env DESIGN=$(1) RESULTS_DIR=$(HANDOFF_LOGS)/$(1) THREADS=$(HANDOFF_THREADS) \
+	  HANDOFF_STEP=nets HANDOFF_DATABASE=$(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).odb HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
+	  HANDOFF_NETS=$(HANDOFF_DIR)/work/$(1)_nets.txt \
+	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)/nets.log
+	set -o pipefail; $(PYTHON) $(HANDOFF_PARASITICS) --design $(1) --signoff $(HANDOFF_SIGNOFF_DIR)/$(1)_full \
+	  --layout-def $(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).def --nets $(HANDOFF_DIR)/work/$(1)_nets.txt \
+	  --corners $(HANDOFF_CORNERS) --out $(HANDOFF_DIR)/$(1) 2>&1 | tee $(HANDOFF_LOGS)/$(1)/parasitics.log
 
 # one mode and corner a session, from the stem MODE_CORNER
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) $(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).odb \
@@ -94,7 +115,6 @@ $(HANDOFF_DIR)/readback.txt: $(HANDOFF_READBACK)
 
 # Worst slack of each port group in the read-back against the sign-off's
 # own figures, at SS and FF in both modes
-HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_COMPARE_CORNERS = SS FF
 HANDOFF_COMPARE = checks/handoff_slack.py
 HANDOFF_GROUP_FIGURES = $(foreach level,xbar_tile xbar_top,$(foreach mode,$(HANDOFF_MODES),\
@@ -121,7 +141,9 @@ handoff: $(HANDOFF_DIR)/readback.txt $(HANDOFF_DIR)/port_slack.tsv
 	cat $(HANDOFF_DIR)/readback.txt
 
 # The read-back fails on a bad input: the tile's func SS constraints without
-# the late output delay of tile_idle, and with a misspelt port.
+# the late output delay of tile_idle, and with a misspelt port. The copy of
+# the parasitics fails on a sign-off folder without them, on a sign-off of
+# another layout, and on a SPEF with one net renamed.
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 define handoff_expect_fail
 	@if env DESIGN=xbar_tile RESULTS_DIR=$(HANDOFF_BAD) THREADS=$(HANDOFF_THREADS) \
@@ -134,8 +156,18 @@ define handoff_expect_fail
 	  || { tail -n 5 $(HANDOFF_BAD)/$(1).log; echo "handoff-bad-inputs: $(1) failed for another reason"; exit 1; }
 endef
 
+define handoff_parasitics_fail
+	@if $(PYTHON) $(HANDOFF_PARASITICS) --design xbar_tile --signoff $(HANDOFF_BAD)/$(1) \
+	    --layout-def $(LAYOUT_DIR)/xbar_tile/$(HANDOFF_STAGE).def --nets $(HANDOFF_DIR)/work/xbar_tile_nets.txt \
+	    --corners $(HANDOFF_CORNERS) --out $(HANDOFF_BAD)/$(1)/views > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+	  cat $(HANDOFF_BAD)/$(1).log; echo "handoff-bad-inputs: $(1) passed a bad input"; exit 1; fi
+	@grep -E '$(2)' $(HANDOFF_BAD)/$(1).log \
+	  || { cat $(HANDOFF_BAD)/$(1).log; echo "handoff-bad-inputs: $(1) failed for another reason"; exit 1; }
+	@test ! -e $(HANDOFF_BAD)/$(1)/views || { echo "handoff-bad-inputs: $(1) left views behind"; exit 1; }
+endef
+
 .PHONY: handoff-bad-inputs
-handoff-bad-inputs: $(HANDOFF_VIEWS_xbar_tile) $(call hashed,$(HANDOFF_CHECK))
+handoff-bad-inputs: $(HANDOFF_VIEWS_xbar_tile) $(call hashed,$(HANDOFF_CHECK) $(HANDOFF_PARASITICS) checks/bad_inputs.py)
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	grep -v '^set_output_delay .* -max .*\[get_ports {tile_idle}\]$$' $(HANDOFF_TILE)/xbar_tile_func_SS.sdc > $(HANDOFF_BAD)/no_delay.sdc
@@ -145,6 +177,22 @@ handoff-bad-inputs: $(HANDOFF_VIEWS_xbar_tile) $(call hashed,$(HANDOFF_CHECK))
 	! cmp -s $(HANDOFF_TILE)/xbar_tile_func_SS.sdc $(HANDOFF_BAD)/bad_port.sdc
 	$(call handoff_expect_fail,bad_port,^handoff read-back FAIL: read_sdc .*not found)
 	@echo "handoff-bad-inputs: the read-back failed on both bad inputs"
+	mkdir -p $(HANDOFF_BAD)/no_signoff
+	$(call handoff_parasitics_fail,no_signoff,^handoff FAIL: no .*/report.json\. The hand-off ships)
+	mkdir -p $(HANDOFF_BAD)/other_layout
+	ln -s $(abspath $(HANDOFF_SIGNOFF_DIR)/xbar_tile_full/parasitics) $(HANDOFF_BAD)/other_layout/parasitics
+	$(PYTHON) checks/bad_inputs.py other-layout --report $(HANDOFF_SIGNOFF_DIR)/xbar_tile_full/report.json \
+	  --out $(HANDOFF_BAD)/other_layout/report.json
+	$(call handoff_parasitics_fail,other_layout,^handoff FAIL: the sign-off in \S+ read \S+/9_eco\.def with digest 000000000000)
+	mkdir -p $(HANDOFF_BAD)/renamed_net/parasitics
+	cp $(HANDOFF_SIGNOFF_DIR)/xbar_tile_full/report.json $(HANDOFF_BAD)/renamed_net/
+	$(PYTHON) checks/bad_inputs.py renamed-net --spef $(HANDOFF_SIGNOFF_DIR)/xbar_tile_full/parasitics/SS.spef \
+	  --out $(HANDOFF_BAD)/renamed_net/parasitics/SS.spef
+	for corner in TT FF; do \
+	  ln -s $(abspath $(HANDOFF_SIGNOFF_DIR)/xbar_tile_full/parasitics)/$$corner.spef $(HANDOFF_BAD)/renamed_net/parasitics/; done
+	$(call handoff_parasitics_fail,renamed_net,^handoff FAIL: \S+/SS\.spef does not fit the database\. It has 1 nets)
+	rm $(HANDOFF_BAD)/renamed_net/parasitics/SS.spef
+	@echo "handoff-bad-inputs: the copy of the parasitics failed on all three bad inputs"
 
 # The slack comparison fails on a bad input: the tile's func SS constraints
 # with every output delay on its optimistic side, -max counted back from the
