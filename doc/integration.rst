@@ -684,7 +684,7 @@ For chip sign-off, ``make handoff`` collects the views of each level from
 its final database into ``build/handoff/<level>/``:
 
 - the abstract LEF and the Liberty models at SS, TT and FF,
-- the final netlist, and the SPEF for each corner,
+- the final netlist, and the sign-off's SPEF for each corner,
 - the constraints of each mode,
 - the database, DEF and GDS (the top's GDS holds the tiles).
 
@@ -693,6 +693,39 @@ stage it comes from and the commit. Before writing it, the target reads the
 views back alone, times both levels in both modes at SS, TT and FF, and
 compares the worst slack of each port group with the sign-off's (section
 Hand-off against sign-off).
+
+The SPEF files are the parasitics that the sign-off extracted from the same
+final database, copied from its output folder. The chip then times each
+block with the parasitics it was signed off with. Up to release 1.0 the
+hand-off shipped a second extraction by the layout tool, with the same
+rules but not set up as the sign-off's (in the tile it found 133,712
+coupling capacitors, the sign-off 284,784). It read the clock and some
+paths several picoseconds away from the sign-off, by up to 9.1 ps on setup
+from the top's stream inputs at FF (run 015). The hand-off therefore needs the
+output of ``make signoff`` for both levels, and ``make handoff`` must run
+after it. Before copying, the target checks three things, and it stops on
+any other outcome, a missing file included:
+
+.. list-table:: Checks on the sign-off's parasitics, release 1.0 databases (run 015)
+   :header-rows: 1
+
+   * - check
+     - ``xbar_tile``
+     - ``xbar_top``
+   * - the sign-off's report gives the digest of our ``9_eco`` DEF as its layout
+     - ``24679bb1ad37``
+     - ``5b64e70242bf``
+   * - each corner's SPEF adds up to the wire capacitance that the sign-off timed that corner with
+     - 22.312 pF
+     - 69.763 pF
+   * - the SPEF's nets are exactly the nets of the final database that have a load
+     - 17,368
+     - 19,509
+
+The nets without a load (65 in the tile, 22 in the top, besides the supplies)
+have no wires and no SPEF entry. ``make handoff-bad-inputs`` shows the copy
+failing on a sign-off folder without parasitics, on a sign-off report of
+another layout and on a SPEF with one net renamed.
 
 The hand-off constraints are written from the final database, and the chip
 should take them rather than the committed ones, which need the sign-off
@@ -754,10 +787,10 @@ register's early-to-late spread.
 
 Each hand-off SDC lists its reference registers with both arrivals in its
 header. On the tile at SS the reference is
-``g_xp[7].u_xpbuf.u_mem.g_entry[5].stored[46]``, which the clock reaches at
-178.4 ps early and 212.3 ps late. The ``tile_idle`` output has a budget of
+``g_xp[1].u_xpbuf.u_mem.g_entry[7].stored[4]``, which the clock reaches at
+176.8 ps early and 210.6 ps late. The ``tile_idle`` output has a budget of
 500 ps, and its worst setup path, from ``u_ingress.credit[5]``, reaches the
-port at 608.2 ps. With 30 ps of setup uncertainty the slack works out as
+port at 599.9 ps. With 30 ps of setup uncertainty the slack works out as
 follows.
 
 .. list-table:: ``tile_idle`` setup at SS in ``func``, read-back of the release 1.0 databases (run 015)
@@ -768,13 +801,13 @@ follows.
      - required time
      - slack
    * - hand-off up to release 1.0, late arrival
-     - 500 - 212.3 = 287.7 ps
-     - 1000 - 30 - 287.7 = 682.3 ps
-     - +74.1 ps
+     - 500 - 210.6 = 289.4 ps
+     - 1000 - 30 - 289.4 = 680.6 ps
+     - +80.7 ps
    * - hand-off now, early arrival
-     - 500 - 178.4 = 321.6 ps
-     - 1000 - 30 - 321.6 = 648.4 ps
-     - +40.2 ps
+     - 500 - 176.8 = 323.2 ps
+     - 1000 - 30 - 323.2 = 646.8 ps
+     - +46.9 ps
    * - sign-off of release 1.0, committed constraints
      -
      -
@@ -782,8 +815,8 @@ follows.
 
 On the hold side the ``-min`` delay of 0 ps now counts back from the late
 arrival, and the worst hold path to the status outputs, to ``stat_pkt_out``,
-drops from +163.1 to +129.2 ps (run 015). The input delays are as before: the
-``credit_in`` ports take 650 + 212.3 = 862.3 ps for setup and 0 + 178.4 ps for
+drops from +160.4 to +126.6 ps (run 015). The input delays are as before. The
+``credit_in`` ports take 650 + 210.6 = 860.6 ps for setup and 0 + 176.8 ps for
 hold.
 
 Hand-off against sign-off
@@ -848,142 +881,188 @@ false paths.
      - hold FF
    * - ``xbar_tile``
      - ``stream_in``
-     - -9.69
-     - -0.66
-     - -1.50
-     - +1.73
+     - -7.55
+     - -0.15
+     - +0.36
+     - +0.36
    * - ``xbar_tile``
      - ``stream_out``
-     - -41.94
-     - -30.49
-     - -21.92
-     - -16.81
+     - -33.72
+     - -33.54
+     - -18.22
+     - -18.15
    * - ``xbar_tile``
      - ``rowbus_in``
-     - -6.12
-     - +1.48
-     - -2.44
-     - +0.87
+     - -0.16
+     - -0.17
+     - +0.47
+     - +0.42
    * - ``xbar_tile``
      - ``rowbus_out``
-     - -35.00
-     - -32.79
-     - -18.76
-     - -17.84
+     - -33.59
+     - -33.54
+     - -18.15
+     - -18.17
    * - ``xbar_tile``
      - ``credit_in``
-     - -2.05
-     - -10.10
-     - -0.20
-     - -3.89
+     - -0.45
+     - -8.82
+     - +0.46
+     - -3.16
    * - ``xbar_tile``
      - ``credit_out``
-     - -33.85
-     - -33.13
-     - -17.73
-     - -17.99
+     - -33.58
+     - -33.54
+     - -18.14
+     - -18.18
    * - ``xbar_tile``
      - ``config``
-     - -3.54
-     - +1.72
-     - -1.13
-     - +0.90
+     - -0.37
+     - -0.20
+     - +0.38
+     - +0.46
    * - ``xbar_tile``
      - ``status``
-     - -40.44
-     - -30.92
-     - -20.67
-     - -17.18
+     - -33.71
+     - -33.54
+     - -18.21
+     - -18.17
    * - ``xbar_tile``
      - ``reset``
-     - -3.38
-     - +2.13
-     - -0.90
-     - +1.27
+     - -0.18
+     - -0.18
+     - +0.46
+     - +0.46
    * - ``xbar_tile``
      - ``scan_in``
-     - -0.49
-     - +0.32
-     - +0.32
-     - +0.69
+     - -0.09
+     - -0.10
+     - +0.46
+     - +0.48
    * - ``xbar_tile``
      - ``scan_out``
-     - -35.50
-     - -32.56
-     - -19.29
-     - -17.86
+     - -33.61
+     - -33.54
+     - -18.15
+     - -18.18
    * - ``xbar_top``
      - ``stream_in``
-     - +1.15
-     - +0.19
-     - +9.09
-     - +0.54
+     - -0.28
+     - -0.34
+     - -0.14
+     - -0.16
    * - ``xbar_top``
      - ``stream_out``
-     - -57.75
-     - -54.04
-     - -34.05
-     - -25.82
+     - -57.87
+     - -57.81
+     - -34.57
+     - -34.51
    * - ``xbar_top``
      - ``axil_in``
-     - -90.76
-     - -0.92
-     - -47.34
-     - -0.47
+     - -80.74
+     - -2.23
+     - -43.16
+     - -0.81
    * - ``xbar_top``
      - ``axil_out``
-     - -64.49
-     - -51.53
-     - -32.43
-     - -29.65
+     - -55.08
+     - -53.31
+     - -30.65
+     - -30.40
    * - ``xbar_top``
      - ``reset``
-     - -10.26
+     - +0.06
      - no path
-     - -4.52
+     - -0.07
      - no path
    * - ``xbar_top``
      - ``scan_in``
-     - -1.08
-     - +0.18
-     - -9.32
-     - +1.00
+     - -0.24
+     - -0.48
+     - -0.09
+     - -0.15
    * - ``xbar_top``
      - ``scan_out``
-     - -77.77
-     - -57.00
-     - -30.57
-     - -34.10
+     - -57.94
+     - -57.70
+     - -34.70
+     - -34.46
 
-In ``shift`` the differences are the same, except on setup from the top's
-AXI4-Lite inputs (-9.46 ps at SS, -4.26 ps at FF). ``make handoff`` prints
-every row with both slacks, and once the comparison passes it keeps them in
-``build/handoff/port_slack.tsv``.
+In ``shift`` the differences are the same to 0.01 ps, except on setup from
+the top's AXI4-Lite inputs (+0.56 ps at SS, -0.08 ps at FF). ``make handoff``
+prints every row with both slacks, and once the comparison passes it keeps
+them in ``build/handoff/port_slack.tsv``.
 
-Every output group is now tighter than the sign-off, by 16.8 to 77.8 ps,
-mostly the reference register's spread (33.9 ps on the tile and 56.8 ps on
-the top at SS, run 015). The input budgets did not change, and most input
-groups come out tighter too, but 16 rows in each mode are looser, so ``make
-handoff`` fails on the release 1.0 databases:
+Every output group is tighter than the sign-off, by 18.1 to 57.9 ps, mostly
+the reference register's spread (33.8 ps on the tile and 58.1 ps on the
+top's ``clk`` at SS, run 015). With the sign-off's parasitics the input
+groups moved to within 0.6 ps of the sign-off on every row but the tile's
+``stream_in`` and ``credit_in`` and the top's ``axil_in``, which are
+tighter. At SS every input row of the tile comes out tighter. Still, 25 of
+the 144 rows are looser, so ``make handoff`` fails on the release 1.0
+databases:
 
-- hold from the tile's row-bus, configuration, reset and scan inputs at SS
-  and FF and from its stream inputs at FF, by 0.3 to 2.1 ps, and setup from
-  its scan inputs at FF by 0.3 ps,
-- setup from the top's stream inputs by 1.2 ps at SS and 9.1 ps at FF, and
-  hold from its stream and scan inputs by 0.2 to 1.0 ps.
+- every input group of the tile at FF, on setup and hold, by 0.36 to 0.48 ps
+  (22 rows in the two modes, all but ``credit_in`` on hold),
+- setup from the top's AXI4-Lite inputs in ``shift`` at SS, by 0.56 ps,
+- setup from the top's resets at SS, by 0.06 ps in each mode.
 
-The cause is in the views rather than in the budgets. The hand-off SPEF is
-extracted by the layout flow, and the reference register and its arrival are
-read from it, while the sign-off extracts its own. On the tile at SS the
-hand-off's reference register is clocked 1.3 ps later than the sign-off's
-(178.4 against 177.1 ps early), which delays every input's hold arrival by
-as much. On the top at FF the hand-off reads its reference register 6.9 ps
-earlier (274.6 against 281.5 ps late), and the worst path, from
-``s_axis_tvalid[3]`` to the clock enable register of port 3's idle
-controller, takes 110.2 ps in the views against 118.5 ps at sign-off. A
-plain budget cannot make up for that path by path. Passing the comparison
-needs either the sign-off's own parasitics in the hand-off or a margin on the
-input budgets that the chip team agrees to.
+The first two come mostly from the reference register. The committed
+budgets count from the register nearest the mean arrival of its clock, and
+the timer that reads them finds that register for itself. The hand-off's
+timer and the sign-off's pick different ones, because many registers lie
+within a few femtoseconds of the mean. At FF the tile's 5,924 clock sinks
+average 111.458 ps. The sign-off takes ``u_ingress.i2_flit[17]``, at
+111.458 ps, and
+the hand-off ``g_xp[0].u_xpbuf.u_mem.g_entry[6].stored[34]``, which the
+sign-off puts at 111.427 ps. Under the 5% derates the two registers are not
+alike, and on the same parasitics the hand-off's timer gives them these
+arrivals:
+
+.. list-table:: Reference registers of the tile's ``clk`` at FF in ``func``, on the sign-off's parasitics (run 015)
+   :header-rows: 1
+
+   * - register
+     - taken by
+     - early
+     - late
+   * - ``u_ingress.i2_flit[17]``
+     - sign-off
+     - 102.2 ps
+     - 120.8 ps
+   * - ``g_xp[0].u_xpbuf.u_mem.g_entry[6].stored[34]``
+     - hand-off
+     - 102.6 ps
+     - 120.3 ps
+
+Every input delay of the hand-off is therefore 0.46 ps later for hold and
+0.47 ps earlier for setup than the sign-off's, and both checks come out
+looser by as much. The worst hold path from the row bus at FF shows it. It
+runs from ``rb_in_flit[372]`` through ``input1536`` and ``_14929_`` to
+``e0_flit[372]``. Both reports give its data path as 39.3 ps and the clock at
+the capturing register as 116.4 ps. The external delay is 102.6 ps in the
+read-back and 102.1 ps at sign-off, and the slack 9.60 against 9.18 ps. On
+the top the ``axil_clk`` reference is ``u_axil_slave.wr_addr[9]`` in the
+hand-off and ``u_axil_rst_sync.stage2`` at sign-off. On the path from
+``s_axil_arvalid`` to ``u_axil_slave.s_axil_rdata[5]`` at SS the external
+delay is 1472.4 ps in the read-back and 1473.4 ps at sign-off. The
+hand-off's timer takes 0.45 ps longer on the data path, most of it in the
+last gate (``_11110_``, 75.1 against 74.6 ps), and 0.56 ps remain.
+
+The top's reset rows have no reference register. The path from ``rst_n`` to
+its synchronizer is bounded by a 1000 ps maximum delay without clock
+latency, and the two timers split the first stage differently. The
+sign-off puts 9.3 ps on the port's driving cell and 57.9 ps on
+``rebuffer1``, and the hand-off's timer 7.1 and 60.0 ps, so the data arrival
+ends 0.06 ps earlier in the read-back.
+
+Taking the sign-off's own reference register for each clock, mode and
+corner, which the sign-off lists with its timing facts, would remove the
+first cause. The hand-off's timer gives the early arrival of the
+sign-off's register in the tile at FF to 0.1 ps (102.2 against 102.1 ps).
+The second cause, like the 0.45 ps on the AXI4-Lite path, is the difference
+between two timers on the same parasitics, which only a tolerance in the
+comparison agreed with the chip team could cover. Neither is done yet.
 
 Hold inside the tile
 ~~~~~~~~~~~~~~~~~~~~

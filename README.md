@@ -55,12 +55,15 @@ testbench runs, in mW (run 014, and the same in the release run;
 ## Hand-off views
 
 `make handoff` collects the views of both levels from their final databases
-(`9_eco`) into `build/handoff/`, and runs after `make signoff`. The database,
-DEF, GDS and netlist are copies of the final stage, and the LEF and Liberty
-of the abstract views. The SPEF is extracted afresh, and the SDC is written
-from the final database for each mode and corner, with every port delay as
-a plain number, so that it reads without the sign-off installation. The
-integration notes, section Which view to use, describe the views.
+(`9_eco`) into `build/handoff/`. The database, DEF, GDS and netlist are
+copies of the final stage, and the LEF and Liberty of the abstract views.
+The SPEF of each corner is a copy of the parasitics that the sign-off
+extracted from the same database, so `make handoff` needs the output of
+`make signoff` and stops with a message where it is missing or belongs to
+another layout. The SDC is written from the final database for each mode
+and corner, with every port delay as a plain number, so that it reads
+without the sign-off installation. The integration notes, section Which
+view to use, describe the views.
 
 Before the manifest is written, each level is read back alone (netlist, the
 kit's Liberty, the tile's hand-off Liberty for the top, SPEF and SDC) and
@@ -82,7 +85,7 @@ to its optimistic side.
 |---|---|---|
 | database, DEF, GDS, netlist | `make handoff` | `build/handoff/LEVEL/LEVEL.odb`, `.def`, `.gds`, `.v` |
 | abstract LEF, Liberty (SS, TT, FF) | `make handoff` | `build/handoff/LEVEL/LEVEL.lef`, `LEVEL_CORNER.lib` |
-| SPEF (SS, TT, FF) | `make handoff` | `build/handoff/LEVEL/LEVEL_CORNER.spef` |
+| SPEF (SS, TT, FF), the sign-off's | `make signoff`, copied by `make handoff` | `build/handoff/LEVEL/LEVEL_CORNER.spef` |
 | SDC, each mode and corner | `make handoff` | `build/handoff/LEVEL/LEVEL_MODE_CORNER.sdc` |
 | checksums, stage and commit of each file | `make handoff` | `build/handoff/manifest.tsv` |
 | worst slack of the read-back | `make handoff` | `build/handoff/readback.txt` |
@@ -147,15 +150,18 @@ weaknesses:
   each budget on the side that makes its check tighter, which for an output
   is the early arrival for `-max` and the late one for `-min`. In a
   read-back of the release 1.0 databases (run 015), every output group is
-  16.8 to 77.8 ps tighter than at sign-off, mostly by the reference
-  register's early-to-late spread (33.9 ps on the tile at SS). The input
-  delays were on that side already, but the hand-off SPEF reads the clock
-  and some paths faster than the sign-off's own extraction does. In the same
-  read-back 32 of the 144 rows of the comparison with the sign-off, all on
-  input groups, come out looser, by 0.2 to 2.1 ps on hold and 0.3 to 9.1 ps
-  on setup (the most from the top's stream inputs at FF), so `make handoff`
-  fails. The integration notes, section Hand-off against sign-off, give the
-  cause.
+  18.1 to 57.9 ps tighter than at sign-off, mostly by the reference
+  register's early-to-late spread (33.8 ps on the tile at SS). The input
+  delays were on that side already. The hand-off now ships the sign-off's
+  own parasitics in place of a second extraction by the layout tool, which
+  took the top's stream inputs at FF from 9.1 ps looser than the sign-off to
+  0.1 ps tighter. In the same read-back 25 of the 144 rows of the comparison,
+  all on input groups, are still looser, by 0.06 to 0.56 ps, so `make
+  handoff` fails. The budgets count from the register nearest the mean clock
+  arrival. The hand-off's timer and the sign-off's pick different registers
+  among many that lie within 0.03 ps of it, and these differ by about 0.5 ps
+  in their early and late arrivals. The integration notes, section
+  Hand-off against sign-off, give the cause on one path and the fix.
 - 64 buffers drive nothing, 32 in the top and four in each tile (5.2 um2
   in all). They were buffers on the scan-out nets: in the tile, synthesis
   drove the scan outputs, which the RTL ties low, through them, and in the
