@@ -141,6 +141,28 @@ def renamed_net(args):
     print(f"bad input: {match.group(1)} renamed to {match.group(1)}renamed in {args.out}")
 
 
+def reference_rows(args):
+    """A copy of a sign-off's timing facts whose reference register rows are dropped, or name a register with
+    "missing_" before its name."""
+    lines = Path(args.facts).read_text().split("\n")
+    changed = []
+    for number, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[0] == "reference":
+            changed.append(f"{fields[1]} ({fields[2]})")
+            if args.command == "missing-register":
+                fields[2] = "missing_" + fields[2]
+                lines[number] = "\t".join(fields)
+            else:
+                lines[number] = None
+    if not changed:
+        raise ValueError(f"{args.facts} names no reference register")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("\n".join(line for line in lines if line is not None))
+    action = "renamed" if args.command == "missing-register" else "dropped"
+    print(f"bad input: reference register of {', '.join(changed)} {action} in {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -166,6 +188,10 @@ def main():
     renamed = commands.add_parser("renamed-net")
     renamed.add_argument("--spef", required=True)
     renamed.add_argument("--out", required=True)
+    for name in ("no-reference", "missing-register"):
+        reference = commands.add_parser(name)
+        reference.add_argument("--facts", required=True, help="a sign-off's sta.tsv")
+        reference.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
         if args.command == "break-chain":
@@ -178,6 +204,8 @@ def main():
             other_layout(args)
         elif args.command == "renamed-net":
             renamed_net(args)
+        elif args.command in ("no-reference", "missing-register"):
+            reference_rows(args)
         else:
             substitute_slvt(args)
     except (OSError, ValueError, netlist.NetlistError, scan_shift.ChainError) as error:

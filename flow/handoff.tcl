@@ -39,9 +39,8 @@ if {$step ne "constraints"} {
   error "HANDOFF_STEP must be nets or constraints"
 }
 
-# The committed SDC on the final database with this corner's parasitics, read
-# after the tree as sign-off reads it, so that its port budgets take their
-# reference registers
+# The committed SDC on the final database with this corner's shipped
+# parasitics, read after the tree as sign-off reads it
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set committed $::env(HANDOFF_SDC_DIR)/${design}_$mode.sdc
@@ -55,6 +54,34 @@ set_propagated_clock [all_clocks]
 set raw $::env(HANDOFF_WORK)/${design}_${mode}_$corner.raw.sdc
 file mkdir [file dirname $raw]
 write_sdc -digits 4 $raw
+
+# The budgets count from the register nearest the mean clock arrival, and at
+# FF thousands of registers lie within femtoseconds of it, so our timer's pick
+# can differ from the sign-off's by half a picosecond of arrival. We take the
+# register that the sign-off names for each clock in its timing facts of this
+# mode and corner, and time its arrivals here.
+set signoff_timing $::env(HANDOFF_SIGNOFF_TIMING)
+if {![file isfile $signoff_timing]} {
+  error "handoff: no sign-off timing facts $signoff_timing"
+}
+set signoff_references {}
+set ended 0
+set in [open $signoff_timing]
+while {[gets $in line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "end"} {
+    set ended 1
+  } elseif {[lindex $fields 0] eq "reference"} {
+    if {[llength $fields] != 4 || [dict exists $signoff_references [lindex $fields 1]]} {
+      error "handoff: cannot read the reference register in $signoff_timing: $line"
+    }
+    dict set signoff_references [lindex $fields 1] [lindex $fields 2]
+  }
+}
+close $in
+if {!$ended} {
+  error "handoff: $signoff_timing has no end line, so it may be cut short"
+}
 
 # Reasons for the exceptions: the comment block right above each exception in
 # the committed files, the mode's own and those it sources from its folder
@@ -105,7 +132,24 @@ foreach file $sources {
 # the hold requirement back. The timer credits clock reconvergence between
 # the launch and the reference register, and a plain number gets none.
 set references {}
+set own_picks {}
 set reference_side {input,-max max input,-min min output,-max min output,-min max}
+
+proc reference_arrivals {clock} {
+  if {![dict exists $::references $clock]} {
+    if {![dict exists $::signoff_references $clock]} {
+      error "handoff: $::signoff_timing names no reference register for clock $clock, which has port budgets"
+    }
+    set name [dict get $::signoff_references $clock]
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1 || [get_full_name $pins] ne $name} {
+      error "handoff: the sign-off's reference register for clock $clock, $name, is not in the database"
+    }
+    dict set ::references $clock [list $name [get_property $pins arrival_max_rise] [get_property $pins arrival_min_rise]]
+  }
+  return [lrange [dict get $::references $clock] 1 2]
+}
+
 proc plain_delays {command} {
   if {![regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $command \
       -> name direction value options pin_name targets]} {
@@ -114,12 +158,11 @@ proc plain_delays {command} {
   if {[regexp -- {-clock_fall|-network_latency_included|-source_latency_included} $options]} {
     error "no plain form for: $command"
   }
-  set clock ""
-  set pin [get_pins $pin_name]
-  set arrival(max) [get_property $pin arrival_max_rise]
-  set arrival(min) [get_property $pin arrival_min_rise]
-  regexp -- {-clock \[get_clocks \{([^\}]*)\}\]} $options -> clock
-  dict set ::references $pin_name [list $clock $arrival(max) $arrival(min)]
+  if {![regexp -- {-clock \[get_clocks \{([^\}]*)\}\]} $options -> clock]} {
+    error "no clock for: $command"
+  }
+  dict set ::own_picks $clock $pin_name
+  lassign [reference_arrivals $clock] arrival(max) arrival(min)
   set sides [regexp -all -inline -- {-(?:max|min)\M} $options]
   set lines {}
   foreach side [expr {[llength $sides] ? $sides : {-max -min}}] {
@@ -218,9 +261,11 @@ puts $out "# at the reference register below at this corner, and an output delay
 puts $out "# budget less that arrival, because it counts back from it as from a capture"
 puts $out "# clock. Each takes the side of the arrival that makes its check tighter, so"
 puts $out "# an input takes the late arrival for -max and the early one for -min, and an"
-puts $out "# output the early arrival for -max and the late one for -min."
-dict for {pin reference} $references {
-  lassign $reference clock late early
+puts $out "# output the early arrival for -max and the late one for -min. The reference"
+puts $out "# registers are those that the sign-off took for this mode and corner, and"
+puts $out "# their arrivals are timed on the SPEF shipped with this file."
+dict for {clock reference} $references {
+  lassign $reference pin late early
   puts $out "#   $clock: $pin, late [format %.4f $late] ps, early [format %.4f $early] ps"
 }
 puts $out ""
@@ -229,4 +274,7 @@ foreach command $body {
   puts $out $command
 }
 close $out
+dict for {clock reference} $references {
+  puts "handoff: $clock counts from the sign-off's [lindex $reference 0] (our timer's own pick: [dict get $own_picks $clock])"
+}
 puts "handoff: $sdc, [llength $body] lines, [dict size $references] reference registers"
