@@ -32,12 +32,13 @@ HANDOFF_BLOCKS_xbar_top = BLOCK_LEFS=$(HANDOFF_TILE)/xbar_tile.lef \
 HANDOFF_BLOCK_VIEWS_xbar_tile =
 HANDOFF_BLOCK_VIEWS_xbar_top = $(HANDOFF_TILE)/xbar_tile.lef $(HANDOFF_TILE_LIBS)
 
-# A sign-off's report and parasitics that are missing stop the hand-off with
-# a message of our own rather than make's.
+# A sign-off's report, parasitics and timing facts that are missing stop the
+# hand-off with a message of our own rather than make's.
 HANDOFF_SIGNOFF_FILES = $(foreach level,xbar_tile xbar_top,$(HANDOFF_SIGNOFF_DIR)/$(level)_full/report.json \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_DIR)/$(level)_full/parasitics/$(corner).spef))
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_DIR)/$(level)_full/parasitics/$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SIGNOFF_DIR)/$(level)_full/timing/$(mode)/$(corner)/sta.tsv)))
 $(HANDOFF_SIGNOFF_FILES):
-	@echo "handoff: no $@. The hand-off ships the parasitics that each level was signed off with, so make signoff must run before make handoff."
+	@echo "handoff: no $@. The hand-off ships the parasitics that each level was signed off with, and its budgets count from the sign-off's reference registers, so make signoff must run before make handoff."
 	@exit 1
 
 # One level: copies of the final database, DEF, GDS and netlist, of the
@@ -78,14 +79,17 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) &: 
 	  --layout-def $(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).def --nets $(HANDOFF_DIR)/work/$(1)_nets.txt \
 	  --corners $(HANDOFF_CORNERS) --out $(HANDOFF_DIR)/$(1) 2>&1 | tee $(HANDOFF_LOGS)/$(1)/parasitics.log
 
-# one mode and corner a session, from the stem MODE_CORNER
+# one mode and corner a session, from the stem MODE_CORNER, with the
+# reference registers from the sign-off's timing facts of that mode and corner
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) $(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).odb \
+    $(filter $(HANDOFF_SIGNOFF_DIR)/$(1)_full/timing/%,$(HANDOFF_SIGNOFF_FILES)) \
     $(HANDOFF_BLOCK_VIEWS_$(1)) $(call hashed,$(HANDOFF_SCRIPTS) $(wildcard constraints/$(1)_*.sdc))
 	@mkdir -p $(HANDOFF_LOGS)/$(1)
 	set -o pipefail; env DESIGN=$(1) RESULTS_DIR=$(HANDOFF_LOGS)/$(1) THREADS=$(HANDOFF_THREADS) $(HANDOFF_BLOCKS_$(1)) \
 	  HANDOFF_STEP=constraints HANDOFF_DATABASE=$(LAYOUT_DIR)/$(1)/$(HANDOFF_STAGE).odb HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
 	  HANDOFF_MODE=$$(word 1,$$(subst _, ,$$*)) HANDOFF_CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	  HANDOFF_SDC_DIR=constraints HANDOFF_WORK=$(HANDOFF_DIR)/work \
+	  HANDOFF_SIGNOFF_TIMING=$(HANDOFF_SIGNOFF_DIR)/$(1)_full/timing/$$(word 1,$$(subst _, ,$$*))/$$(word 2,$$(subst _, ,$$*))/sta.tsv \
 	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)/$$*.log
 
 # Read-back of the views alone, into MODE_CORNER figures, the whole level's
@@ -143,7 +147,9 @@ handoff: $(HANDOFF_DIR)/readback.txt $(HANDOFF_DIR)/port_slack.tsv
 # The read-back fails on a bad input: the tile's func SS constraints without
 # the late output delay of tile_idle, and with a misspelt port. The copy of
 # the parasitics fails on a sign-off folder without them, on a sign-off of
-# another layout, and on a SPEF with one net renamed.
+# another layout, and on a SPEF with one net renamed. The tile's func FF
+# constraints are not written from sign-off timing facts without a reference
+# register, or with one that the database lacks.
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 define handoff_expect_fail
 	@if env DESIGN=xbar_tile RESULTS_DIR=$(HANDOFF_BAD) THREADS=$(HANDOFF_THREADS) \
@@ -166,8 +172,25 @@ define handoff_parasitics_fail
 	@test ! -e $(HANDOFF_BAD)/$(1)/views || { echo "handoff-bad-inputs: $(1) left views behind"; exit 1; }
 endef
 
+define handoff_reference_fail
+	mkdir -p $(HANDOFF_BAD)/$(1)/views
+	ln -s $(abspath $(HANDOFF_TILE)/xbar_tile_FF.spef) $(HANDOFF_BAD)/$(1)/views/
+	@if env DESIGN=xbar_tile RESULTS_DIR=$(HANDOFF_BAD)/$(1) THREADS=$(HANDOFF_THREADS) HANDOFF_STEP=constraints \
+	    HANDOFF_DATABASE=$(LAYOUT_DIR)/xbar_tile/$(HANDOFF_STAGE).odb HANDOFF_OUT=$(HANDOFF_BAD)/$(1)/views \
+	    HANDOFF_MODE=func HANDOFF_CORNER=FF HANDOFF_SDC_DIR=constraints HANDOFF_WORK=$(HANDOFF_BAD)/$(1) \
+	    HANDOFF_SIGNOFF_TIMING=$(HANDOFF_BAD)/$(1)/sta.tsv \
+	    $(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+	  tail -n 3 $(HANDOFF_BAD)/$(1).log; echo "handoff-bad-inputs: $(1) passed a bad input"; exit 1; fi
+	@grep -E '$(2)' $(HANDOFF_BAD)/$(1).log \
+	  || { tail -n 5 $(HANDOFF_BAD)/$(1).log; echo "handoff-bad-inputs: $(1) failed for another reason"; exit 1; }
+	@test ! -e $(HANDOFF_BAD)/$(1)/views/xbar_tile_func_FF.sdc || { echo "handoff-bad-inputs: $(1) left constraints behind"; exit 1; }
+endef
+
+HANDOFF_TILE_FACTS = $(HANDOFF_SIGNOFF_DIR)/xbar_tile_full/timing/func/FF/sta.tsv
+
 .PHONY: handoff-bad-inputs
-handoff-bad-inputs: $(HANDOFF_VIEWS_xbar_tile) $(call hashed,$(HANDOFF_CHECK) $(HANDOFF_PARASITICS) checks/bad_inputs.py)
+handoff-bad-inputs: $(HANDOFF_VIEWS_xbar_tile) $(HANDOFF_TILE_FACTS) \
+    $(call hashed,$(HANDOFF_CHECK) $(HANDOFF_SCRIPTS) $(HANDOFF_PARASITICS) checks/bad_inputs.py)
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	grep -v '^set_output_delay .* -max .*\[get_ports {tile_idle}\]$$' $(HANDOFF_TILE)/xbar_tile_func_SS.sdc > $(HANDOFF_BAD)/no_delay.sdc
@@ -193,6 +216,11 @@ handoff-bad-inputs: $(HANDOFF_VIEWS_xbar_tile) $(call hashed,$(HANDOFF_CHECK) $(
 	$(call handoff_parasitics_fail,renamed_net,^handoff FAIL: \S+/SS\.spef does not fit the database\. It has 1 nets)
 	rm $(HANDOFF_BAD)/renamed_net/parasitics/SS.spef
 	@echo "handoff-bad-inputs: the copy of the parasitics failed on all three bad inputs"
+	$(PYTHON) checks/bad_inputs.py no-reference --facts $(HANDOFF_TILE_FACTS) --out $(HANDOFF_BAD)/no_reference/sta.tsv
+	$(call handoff_reference_fail,no_reference,names no reference register for clock clk)
+	$(PYTHON) checks/bad_inputs.py missing-register --facts $(HANDOFF_TILE_FACTS) --out $(HANDOFF_BAD)/missing_register/sta.tsv
+	$(call handoff_reference_fail,missing_register,reference register for clock clk. missing_\S+ is not in the database)
+	@echo "handoff-bad-inputs: the constraints failed on both bad timing facts"
 
 # The slack comparison fails on a bad input: the tile's func SS constraints
 # with every output delay on its optimistic side, -max counted back from the
