@@ -88,7 +88,8 @@ def substitute_slvt(args):
 
 def optimistic_outputs(args):
     """Moves every output delay of a hand-off SDC to its optimistic side: -max counted back from the reference
-    register's late clock arrival and -min from its early one."""
+    register's late clock arrival and -min from its early one, each 1 ps further to undo the rounding to whole
+    picoseconds."""
     text = Path(args.sdc).read_text()
     spreads = {}
     for clock, late, early in re.findall(r"(?m)^#\s+(\S+): \S+, late (-?[\d.]+) ps, early (-?[\d.]+) ps$", text):
@@ -104,7 +105,7 @@ def optimistic_outputs(args):
             side = re.search(r"-(max|min)\b", rest)
             if clock not in spreads or not side:
                 raise ValueError(f"no reference register or side for: {line}")
-            shift = -spreads[clock] if side.group(1) == "max" else spreads[clock]
+            shift = -spreads[clock] - 1.0 if side.group(1) == "max" else spreads[clock] + 1.0
             line = f"set_output_delay {float(value) + shift:.4f} -clock [get_clocks {{{clock}}}] {rest}"
             moved += 1
         lines.append(line)
@@ -113,7 +114,7 @@ def optimistic_outputs(args):
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"bad input: {moved} output delays moved to their optimistic side in {args.out} "
-          f"({', '.join(f'{clock} by {spread:.1f} ps' for clock, spread in spreads.items())})")
+          f"({', '.join(f'{clock} by {spread + 1.0:.1f} ps' for clock, spread in spreads.items())})")
 
 
 def other_layout(args):

@@ -150,29 +150,42 @@ proc reference_arrivals {clock} {
   return [lrange [dict get $::references $clock] 1 2]
 }
 
+# Every delay is rounded to a whole picosecond, -max up and -min down, which
+# tightens its check for inputs and outputs alike. The chip's timer and ours
+# differ from the sign-off's by up to about half a picosecond on the same
+# parasitics. Note that a delay just above a whole picosecond gains almost
+# nothing from the rounding.
 proc plain_delays {command} {
-  if {![regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $command \
-      -> name direction value options pin_name targets]} {
+  if {![regexp {^set_(input|output)_delay } $command]} {
     return [list $command]
   }
-  if {[regexp -- {-clock_fall|-network_latency_included|-source_latency_included} $options]} {
+  if {![regexp {^(set_(input|output)_delay) (\S+) (.*) (\[get_ports \{[^\}]*\}\])$} $command \
+      -> name direction value options targets]} {
     error "no plain form for: $command"
   }
-  if {![regexp -- {-clock \[get_clocks \{([^\}]*)\}\]} $options -> clock]} {
-    error "no clock for: $command"
+  set arrival(max) 0.0
+  set arrival(min) 0.0
+  if {[regexp -- {^(.*) -reference_pin \[get_pins \{([^\}]*)\}\]$} $options -> options pin_name]} {
+    if {[regexp -- {-clock_fall|-network_latency_included|-source_latency_included} $options]} {
+      error "no plain form for: $command"
+    }
+    if {![regexp -- {-clock \[get_clocks \{([^\}]*)\}\]} $options -> clock]} {
+      error "no clock for: $command"
+    }
+    dict set ::own_picks $clock $pin_name
+    lassign [reference_arrivals $clock] arrival(max) arrival(min)
   }
-  dict set ::own_picks $clock $pin_name
-  lassign [reference_arrivals $clock] arrival(max) arrival(min)
   set sides [regexp -all -inline -- {-(?:max|min)\M} $options]
   set lines {}
   foreach side [expr {[llength $sides] ? $sides : {-max -min}}] {
     set offset $arrival([dict get $::reference_side $direction,$side])
     set delay [expr {$direction eq "input" ? $value + $offset : $value - $offset}]
+    set delay [expr {int($side eq "-max" ? ceil($delay) : floor($delay))}]
     set words $options
     if {![llength $sides]} {
       append words " $side"
     }
-    lappend lines "$name [format %.4f $delay] $words $targets"
+    lappend lines "$name $delay $words $targets"
   }
   return $lines
 }
@@ -264,6 +277,10 @@ puts $out "# an input takes the late arrival for -max and the early one for -min
 puts $out "# output the early arrival for -max and the late one for -min. The reference"
 puts $out "# registers are those that the sign-off took for this mode and corner, and"
 puts $out "# their arrivals are timed on the SPEF shipped with this file."
+puts $out "# Every delay is rounded to a whole picosecond towards the tighter side, -max"
+puts $out "# up and -min down, because the chip's timer and ours differ from the"
+puts $out "# sign-off's by up to about half a picosecond on the same parasitics (release"
+puts $out "# 1.0 databases, run 015). No other margin is added."
 dict for {clock reference} $references {
   lassign $reference pin late early
   puts $out "#   $clock: $pin, late [format %.4f $late] ps, early [format %.4f $early] ps"
