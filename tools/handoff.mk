@@ -224,7 +224,8 @@ handoff-bad-inputs: $(HANDOFF_VIEWS_xbar_tile) $(HANDOFF_TILE_FACTS) \
 
 # The slack comparison fails on a bad input: the tile's func SS constraints
 # with every output delay on its optimistic side, -max counted back from the
-# reference register's late clock arrival and -min from its early one. Only
+# reference register's late clock arrival and -min from its early one, and
+# 1 ps further, which undoes the rounding to whole picoseconds. Only
 # failures on output groups count, so the hand-off's own constraints are
 # compared first and must fail none.
 HANDOFF_BAD_BUDGETS = $(HANDOFF_DIR)/bad_budgets
