@@ -730,9 +730,9 @@ another layout and on a SPEF with one net renamed.
 The hand-off constraints are written from the final database, and the chip
 should take them rather than the committed ones, which need the sign-off
 installation to find the mean clock arrival at the registers. In the
-hand-off files each port delay is turned into a plain
-number against the clock edge at the clock pin, which is the budget plus
-the clock arrival at a reference register at that corner. Since that arrival
+hand-off files each port delay is a whole number of picoseconds against the
+clock edge at the clock pin, which is the budget plus the clock arrival at
+the sign-off's reference register at that corner. Since that arrival
 differs by corner, the constraints are written for each mode at each corner.
 They name only ports and clocks, which lets the same files apply to the
 Liberty models and to the netlists, and each exception carries its reason as
@@ -742,41 +742,82 @@ Port budgets in the hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A committed budget counts from the clock arrival at one reference register,
-the register nearest the mean arrival of its clock at that corner. Under the
-5% derates that register has an early and a late arrival, and a plain number
-can carry only one of them. Each hand-off delay takes the one that makes its
-own check tighter.
+the register nearest the mean arrival of its clock at that corner. Many
+registers lie within a few femtoseconds of that mean, and two timers need
+not pick the same one. The hand-off takes the register that the sign-off
+used, which the sign-off's timing facts name for each clock
+(``timing/<mode>/<corner>/sta.tsv`` in the level's sign-off folder), and
+times that register's arrivals on the shipped SPEF. ``make handoff`` stops
+if the facts of a mode and corner name no register for a clock with port
+budgets, or name one that the final database lacks, and
+``make handoff-bad-inputs`` shows both. The sign-off takes the same
+registers in both modes:
 
-.. list-table:: Reference arrival taken by each kind of port delay
+.. list-table:: Reference registers of the sign-off, release 1.0 databases (run 015)
+   :header-rows: 1
+
+   * - level
+     - clock
+     - SS
+     - TT
+     - FF
+   * - ``xbar_tile``
+     - ``clk``
+     - ``g_xp[1].u_xpbuf.u_mem.g_entry[0].stored[55]``
+     - ``g_xp[5].u_xpbuf.u_mem.g_entry[0].stored[31]``
+     - ``u_ingress.i2_flit[17]``
+   * - ``xbar_top``
+     - ``clk``
+     - ``u_counters.count[359]``
+     - ``u_counters.count[603]``
+     - ``u_counters.event_q[6]``
+   * - ``xbar_top``
+     - ``axil_clk``
+     - ``u_axil_rst_sync.stage2``
+     - ``u_axil_slave.wr_data[4]``
+     - ``u_axil_slave.s_axil_rdata[30]``
+
+Under the 5% derates that register has an early and a late arrival, and a
+plain number can carry only one of them. Each hand-off delay takes the one
+that makes its own check tighter, and is then rounded to a whole picosecond
+on the same side.
+
+.. list-table:: Reference arrival and rounding of each kind of port delay
    :header-rows: 1
 
    * - delay
      - the timer uses it as
      - arrival taken
      - plain number
+     - rounded
    * - input, ``-max``
      - data arrival for setup
      - late
      - budget + late arrival
+     - up
    * - input, ``-min``
      - data arrival for hold
      - early
      - budget + early arrival
+     - down
    * - output, ``-max``
      - setup requirement
      - early
      - budget - early arrival
+     - up
    * - output, ``-min``
      - hold requirement
      - late
      - budget - late arrival
+     - down
 
 An input delay is a data arrival, so a later one is harder on setup and an
 earlier one on hold. An output delay is counted back from the reference
 arrival, which stands for the clock at the capturing register outside the
 block. The setup requirement is that arrival plus the period less the
-``-max`` delay, and the early arrival brings it forward. The hold requirement
-is that arrival less the ``-min`` delay, and the late arrival pushes it back.
+``-max`` delay, and the early arrival or a larger delay brings it forward.
+The hold requirement is that arrival less the ``-min`` delay, and the late
+arrival or a smaller delay pushes it back.
 When the timer reads the committed constraints, it also credits clock
 reconvergence between the launching register and the reference register
 (5.6 ps on the ``tile_idle`` path below, run 015), and a plain number gets
@@ -785,10 +826,18 @@ release 1.0 the output delays took the late arrival for ``-max`` and the early
 one for ``-min``, which made every output budget optimistic by the reference
 register's early-to-late spread.
 
+The rounding is the only margin in the hand-off constraints. The chip's
+timer and ours differ from the sign-off's by up to about half a picosecond
+on the same parasitics (0.45 ps on the data path of one AXI4-Lite input of
+the top, run 015), and a whole picosecond on the tight side covers most of
+that. Note that a delay just above a whole picosecond gains almost nothing.
+The tile's ``-min`` input delays at SS are 177.01 ps before rounding and
+gain 0.01 ps.
+
 Each hand-off SDC lists its reference registers with both arrivals in its
 header. On the tile at SS the reference is
-``g_xp[1].u_xpbuf.u_mem.g_entry[7].stored[4]``, which the clock reaches at
-176.8 ps early and 210.6 ps late. The ``tile_idle`` output has a budget of
+``g_xp[1].u_xpbuf.u_mem.g_entry[0].stored[55]``, which the clock reaches at
+177.01 ps early and 210.41 ps late. The ``tile_idle`` output has a budget of
 500 ps, and its worst setup path, from ``u_ingress.credit[5]``, reaches the
 port at 599.9 ps. With 30 ps of setup uncertainty the slack works out as
 follows.
@@ -800,23 +849,24 @@ follows.
      - output delay
      - required time
      - slack
-   * - hand-off up to release 1.0, late arrival
+   * - hand-off up to release 1.0, our timer's own register (``g_xp[1].u_xpbuf.u_mem.g_entry[7].stored[4]``), late arrival
      - 500 - 210.6 = 289.4 ps
      - 1000 - 30 - 289.4 = 680.6 ps
      - +80.7 ps
-   * - hand-off now, early arrival
-     - 500 - 176.8 = 323.2 ps
-     - 1000 - 30 - 323.2 = 646.8 ps
-     - +46.9 ps
+   * - hand-off now, the sign-off's register, early arrival, rounded up
+     - 500 - 177.01 = 322.99, so 323 ps
+     - 1000 - 30 - 323 = 647.0 ps
+     - +47.1 ps
    * - sign-off of release 1.0, committed constraints
      -
      -
      - +80.6 ps
 
-On the hold side the ``-min`` delay of 0 ps now counts back from the late
-arrival, and the worst hold path to the status outputs, to ``stat_pkt_out``,
-drops from +160.4 to +126.6 ps (run 015). The input delays are as before. The
-``credit_in`` ports take 650 + 210.6 = 860.6 ps for setup and 0 + 176.8 ps for
+On the hold side the ``-min`` delay of 0 ps counts back from the late
+arrival, 0 - 210.41 rounded down to -211 ps, and the worst hold path to the
+status outputs, to ``stat_pkt_out``, has +126.2 ps against +160.4 ps up to
+release 1.0 (run 015). The ``credit_in`` ports take 650 + 210.41,
+rounded up to 861 ps, for setup and 0 + 177.01, rounded down to 177 ps, for
 hold.
 
 Hand-off against sign-off
@@ -881,94 +931,94 @@ false paths.
      - hold FF
    * - ``xbar_tile``
      - ``stream_in``
-     - -7.55
-     - -0.15
-     - +0.36
-     - +0.36
+     - -7.93
+     - +0.02
+     - -0.30
+     - -0.25
    * - ``xbar_tile``
      - ``stream_out``
-     - -33.72
-     - -33.54
-     - -18.22
-     - -18.15
+     - -33.55
+     - -33.92
+     - -18.84
+     - -18.82
    * - ``xbar_tile``
      - ``rowbus_in``
-     - -0.16
-     - -0.17
-     - +0.47
-     - +0.42
+     - -0.55
+     - +0.00
+     - -0.19
+     - -0.20
    * - ``xbar_tile``
      - ``rowbus_out``
-     - -33.59
-     - -33.54
-     - -18.15
-     - -18.17
+     - -33.42
+     - -33.93
+     - -18.77
+     - -18.84
    * - ``xbar_tile``
      - ``credit_in``
-     - -0.45
-     - -8.82
-     - +0.46
-     - -3.16
+     - -0.84
+     - -8.65
+     - -0.21
+     - -3.78
    * - ``xbar_tile``
      - ``credit_out``
-     - -33.58
-     - -33.54
-     - -18.14
-     - -18.18
+     - -33.41
+     - -33.93
+     - -18.76
+     - -18.84
    * - ``xbar_tile``
      - ``config``
-     - -0.37
-     - -0.20
-     - +0.38
-     - +0.46
+     - -0.75
+     - -0.02
+     - -0.29
+     - -0.16
    * - ``xbar_tile``
      - ``status``
-     - -33.71
      - -33.54
-     - -18.21
-     - -18.17
+     - -33.93
+     - -18.83
+     - -18.84
    * - ``xbar_tile``
      - ``reset``
-     - -0.18
-     - -0.18
-     - +0.46
-     - +0.46
+     - -0.57
+     - +0.00
+     - -0.21
+     - -0.16
    * - ``xbar_tile``
      - ``scan_in``
-     - -0.09
-     - -0.10
-     - +0.46
-     - +0.48
+     - -0.48
+     - +0.08
+     - -0.21
+     - -0.14
    * - ``xbar_tile``
      - ``scan_out``
-     - -33.61
-     - -33.54
-     - -18.15
-     - -18.18
+     - -33.44
+     - -33.92
+     - -18.77
+     - -18.84
    * - ``xbar_top``
      - ``stream_in``
-     - -0.28
-     - -0.34
-     - -0.14
-     - -0.16
+     - -0.84
+     - -0.71
+     - -0.56
+     - -0.11
    * - ``xbar_top``
      - ``stream_out``
-     - -57.87
-     - -57.81
-     - -34.57
+     - -58.24
+     - -58.37
      - -34.51
+     - -34.93
    * - ``xbar_top``
      - ``axil_in``
-     - -80.74
-     - -2.23
-     - -43.16
-     - -0.81
+     - -82.38
+     - -1.55
+     - -43.52
+     - -0.94
    * - ``xbar_top``
      - ``axil_out``
-     - -55.08
-     - -53.31
-     - -30.65
-     - -30.40
+     - -54.39
+     - -54.95
+     - -30.78
+     - -30.76
    * - ``xbar_top``
      - ``reset``
      - +0.06
@@ -977,47 +1027,68 @@ false paths.
      - no path
    * - ``xbar_top``
      - ``scan_in``
-     - -0.24
-     - -0.48
-     - -0.09
-     - -0.15
+     - -0.80
+     - -0.86
+     - -0.51
+     - -0.10
    * - ``xbar_top``
      - ``scan_out``
-     - -57.94
-     - -57.70
-     - -34.70
-     - -34.46
+     - -58.31
+     - -58.26
+     - -34.65
+     - -34.88
 
-In ``shift`` the differences are the same to 0.01 ps, except on setup from
-the top's AXI4-Lite inputs (+0.56 ps at SS, -0.08 ps at FF). ``make handoff``
-prints every row with both slacks, and once the comparison passes it keeps
-them in ``build/handoff/port_slack.tsv``.
+In ``shift`` the differences are the same, except on setup from the top's
+AXI4-Lite inputs (-1.08 ps at SS, -0.45 ps at FF). ``make handoff`` prints
+every row with both slacks, and once the comparison passes it keeps them in
+``build/handoff/port_slack.tsv``.
 
-Every output group is tighter than the sign-off, by 18.1 to 57.9 ps, mostly
-the reference register's spread (33.8 ps on the tile and 58.1 ps on the
-top's ``clk`` at SS, run 015). With the sign-off's parasitics the input
-groups moved to within 0.6 ps of the sign-off on every row but the tile's
-``stream_in`` and ``credit_in`` and the top's ``axil_in``, which are
-tighter. At SS every input row of the tile comes out tighter. Still, 25 of
-the 144 rows are looser, so ``make handoff`` fails on the release 1.0
-databases:
+Every output group is tighter than the sign-off, by 18.8 to 58.4 ps, mostly
+the reference register's spread (33.4 ps on the tile and 57.6 ps on the
+top's ``clk`` at SS). Most input rows are equal to the sign-off or up to
+0.9 ps tighter. The tile's stream inputs on setup at SS (7.9 ps), its credit
+inputs on hold (8.7 ps at SS, 3.8 ps at FF) and the top's AXI4-Lite inputs
+(82.4 and 43.5 ps on setup in ``func``, 1.6 and 0.9 ps on hold) are tighter
+by more. Six rows are
+still looser, the same three in both modes, so ``make handoff`` fails on
+the release 1.0 databases:
 
-- every input group of the tile at FF, on setup and hold, by 0.36 to 0.48 ps
-  (22 rows in the two modes, all but ``credit_in`` on hold),
-- setup from the top's AXI4-Lite inputs in ``shift`` at SS, by 0.56 ps,
-- setup from the top's resets at SS, by 0.06 ps in each mode.
+.. list-table:: Looser rows of the comparison, both modes, release 1.0 databases (run 015)
+   :header-rows: 1
 
-The first two come mostly from the reference register. The committed
-budgets count from the register nearest the mean arrival of its clock, and
-the timer that reads them finds that register for itself. The hand-off's
-timer and the sign-off's pick different ones, because many registers lie
-within a few femtoseconds of the mean. At FF the tile's 5,924 clock sinks
-average 111.458 ps. The sign-off takes ``u_ingress.i2_flit[17]``, at
-111.458 ps, and
-the hand-off ``g_xp[0].u_xpbuf.u_mem.g_entry[6].stored[34]``, which the
-sign-off puts at 111.427 ps. Under the 5% derates the two registers are not
-alike, and on the same parasitics the hand-off's timer gives them these
-arrivals:
+   * - level
+     - group
+     - check
+     - read-back
+     - sign-off
+     - difference
+   * - ``xbar_tile``
+     - ``stream_in``
+     - hold at SS
+     - 55.37 ps
+     - 55.35 ps
+     - +0.02 ps
+   * - ``xbar_tile``
+     - ``scan_in``
+     - hold at SS
+     - 55.60 ps
+     - 55.52 ps
+     - +0.08 ps
+   * - ``xbar_top``
+     - ``reset``
+     - setup at SS
+     - 733.65 ps
+     - 733.59 ps
+     - +0.06 ps
+
+Two changes to the constraints brought the input groups this close. Up to
+now our timer found the reference register for itself, and at FF it took
+another register than the sign-off. The tile's 5,924 clock sinks average
+111.458 ps there. The sign-off takes ``u_ingress.i2_flit[17]``, at
+111.458 ps, and our timer took
+``g_xp[0].u_xpbuf.u_mem.g_entry[6].stored[34]``, which the sign-off puts
+at 111.427 ps. Under the 5% derates the two registers are not alike, and
+on the same parasitics our timer gives them these arrivals:
 
 .. list-table:: Reference registers of the tile's ``clk`` at FF in ``func``, on the sign-off's parasitics (run 015)
    :header-rows: 1
@@ -1027,42 +1098,76 @@ arrivals:
      - early
      - late
    * - ``u_ingress.i2_flit[17]``
-     - sign-off
-     - 102.2 ps
-     - 120.8 ps
+     - sign-off, and the hand-off now
+     - 102.16 ps
+     - 120.81 ps
    * - ``g_xp[0].u_xpbuf.u_mem.g_entry[6].stored[34]``
-     - hand-off
-     - 102.6 ps
-     - 120.3 ps
+     - our timer's own pick
+     - 102.62 ps
+     - 120.34 ps
 
-Every input delay of the hand-off is therefore 0.46 ps later for hold and
-0.47 ps earlier for setup than the sign-off's, and both checks come out
-looser by as much. The worst hold path from the row bus at FF shows it. It
-runs from ``rb_in_flit[372]`` through ``input1536`` and ``_14929_`` to
-``e0_flit[372]``. Both reports give its data path as 39.3 ps and the clock at
-the capturing register as 116.4 ps. The external delay is 102.6 ps in the
-read-back and 102.1 ps at sign-off, and the slack 9.60 against 9.18 ps. On
-the top the ``axil_clk`` reference is ``u_axil_slave.wr_addr[9]`` in the
-hand-off and ``u_axil_rst_sync.stage2`` at sign-off. On the path from
-``s_axil_arvalid`` to ``u_axil_slave.s_axil_rdata[5]`` at SS the external
-delay is 1472.4 ps in the read-back and 1473.4 ps at sign-off. The
-hand-off's timer takes 0.45 ps longer on the data path, most of it in the
-last gate (``_11110_``, 75.1 against 74.6 ps), and 0.56 ps remain.
+Every input delay of the tile at FF was therefore 0.46 ps later for hold and
+0.47 ps earlier for setup than the sign-off's, and all its input rows at FF
+came out looser by 0.36 to 0.48 ps. With the sign-off's register they are
+within 0.03 ps, and setup from the top's AXI4-Lite inputs in ``shift`` at SS
+went from 0.56 ps looser to 0.46 ps tighter. At SS our timer's own pick had
+happened to lie on the safe side, and with the sign-off's register the
+small differences between the two timers showed there instead. The
+rounding to whole picoseconds then took back all but six rows.
 
-The top's reset rows have no reference register. The path from ``rst_n`` to
-its synchronizer is bounded by a 1000 ps maximum delay without clock
-latency, and the two timers split the first stage differently. The
-sign-off puts 9.3 ps on the port's driving cell and 57.9 ps on
-``rebuffer1``, and the hand-off's timer 7.1 and 60.0 ps, so the data arrival
-ends 0.06 ps earlier in the read-back.
+.. list-table:: Port-group comparison of the release 1.0 databases (run 015), 144 rows
+   :header-rows: 1
 
-Taking the sign-off's own reference register for each clock, mode and
-corner, which the sign-off lists with its timing facts, would remove the
-first cause. The hand-off's timer gives the early arrival of the
-sign-off's register in the tile at FF to 0.1 ps (102.2 against 102.1 ps).
-The second cause, like the 0.45 ps on the AXI4-Lite path, is the difference
-between two timers on the same parasitics, which only a tolerance in the
-comparison agreed with the chip team could cover. Neither is done yet.
+   * - hand-off constraints
+     - tighter
+     - equal
+     - looser
+     - no path
+     - looser by
+   * - our timer's own reference register
+     - 115
+     - 0
+     - 25
+     - 4
+     - 0.06 to 0.56 ps
+   * - the sign-off's reference register
+     - 110
+     - 6
+     - 24
+     - 4
+     - 0.01 to 0.11 ps
+   * - the sign-off's register, rounded to whole picoseconds
+     - 130
+     - 4
+     - 6
+     - 4
+     - 0.02 to 0.08 ps
+
+The six rows left are differences between the two timers on the same
+parasitics, where the rounding gains little or nothing:
+
+- Hold from the tile's stream and scan inputs at SS. The reference
+  register's early arrival is 177.01 ps, so the ``-min`` delays gain only
+  0.01 ps from the rounding. The worst paths run from ``m_axis_tready`` to
+  ``u_egress.stat_flit_q``, and from ``scan_in[0]`` through ``input1925``
+  and the hold buffer ``hold2180`` to ``e0_flit[99]``. The sign-off's list
+  of clock sinks puts the reference register and both capturing registers
+  0.07 to 0.08 ps later than our timer does, midway between early and late
+  (193.78 against 193.71 ps at the reference register), which nearly
+  cancels in a hold check. The 0.02 and 0.08 ps therefore lie in the data
+  path or the library hold time. The sign-off's reports give only its five
+  worst hold paths, all from the row bus, so they cannot be split further.
+- Setup from the top's resets at SS. The path from ``rst_n`` to its
+  synchronizer is bounded by a 1000 ps maximum delay without clock latency
+  and has no reference register, so its input delay is 0 ps before and
+  after rounding. The two timers split the first stage differently. The
+  sign-off puts 9.3 ps on the port's driving cell and 57.9 ps on
+  ``rebuffer1``, and the hand-off's timer 7.1 and 60.0 ps, so the data
+  arrival ends 0.06 ps earlier in the read-back.
+
+No margin beyond the rounding is added for them. A tolerance of 0.1 ps in
+the comparison would cover them, but it would have to be agreed with the
+chip team, and none is in place.
 
 Hold inside the tile
 ~~~~~~~~~~~~~~~~~~~~
@@ -1157,12 +1262,13 @@ and the hand-off read-back, and repeated run 014's figures (run record
 
 Known weaknesses:
 
-- The hand-off read-back is looser than the sign-off in 32 of the 144 rows
-  of its port-group comparison (run 015), all on input groups, by 0.2 to
-  2.1 ps on hold and 0.3 to 9.1 ps on setup, the most from the top's stream
-  inputs at FF, so ``make handoff`` fails. The section Hand-off against
-  sign-off gives the cause, which lies in the hand-off SPEF rather than in
-  the budgets.
+- The hand-off read-back is looser than the sign-off in 6 of the 144 rows
+  of its port-group comparison (run 015), by 0.02 to 0.08 ps: hold from the
+  tile's stream and scan inputs and setup from the top's resets, at SS in
+  both modes. ``make handoff`` fails on them. They are differences between
+  our timer and the sign-off's on the same parasitics, which the rounding of
+  the hand-off delays does not take up (section Hand-off against
+  sign-off).
 - 64 buffers drive nothing: 32 in the top and four in each tile, 5.2 um2
   in all. They were buffers on the scan-out nets: in the tile, synthesis
   drove the scan outputs, which the RTL ties low, through them, and in the

@@ -62,8 +62,14 @@ extracted from the same database, so `make handoff` needs the output of
 `make signoff` and stops with a message where it is missing or belongs to
 another layout. The SDC is written from the final database for each mode
 and corner, with every port delay as a plain number, so that it reads
-without the sign-off installation. The integration notes, section Which
-view to use, describe the views.
+without the sign-off installation. Each number counts the budget from the
+reference register that the sign-off used for that clock, mode and corner,
+on the side of its clock arrival that makes the check tighter, and is
+rounded to a whole picosecond towards the tighter side, because the chip's
+timer and ours differ from the sign-off's by up to about half a picosecond
+on the same parasitics (run 015). The integration notes, sections Which
+view to use and Port budgets in the hand-off constraints, describe the
+views.
 
 Before the manifest is written, each level is read back alone (netlist, the
 kit's Liberty, the tile's hand-off Liberty for the top, SPEF and SDC) and
@@ -71,7 +77,8 @@ timed in both modes at SS, TT and FF, one session each. A read that names a
 missing object, an error, an unconstrained endpoint or any other gap that
 `check_setup` reports, and a negative slack all fail the target.
 `make handoff-bad-inputs` shows it failing on a late output delay removed
-and on a misspelt port.
+and on a misspelt port, and the constraints failing on sign-off timing
+facts that name no reference register or one that the database lacks.
 
 Each session also gives the worst setup and hold slack of every port group,
 and the target compares them with the sign-off's own figures in both modes
@@ -146,22 +153,19 @@ weaknesses:
 - For an output budget, the layout tool takes the early arrival at its
   reference register and the sign-off the late one, so the flow times the
   output ports about 30 ps tighter than the sign-off does (top in run 014:
-  +47.5 ps in the flow, +72.9 ps at sign-off). The hand-off SDC now writes
-  each budget on the side that makes its check tighter, which for an output
-  is the early arrival for `-max` and the late one for `-min`. In a
+  +47.5 ps in the flow, +72.9 ps at sign-off). The hand-off SDC writes each
+  budget on the side that makes its check tighter, from the sign-off's own
+  reference register and rounded to a whole picosecond towards the tighter
+  side, and the hand-off ships the sign-off's own parasitics. In a
   read-back of the release 1.0 databases (run 015), every output group is
-  18.1 to 57.9 ps tighter than at sign-off, mostly by the reference
-  register's early-to-late spread (33.8 ps on the tile at SS). The input
-  delays were on that side already. The hand-off now ships the sign-off's
-  own parasitics in place of a second extraction by the layout tool, which
-  took the top's stream inputs at FF from 9.1 ps looser than the sign-off to
-  0.1 ps tighter. In the same read-back 25 of the 144 rows of the comparison,
-  all on input groups, are still looser, by 0.06 to 0.56 ps, so `make
-  handoff` fails. The budgets count from the register nearest the mean clock
-  arrival. The hand-off's timer and the sign-off's pick different registers
-  among many that lie within 0.03 ps of it, and these differ by about 0.5 ps
-  in their early and late arrivals. The integration notes, section
-  Hand-off against sign-off, give the cause on one path and the fix.
+  18.8 to 58.4 ps tighter than at sign-off, mostly by the reference
+  register's early-to-late spread (33.4 ps on the tile at SS). Six of the
+  144 rows of the comparison are still looser, by 0.02 to 0.08 ps, so `make
+  handoff` fails: hold from the tile's stream and scan inputs and setup from
+  the top's resets, at SS in both modes. They are differences between our
+  timer and the sign-off's on the same parasitics, where the rounding gains
+  little or nothing. The integration notes, section Hand-off against
+  sign-off, give the cause of each.
 - 64 buffers drive nothing, 32 in the top and four in each tile (5.2 um2
   in all). They were buffers on the scan-out nets: in the tile, synthesis
   drove the scan outputs, which the RTL ties low, through them, and in the
