@@ -86,10 +86,14 @@ def substitute_slvt(args):
     print(f"bad input: {wanted} of {len(logic)} cells moved to SLVT in {args.out}")
 
 
+# 1 ps of rounding and the hand-off's 1 ps margin
+UNDONE_PS = 2.0
+
+
 def optimistic_outputs(args):
     """Moves every output delay of a hand-off SDC to its optimistic side: -max counted back from the reference
-    register's late clock arrival and -min from its early one, each 1 ps further to undo the rounding to whole
-    picoseconds."""
+    register's late clock arrival and -min from its early one, each 2 ps further, which undoes the rounding
+    outward and the hand-off's margin of 1 ps."""
     text = Path(args.sdc).read_text()
     spreads = {}
     for clock, late, early in re.findall(r"(?m)^#\s+(\S+): \S+, late (-?[\d.]+) ps, early (-?[\d.]+) ps$", text):
@@ -105,7 +109,7 @@ def optimistic_outputs(args):
             side = re.search(r"-(max|min)\b", rest)
             if clock not in spreads or not side:
                 raise ValueError(f"no reference register or side for: {line}")
-            shift = -spreads[clock] - 1.0 if side.group(1) == "max" else spreads[clock] + 1.0
+            shift = -spreads[clock] - UNDONE_PS if side.group(1) == "max" else spreads[clock] + UNDONE_PS
             line = f"set_output_delay {float(value) + shift:.4f} -clock [get_clocks {{{clock}}}] {rest}"
             moved += 1
         lines.append(line)
@@ -114,7 +118,7 @@ def optimistic_outputs(args):
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"bad input: {moved} output delays moved to their optimistic side in {args.out} "
-          f"({', '.join(f'{clock} by {spread + 1.0:.1f} ps' for clock, spread in spreads.items())})")
+          f"({', '.join(f'{clock} by {spread + UNDONE_PS:.1f} ps' for clock, spread in spreads.items())})")
 
 
 def other_layout(args):

@@ -150,12 +150,22 @@ proc reference_arrivals {clock} {
   return [lrange [dict get $::references $clock] 1 2]
 }
 
-# Every delay is rounded to a whole picosecond, -max up and -min down, which
-# tightens its check for inputs and outputs alike. The chip's timer and ours
-# differ from the sign-off's by up to about half a picosecond on the same
-# parasitics. Note that a delay just above a whole picosecond gains almost
-# nothing from the rounding.
+# Every delay is rounded outward to a whole picosecond and then moved one
+# picosecond further, -max up and -min down, which tightens its check for
+# inputs and outputs alike. A set_max_delay bound comes down by the same
+# picosecond and a set_min_delay bound goes up. Two timers never agree to the
+# last tenth of a picosecond on the same parasitics, and the rounding alone
+# gains nothing on a delay that is already whole.
+set margin 1
+
 proc plain_delays {command} {
+  if {[regexp {^set_(max|min)_delay } $command]} {
+    if {![regexp {^(set_(max|min)_delay) (.*) (-?[\d.]+)$} $command -> name kind options bound]} {
+      error "no plain form for: $command"
+    }
+    set bound [expr {$kind eq "max" ? $bound - $::margin : $bound + $::margin}]
+    return [list "$name $options [format %.4f $bound]"]
+  }
   if {![regexp {^set_(input|output)_delay } $command]} {
     return [list $command]
   }
@@ -180,7 +190,7 @@ proc plain_delays {command} {
   foreach side [expr {[llength $sides] ? $sides : {-max -min}}] {
     set offset $arrival([dict get $::reference_side $direction,$side])
     set delay [expr {$direction eq "input" ? $value + $offset : $value - $offset}]
-    set delay [expr {int($side eq "-max" ? ceil($delay) : floor($delay))}]
+    set delay [expr {$side eq "-max" ? int(ceil($delay)) + $::margin : int(floor($delay)) - $::margin}]
     set words $options
     if {![llength $sides]} {
       append words " $side"
@@ -277,10 +287,15 @@ puts $out "# an input takes the late arrival for -max and the early one for -min
 puts $out "# output the early arrival for -max and the late one for -min. The reference"
 puts $out "# registers are those that the sign-off took for this mode and corner, and"
 puts $out "# their arrivals are timed on the SPEF shipped with this file."
-puts $out "# Every delay is rounded to a whole picosecond towards the tighter side, -max"
-puts $out "# up and -min down, because the chip's timer and ours differ from the"
-puts $out "# sign-off's by up to about half a picosecond on the same parasitics (release"
-puts $out "# 1.0 databases, run 015). No other margin is added."
+puts $out "# The hand-off has a fixed margin of $margin ps for differences between timers."
+puts $out "# Every delay is rounded outward to a whole picosecond and then moved $margin ps"
+puts $out "# to its tight side, so -max delays go up and -min delays down, and every"
+puts $out "# set_max_delay bound comes down by $margin ps and every set_min_delay bound"
+puts $out "# goes up. The margin is there because a read-back of the release 1.0"
+puts $out "# databases on the sign-off's parasitics (run 015) came out looser than the"
+puts $out "# sign-off by up to 0.56 ps with our timer's own reference registers, and by"
+puts $out "# up to 0.08 ps with the sign-off's registers and rounding alone. No other"
+puts $out "# margin is added."
 dict for {clock reference} $references {
   lassign $reference pin late early
   puts $out "#   $clock: $pin, late [format %.4f $late] ps, early [format %.4f $early] ps"
