@@ -225,9 +225,10 @@ handoff-bad-inputs: $(HANDOFF_VIEWS_xbar_tile) $(HANDOFF_TILE_FACTS) \
 # The slack comparison fails on a bad input: the tile's func SS constraints
 # with every output delay on its optimistic side, -max counted back from the
 # reference register's late clock arrival and -min from its early one, and
-# 1 ps further, which undoes the rounding to whole picoseconds. Only
-# failures on output groups count, so the hand-off's own constraints are
-# compared first and must fail none.
+# 2 ps further, which undoes the rounding to whole picoseconds and the 1 ps
+# margin (35.4 ps in all at SS, run 015). Only failures on output groups
+# count, so the hand-off's own constraints are compared first and must fail
+# none.
 HANDOFF_BAD_BUDGETS = $(HANDOFF_DIR)/bad_budgets
 HANDOFF_BAD_COMPARE = $(PYTHON) $(HANDOFF_COMPARE) --groups $(HANDOFF_GROUP_TABLE) --signoff $(HANDOFF_SIGNOFF_DIR) \
   --levels xbar_tile --modes func --corners SS
