@@ -779,17 +779,17 @@ registers in both modes:
 
 Under the 5% derates that register has an early and a late arrival, and a
 plain number can carry only one of them. Each hand-off delay takes the one
-that makes its own check tighter, and is then rounded to a whole picosecond
-on the same side.
+that makes its own check tighter, and is then rounded outward to a whole
+picosecond and moved 1 ps further on the same side.
 
-.. list-table:: Reference arrival and rounding of each kind of port delay
+.. list-table:: Reference arrival and margin of each kind of port delay
    :header-rows: 1
 
    * - delay
      - the timer uses it as
      - arrival taken
      - plain number
-     - rounded
+     - rounded, then moved 1 ps
    * - input, ``-max``
      - data arrival for setup
      - late
@@ -826,13 +826,19 @@ release 1.0 the output delays took the late arrival for ``-max`` and the early
 one for ``-min``, which made every output budget optimistic by the reference
 register's early-to-late spread.
 
-The rounding is the only margin in the hand-off constraints. The chip's
-timer and ours differ from the sign-off's by up to about half a picosecond
-on the same parasitics (0.45 ps on the data path of one AXI4-Lite input of
-the top, run 015), and a whole picosecond on the tight side covers most of
-that. Note that a delay just above a whole picosecond gains almost nothing.
-The tile's ``-min`` input delays at SS are 177.01 ps before rounding and
-gain 0.01 ps.
+The hand-off has a fixed margin of 1 ps for differences between timers.
+Two timers never agree to the last tenth of a picosecond on the same
+parasitics. Our read-back of the release 1.0 databases came out looser than
+the sign-off by up to 0.56 ps with our timer's own reference registers, and
+by up to 0.08 ps with the sign-off's registers and rounding alone (run 015,
+section Hand-off against sign-off). Rounding alone gains almost nothing on a
+delay just above a whole picosecond. The tile's ``-min`` input delays at SS
+are 177.01 ps before rounding and would gain 0.01 ps, and with the margin
+they are 176 ps. The margin applies to every plain number that bounds a
+port. The top's resets have no reference register and a 0 ps input delay,
+which becomes 1 ps for ``-max`` and -1 ps for ``-min``, and their
+``set_max_delay`` bound of 1000 ps becomes 999 ps. A ``set_min_delay``
+bound would go up by 1 ps, but the constraints have none.
 
 Each hand-off SDC lists its reference registers with both arrivals in its
 header. On the tile at SS the reference is
@@ -853,21 +859,21 @@ follows.
      - 500 - 210.6 = 289.4 ps
      - 1000 - 30 - 289.4 = 680.6 ps
      - +80.7 ps
-   * - hand-off now, the sign-off's register, early arrival, rounded up
-     - 500 - 177.01 = 322.99, so 323 ps
-     - 1000 - 30 - 323 = 647.0 ps
-     - +47.1 ps
+   * - hand-off now, the sign-off's register, early arrival, rounded up, 1 ps margin
+     - 500 - 177.01 = 322.99, so 323 + 1 = 324 ps
+     - 1000 - 30 - 324 = 646.0 ps
+     - +46.1 ps
    * - sign-off of release 1.0, committed constraints
      -
      -
      - +80.6 ps
 
 On the hold side the ``-min`` delay of 0 ps counts back from the late
-arrival, 0 - 210.41 rounded down to -211 ps, and the worst hold path to the
-status outputs, to ``stat_pkt_out``, has +126.2 ps against +160.4 ps up to
-release 1.0 (run 015). The ``credit_in`` ports take 650 + 210.41,
-rounded up to 861 ps, for setup and 0 + 177.01, rounded down to 177 ps, for
-hold.
+arrival, 0 - 210.41 rounded down to -211 ps and lowered to -212 ps, and the
+worst hold path to the status outputs, to ``stat_pkt_out``, has +125.2 ps
+against +160.4 ps up to release 1.0 (run 015). The ``credit_in`` ports take
+650 + 210.41, rounded up to 861 ps and raised to 862 ps, for setup and
+0 + 177.01, rounded down to 177 ps and lowered to 176 ps, for hold.
 
 Hand-off against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -920,7 +926,7 @@ audit of that mode, which it runs at SS, also times none of its ports. Only
 the top's resets on hold are such a group, because their hold checks are
 false paths.
 
-.. list-table:: Read-back less sign-off in ``func``, in ps, release 1.0 databases (run 015)
+.. list-table:: Read-back less sign-off in ``func``, in ps, release 1.0 databases (run 015), with the 1 ps margin
    :header-rows: 1
 
    * - level
@@ -931,155 +937,159 @@ false paths.
      - hold FF
    * - ``xbar_tile``
      - ``stream_in``
-     - -7.93
-     - +0.02
-     - -0.30
-     - -0.25
+     - -8.93
+     - -0.98
+     - -1.30
+     - -1.25
    * - ``xbar_tile``
      - ``stream_out``
-     - -33.55
-     - -33.92
-     - -18.84
-     - -18.82
+     - -34.55
+     - -34.92
+     - -19.84
+     - -19.82
    * - ``xbar_tile``
      - ``rowbus_in``
-     - -0.55
-     - +0.00
-     - -0.19
-     - -0.20
+     - -1.55
+     - -1.00
+     - -1.19
+     - -1.20
    * - ``xbar_tile``
      - ``rowbus_out``
-     - -33.42
-     - -33.93
-     - -18.77
-     - -18.84
+     - -34.42
+     - -34.93
+     - -19.77
+     - -19.84
    * - ``xbar_tile``
      - ``credit_in``
-     - -0.84
-     - -8.65
-     - -0.21
-     - -3.78
+     - -1.84
+     - -9.65
+     - -1.21
+     - -4.78
    * - ``xbar_tile``
      - ``credit_out``
-     - -33.41
-     - -33.93
-     - -18.76
-     - -18.84
+     - -34.41
+     - -34.93
+     - -19.76
+     - -19.84
    * - ``xbar_tile``
      - ``config``
-     - -0.75
-     - -0.02
-     - -0.29
-     - -0.16
+     - -1.75
+     - -1.02
+     - -1.29
+     - -1.16
    * - ``xbar_tile``
      - ``status``
-     - -33.54
-     - -33.93
-     - -18.83
-     - -18.84
+     - -34.54
+     - -34.93
+     - -19.83
+     - -19.84
    * - ``xbar_tile``
      - ``reset``
-     - -0.57
-     - +0.00
-     - -0.21
-     - -0.16
+     - -1.57
+     - -1.00
+     - -1.21
+     - -1.16
    * - ``xbar_tile``
      - ``scan_in``
-     - -0.48
-     - +0.08
-     - -0.21
-     - -0.14
+     - -1.48
+     - -0.92
+     - -1.21
+     - -1.14
    * - ``xbar_tile``
      - ``scan_out``
-     - -33.44
-     - -33.92
-     - -18.77
-     - -18.84
+     - -34.44
+     - -34.92
+     - -19.77
+     - -19.84
    * - ``xbar_top``
      - ``stream_in``
-     - -0.84
-     - -0.71
-     - -0.56
-     - -0.11
+     - -1.84
+     - -1.71
+     - -1.56
+     - -1.11
    * - ``xbar_top``
      - ``stream_out``
-     - -58.24
-     - -58.37
-     - -34.51
-     - -34.93
+     - -59.24
+     - -59.37
+     - -35.51
+     - -35.93
    * - ``xbar_top``
      - ``axil_in``
-     - -82.38
-     - -1.55
-     - -43.52
-     - -0.94
+     - -83.38
+     - -2.55
+     - -44.52
+     - -1.94
    * - ``xbar_top``
      - ``axil_out``
-     - -54.39
-     - -54.95
-     - -30.78
-     - -30.76
+     - -55.39
+     - -55.95
+     - -31.78
+     - -31.76
    * - ``xbar_top``
      - ``reset``
-     - +0.06
+     - -1.94
      - no path
-     - -0.07
+     - -2.07
      - no path
    * - ``xbar_top``
      - ``scan_in``
-     - -0.80
-     - -0.86
-     - -0.51
-     - -0.10
+     - -1.80
+     - -1.86
+     - -1.51
+     - -1.10
    * - ``xbar_top``
      - ``scan_out``
-     - -58.31
-     - -58.26
-     - -34.65
-     - -34.88
+     - -59.31
+     - -59.26
+     - -35.65
+     - -35.88
 
 In ``shift`` the differences are the same, except on setup from the top's
-AXI4-Lite inputs (-1.08 ps at SS, -0.45 ps at FF). ``make handoff`` prints
+AXI4-Lite inputs (-2.08 ps at SS, -1.45 ps at FF). ``make handoff`` prints
 every row with both slacks, and once the comparison passes it keeps them in
 ``build/handoff/port_slack.tsv``.
 
-Every output group is tighter than the sign-off, by 18.8 to 58.4 ps, mostly
+Every output group is tighter than the sign-off, by 19.8 to 59.4 ps, mostly
 the reference register's spread (33.4 ps on the tile and 57.6 ps on the
-top's ``clk`` at SS). Most input rows are equal to the sign-off or up to
-0.9 ps tighter. The tile's stream inputs on setup at SS (7.9 ps), its credit
-inputs on hold (8.7 ps at SS, 3.8 ps at FF) and the top's AXI4-Lite inputs
-(82.4 and 43.5 ps on setup in ``func``, 1.6 and 0.9 ps on hold) are tighter
-by more. Six rows are
-still looser, the same three in both modes, so ``make handoff`` fails on
-the release 1.0 databases:
+top's ``clk`` at SS). Most input rows are 0.92 to 2.1 ps tighter, which is
+the margin, the rounding and the small differences between the timers. The
+tile's stream inputs on setup at SS (8.9 ps), its credit inputs on hold
+(9.7 ps at SS, 4.8 ps at FF) and the top's AXI4-Lite inputs (83.4 and
+44.5 ps on setup in ``func``, 2.6 and 1.9 ps on hold) are tighter by more.
+No row is looser, so ``make handoff`` passes on the release 1.0 databases.
+With rounding alone, six rows were still looser, the same three in both
+modes, and the margin makes each of them tighter:
 
-.. list-table:: Looser rows of the comparison, both modes, release 1.0 databases (run 015)
+.. list-table:: Rows that rounding alone left looser, both modes, release 1.0 databases (run 015)
    :header-rows: 1
 
    * - level
      - group
      - check
-     - read-back
      - sign-off
-     - difference
+     - read-back, rounding alone
+     - read-back, 1 ps margin
    * - ``xbar_tile``
      - ``stream_in``
      - hold at SS
-     - 55.37 ps
      - 55.35 ps
-     - +0.02 ps
+     - 55.37 ps (+0.02)
+     - 54.37 ps (-0.98)
    * - ``xbar_tile``
      - ``scan_in``
      - hold at SS
-     - 55.60 ps
      - 55.52 ps
-     - +0.08 ps
+     - 55.60 ps (+0.08)
+     - 54.60 ps (-0.92)
    * - ``xbar_top``
      - ``reset``
      - setup at SS
-     - 733.65 ps
      - 733.59 ps
-     - +0.06 ps
+     - 733.65 ps (+0.06)
+     - 731.65 ps (-1.94)
+
+The reset row gains 2 ps, 1 ps from its input delay and 1 ps from its
+``set_max_delay`` bound.
 
 Two changes to the constraints brought the input groups this close. Up to
 now our timer found the reference register for itself, and at FF it took
@@ -1113,7 +1123,8 @@ within 0.03 ps, and setup from the top's AXI4-Lite inputs in ``shift`` at SS
 went from 0.56 ps looser to 0.46 ps tighter. At SS our timer's own pick had
 happened to lie on the safe side, and with the sign-off's register the
 small differences between the two timers showed there instead. The
-rounding to whole picoseconds then took back all but six rows.
+rounding to whole picoseconds then took back all but six rows, and the
+margin of 1 ps the rest.
 
 .. list-table:: Port-group comparison of the release 1.0 databases (run 015), 144 rows
    :header-rows: 1
@@ -1142,9 +1153,16 @@ rounding to whole picoseconds then took back all but six rows.
      - 6
      - 4
      - 0.02 to 0.08 ps
+   * - the sign-off's register, rounded, 1 ps margin
+     - 140
+     - 0
+     - 0
+     - 4
+     -
 
-The six rows left are differences between the two timers on the same
-parasitics, where the rounding gains little or nothing:
+The six rows that rounding alone left looser are differences between the
+two timers on the same parasitics, where the rounding gains little or
+nothing, and they are the reason for the margin:
 
 - Hold from the tile's stream and scan inputs at SS. The reference
   register's early arrival is 177.01 ps, so the ``-min`` delays gain only
@@ -1165,9 +1183,9 @@ parasitics, where the rounding gains little or nothing:
   ``rebuffer1``, and the hand-off's timer 7.1 and 60.0 ps, so the data
   arrival ends 0.06 ps earlier in the read-back.
 
-No margin beyond the rounding is added for them. A tolerance of 0.1 ps in
-the comparison would cover them, but it would have to be agreed with the
-chip team, and none is in place.
+The margin takes them up with 0.92 ps to spare on the tightest row, hold
+from the tile's scan inputs at SS. The comparison itself allows no
+tolerance.
 
 Hold inside the tile
 ~~~~~~~~~~~~~~~~~~~~
@@ -1262,13 +1280,11 @@ and the hand-off read-back, and repeated run 014's figures (run record
 
 Known weaknesses:
 
-- The hand-off read-back is looser than the sign-off in 6 of the 144 rows
-  of its port-group comparison (run 015), by 0.02 to 0.08 ps: hold from the
-  tile's stream and scan inputs and setup from the top's resets, at SS in
-  both modes. ``make handoff`` fails on them. They are differences between
-  our timer and the sign-off's on the same parasitics, which the rounding of
-  the hand-off delays does not take up (section Hand-off against
-  sign-off).
+- The hand-off's margin of 1 ps for differences between timers is a fixed
+  figure. It is checked only between our timer and the sign-off's, where
+  the tightest row of the port-group comparison has 0.92 ps to spare (run
+  015, section Hand-off against sign-off). The chip's own timer was not run
+  on the views.
 - 64 buffers drive nothing: 32 in the top and four in each tile, 5.2 um2
   in all. They were buffers on the scan-out nets: in the tile, synthesis
   drove the scan outputs, which the RTL ties low, through them, and in the

@@ -64,12 +64,14 @@ another layout. The SDC is written from the final database for each mode
 and corner, with every port delay as a plain number, so that it reads
 without the sign-off installation. Each number counts the budget from the
 reference register that the sign-off used for that clock, mode and corner,
-on the side of its clock arrival that makes the check tighter, and is
-rounded to a whole picosecond towards the tighter side, because the chip's
-timer and ours differ from the sign-off's by up to about half a picosecond
-on the same parasitics (run 015). The integration notes, sections Which
-view to use and Port budgets in the hand-off constraints, describe the
-views.
+on the side of its clock arrival that makes the check tighter. It is then
+rounded outward to a whole picosecond and moved 1 ps further to its tight
+side, and the resets' maximum delay comes down by 1 ps. This fixed margin
+of 1 ps covers differences between timers, which left our read-back up to
+0.56 ps looser than the sign-off with our timer's own reference registers
+and up to 0.08 ps with the sign-off's (run 015). The integration notes,
+sections Which view to use and Port budgets in the hand-off constraints,
+describe the views.
 
 Before the manifest is written, each level is read back alone (netlist, the
 kit's Liberty, the tile's hand-off Liberty for the top, SPEF and SDC) and
@@ -86,7 +88,8 @@ at SS and FF. A group whose read-back slack is larger than the sign-off's,
 or that has a figure on one side only, fails it (integration notes, section
 Hand-off against sign-off). `make handoff-bad-budgets` shows the comparison
 failing on the tile's `func` constraints at SS with every output delay moved
-to its optimistic side.
+to its optimistic side and 2 ps beyond it, past the rounding and the
+margin.
 
 | view | built by | file |
 |---|---|---|
@@ -155,17 +158,13 @@ weaknesses:
   output ports about 30 ps tighter than the sign-off does (top in run 014:
   +47.5 ps in the flow, +72.9 ps at sign-off). The hand-off SDC writes each
   budget on the side that makes its check tighter, from the sign-off's own
-  reference register and rounded to a whole picosecond towards the tighter
-  side, and the hand-off ships the sign-off's own parasitics. In a
-  read-back of the release 1.0 databases (run 015), every output group is
-  18.8 to 58.4 ps tighter than at sign-off, mostly by the reference
-  register's early-to-late spread (33.4 ps on the tile at SS). Six of the
-  144 rows of the comparison are still looser, by 0.02 to 0.08 ps, so `make
-  handoff` fails: hold from the tile's stream and scan inputs and setup from
-  the top's resets, at SS in both modes. They are differences between our
-  timer and the sign-off's on the same parasitics, where the rounding gains
-  little or nothing. The integration notes, section Hand-off against
-  sign-off, give the cause of each.
+  reference register, with the 1 ps margin, and the hand-off ships the
+  sign-off's own parasitics. In a read-back of the release 1.0 databases
+  (run 015), every output group is 19.8 to 59.4 ps tighter than at
+  sign-off, mostly by the reference register's early-to-late spread (33.4
+  ps on the tile at SS), and every timed input row is at least 0.92 ps
+  tighter. The margin is a fixed figure, checked only between our timer
+  and the sign-off's. The chip's own timer was not run on the views.
 - 64 buffers drive nothing, 32 in the top and four in each tile (5.2 um2
   in all). They were buffers on the scan-out nets: in the tile, synthesis
   drove the scan outputs, which the RTL ties low, through them, and in the
