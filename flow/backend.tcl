@@ -41,6 +41,15 @@ set hold_options {}
 set route_setup_options {}
 set setup_margin 10
 
+# The top's worst paths are the counters' carry chains, which are logic with
+# short wires. Release 1.0 improved them by sizing every cell at global
+# route, which disturbed the routes. The top now aims further in the repair
+# behind the clock tree, before any route stands.
+set tree_setup_margin $setup_margin
+if {$design eq "xbar_top"} {
+  set tree_setup_margin [flow_setting TOP_TREE_SETUP_MARGIN 50]
+}
+
 # routing
 set route_adjustment 0.25
 

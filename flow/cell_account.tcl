@@ -34,6 +34,7 @@ set classes {
   {clock tree buffers}           clock     {^clkbuf_}                                {^BUF}       6_cts
   {clk trunk buffers}            clock     {^clk_trunk_(start|end)\d+$}              {^BUF}       6_cts
   {axil_clk delay buffers}       clock     {^axil_clk_delay\d+$}                     {^BUF}       6_cts
+  {ready gate delay cells}       hold      {^ready_delay\d+$}                        {^HB}        6_cts
   {enable register clocks}       clock     {^enable_clock\d+$}                       {^BUF}       6_cts
   {tiles}                        block     {^g_tile\\?\[\d\\?\]\.u_tile$}            {^xbar_tile$} 1_floorplan
   {taps and endcaps}             physical  {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_}        {^TAPCELL}   1_floorplan

@@ -170,7 +170,76 @@ while {$gap > $clock_match / 2} {
 puts [format "cts: axil_clk after %d delay buffers, %.1f ps before clk" $delay_buffers $gap]
 detailed_placement
 
-repair_timing -setup -setup_margin $setup_margin
+# The gates that hold s_axis_tready low take their enable from registers on
+# the ungated trunk, whose clock runs up to 140 ps ahead of the block's mean
+# arrival at FF, from which the port's hold budget counts. Hold repair put
+# the delay that this needs behind the gate, where the tile's s_axis_tready
+# carried it as well and lost up to 60 ps of setup (run 017). It goes on the
+# enable's own input of the gate here, a delay cell at a time, until that
+# path holds 20 ps beyond the hold margin.
+set ready_delay_cell HB4xp67_ASAP7_75t_R
+set ready_hold_aim [expr {$hold_margin + 20}]
+proc first_driver {iterm} {
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+set ready_delays 0
+foreach name [ports_matching {^s_axis_tready\[}] {
+  set port [[block] findBTerm $name]
+  set gate ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne "" && [regexp {^(BUF|HB)} [[$gate getMaster] getName]]} {
+    set gate [first_driver [$gate findITerm A]]
+  }
+  set enable_pin ""
+  if {$gate ne ""} {
+    foreach iterm [$gate getITerms] {
+      set source [expr {[$iterm isInputSignal] ? [first_driver $iterm] : ""}]
+      if {$source ne "" && [string match {*u_idle_ctrl.clock_enable*} [$source getName]]} {
+        set enable_pin [get_pins "[$gate getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  if {$enable_pin eq ""} {
+    error "no enable input found on the gate of $name"
+  }
+  for {set cells 0} {$cells < 3} {incr cells} {
+    estimate_parasitics -placement
+    set path [find_timing_paths -path_delay min -through $enable_pin -to [get_ports $name] -corner FF]
+    if {[get_property $path slack] >= $ready_hold_aim} {
+      break
+    }
+    insert_buffer -load_pins $enable_pin -buffer_cell $ready_delay_cell -buffer_name ready_delay \
+      -net_name ready_delay
+    incr ready_delays
+  }
+}
+puts "cts: $ready_delays delay cells on the enables of the s_axis_tready gates"
+detailed_placement
+
+repair_timing -setup -setup_margin $tree_setup_margin
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -21,7 +21,7 @@ if {[info exists ::env(TRUNK_HOOK)]} {
 }
 global_route -start_incremental
 repair_limits
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
 repair_hold
 detailed_placement
 
