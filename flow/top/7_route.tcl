@@ -13,7 +13,7 @@ if {[info exists ::env(TRUNK_HOOK)]} {
 }
 
 # A route that overflows stops the stage here.
-global_route -congestion_report_file $reports_dir/7_route_congestion.rpt
+global_route -verbose -congestion_report_file $reports_dir/7_route_congestion.rpt
 estimate_parasitics -global_routing
 set figures [report_corners 7_global_route]
 puts "global route: $figures"
@@ -23,7 +23,7 @@ repair_limits
 repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
 repair_hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/7_repaired_congestion.rpt
+global_route -end_incremental -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt
 estimate_parasitics -global_routing
 set figures [report_corners 7_repaired]
 puts "repaired: $figures"

@@ -47,7 +47,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports_dir/9_eco_congestion.rpt
+global_route -end_incremental -verbose -congestion_report_file $reports_dir/9_eco_congestion.rpt
 
 detailed_route -output_drc $reports_dir/9_eco_drc_last.rpt -droute_end_iter 64 -verbose 1
 filler_placement $filler_cells
