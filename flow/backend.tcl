@@ -47,7 +47,7 @@ set setup_margin 10
 # behind the clock tree, before any route stands.
 set tree_setup_margin $setup_margin
 if {$design eq "xbar_top"} {
-  set tree_setup_margin [flow_setting TOP_TREE_SETUP_MARGIN 50]
+  set tree_setup_margin [flow_setting TOP_TREE_SETUP_MARGIN 70]
 }
 
 # routing

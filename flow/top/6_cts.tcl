@@ -176,7 +176,8 @@ detailed_placement
 # the delay that this needs behind the gate, where the tile's s_axis_tready
 # carried it as well and lost up to 60 ps of setup (run 017). It goes on the
 # enable's own input of the gate here, a delay cell at a time, until that
-# path holds 20 ps beyond the hold margin.
+# path holds 20 ps beyond the hold margin, and the nets behind the gate are
+# kept from repair.
 set ready_delay_cell HB4xp67_ASAP7_75t_R
 set ready_hold_aim [expr {$hold_margin + 20}]
 proc first_driver {iterm} {
@@ -210,6 +211,7 @@ foreach name [ports_matching {^s_axis_tready\[}] {
       set gate [$iterm getInst]
     }
   }
+  set output_nets [list [$port getNet]]
   if {$gate ne "" && [regexp {^(BUF|HB)} [[$gate getMaster] getName]]} {
     set gate [first_driver [$gate findITerm A]]
   }
@@ -224,6 +226,16 @@ foreach name [ports_matching {^s_axis_tready\[}] {
   }
   if {$enable_pin eq ""} {
     error "no enable input found on the gate of $name"
+  }
+
+  # Later hold repair finds no room behind the gate either.
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend output_nets [$iterm getNet]
+    }
+  }
+  foreach net [lsort -unique $output_nets] {
+    $net setDoNotTouch 1
   }
   for {set cells 0} {$cells < 3} {incr cells} {
     estimate_parasitics -placement
