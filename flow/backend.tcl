@@ -104,6 +104,27 @@ proc repair_limits {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Sign-off wants a buffer between every port and the logic behind it, and a
+# setup repair may take out a port's buffer. Each port whose net meets
+# anything but one buffer gets one again, named as the first ones were.
+proc buffer_bare_ports {} {
+  set added 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set cells [lmap iterm [$net getITerms] {[$iterm getInst]}]
+    if {[llength $cells] == 0 || ([llength $cells] == 1 && [regexp {^(BUF|HB)} [[lindex $cells 0] getMaster] getName]])} {
+      continue
+    }
+    set kind [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $kind -net_name $kind
+    incr added
+  }
+  return $added
+}
+
 proc repair_hold {} {
   global hold_cells hold_margin dont_use_cells hold_options
   unset_dont_use $hold_cells

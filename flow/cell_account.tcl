@@ -23,8 +23,8 @@ set classes {
   {scan lockup latches}          scan      {^scan_lockup_\d+$}                       {^DLL}       5_scan_stitch
   {scan_en tree}                 scan      {^scan_en_buffer_\d+_\d+$}                {^BUF}       5_scan_stitch
   {placement buffers}            placement {^rebuffer\d+$}                           .            {4_place 5_scan_stitch}
-  {input port buffers}           ports     {^input\d+$}                              .            6_cts
-  {output port buffers}          ports     {^output\d+$}                             .            6_cts
+  {input port buffers}           ports     {^input\d+$}                              .            {6_cts 7_route 9_eco}
+  {output port buffers}          ports     {^output\d+$}                             .            {6_cts 7_route 9_eco}
   {slew and load buffers}        design    {^load_slew\d+$}                          .            {6_cts 7_route 9_eco}
   {long-wire buffers}            design    {^max_length\d+$}                         .            {6_cts 7_route 9_eco}
   {tie copies}                   design    {^g_tile\\?\[\d\\?\]\.u_tile_\d+$}        {^TIE}       {6_cts 7_route 9_eco}

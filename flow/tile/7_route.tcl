@@ -17,7 +17,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/7_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports_dir/7_repaired_congestion.rpt
 estimate_parasitics -global_routing
 set figures [report_corners 7_repaired]
 puts "repaired: $figures"

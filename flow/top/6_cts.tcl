@@ -253,6 +253,7 @@ detailed_placement
 
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_hold
+puts "port buffers put back: [buffer_bare_ports]"
 detailed_placement
 check_placement -verbose
 

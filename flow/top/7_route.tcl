@@ -22,6 +22,7 @@ global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
 repair_hold
+puts "port buffers put back: [buffer_bare_ports]"
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt
 estimate_parasitics -global_routing

@@ -23,6 +23,7 @@ global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
 repair_hold
+puts "port buffers put back: [buffer_bare_ports]"
 detailed_placement
 
 # Nets of new, moved or resized cells lose their wires and are routed again.
