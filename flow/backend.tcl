@@ -114,7 +114,7 @@ proc buffer_bare_ports {} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
       continue
     }
-    set cells [lmap iterm [$net getITerms] {[$iterm getInst]}]
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
     if {[llength $cells] == 0 || ([llength $cells] == 1 && [regexp {^(BUF|HB)} [[lindex $cells 0] getMaster] getName]])} {
       continue
     }
