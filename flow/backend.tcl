@@ -106,7 +106,8 @@ proc repair_limits {} {
 
 # Sign-off wants a buffer between every port and the logic behind it, and a
 # setup repair may take out a port's buffer. Each port whose net meets
-# anything but one buffer gets one again, named as the first ones were.
+# anything but one buffer or inverter gets a buffer again, named as the
+# first ones were.
 proc buffer_bare_ports {} {
   set added 0
   foreach bterm [[block] getBTerms] {
@@ -115,7 +116,7 @@ proc buffer_bare_ports {} {
       continue
     }
     set cells [lmap iterm [$net getITerms] {$iterm getInst}]
-    if {[llength $cells] == 0 || ([llength $cells] == 1 && [regexp {^(BUF|HB)} [[lindex $cells 0] getMaster] getName]])} {
+    if {[llength $cells] == 0 || ([llength $cells] == 1 && [regexp {^(BUF|HB|INV)} [[[lindex $cells 0] getMaster] getName]])} {
       continue
     }
     set kind [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
