@@ -1272,7 +1272,7 @@ goals in force, and the project's own checks passed. Its figures are in the
 README, section Targets, and in the run record "Clean sign-off of both
 levels". The placement item that was open in runs 011 and 012 is closed,
 because the top now has rows at every height, and the sign-off's pending
-list is empty. Release 1.0 is commit ``74eb42a``, tagged ``v1.0``. Its
+list is empty. Release 1.0 is commit ``74eb42a``. Its
 release run, from a fresh clone, gave ``SIGNOFF PASS`` at both levels in
 ``make signoff`` and with ``--release``, passed the project's own checks
 and the hand-off read-back, and repeated run 014's figures (run record

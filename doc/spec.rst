@@ -412,6 +412,18 @@ the spine is 24.84 um tall. At 50% the first global route overflowed by
 1,566 tracks, so 40% is kept (run 003, review finding DR-7). M7 runs north to south
 only, so it carries drops and risers and never a trunk (review finding DR-8).
 
+The router does not keep to this split. Each row-bus wire has pins on both
+spine edges, at the E0 inputs of the upper and the lower tiles, so its
+shortest tree runs along the spine, and the router takes a band over the
+tiles only where the spine is full. Read from the routing guides of trial
+017c, the spine carries about 750 wires longer than 20 um at x = 125 to 145
+um: 61 to 75 wires of each of the eight row buses and about 200 others,
+and 895 wires in all with the local ones. The bands carry 73 and 89 wires.
+The spine's 40 gcell rows of 0.57 um offer 26
+horizontal tracks each on M2, M4 and M6 after the router's 25% reserve,
+1,040 in all, so the east-west wires alone fill 72% of them before any
+local wiring. This sets the spine's grid and its placement density below.
+
 Power grid
 ----------
 
@@ -466,6 +478,95 @@ on paths that need them.
 The IR-drop limit of 3% at 1.25 times full-load power is 2.4% at full-load
 power. It is split as 0.6% inside the tile and 1.8% from the bumps to the tile
 pins, because the two drops add.
+
+Top grid by region
+~~~~~~~~~~~~~~~~~~
+
+pdngen joins every rail to each M7 strap of its net by a stack of vias from
+M2 to M7. Each stack blocks a few tracks of M4 and M6 at its rail, and in
+release 1.0 a gcell under a strap pair held two of them and kept only 16 to
+18 of its 26 horizontal tracks. Every overflowed gcell of that release lay
+in those columns of the spine (644 at the first global route, 763 after
+repair, run 015). The grid is therefore drawn by region, from the current
+that each region draws and the tracks that its wires need.
+
+.. list-table:: Top grid by region
+   :header-rows: 1
+
+   * - region
+     - fed from
+     - rails to M7
+   * - edge strips
+     - the M7 straps above them
+     - a stack on every rail
+   * - channel rows
+     - the M3 pairs in the channels, from the spine and the edge strips
+     - none of their own (no M7 strap falls in a channel)
+   * - spine
+     - the M7 straps above it
+     - V2 cuts on every rail, an M3 strap under each M7 strap, and a whole
+       stack every 5.4 um along the strap
+   * - tiles
+     - the M7 straps, through the tiles' M6 straps
+     - as in release 1.0
+
+The edge strips keep their stacks because their rows are fed from the side
+and hold the stream ports' gates. In run 016, which took them away, VDD
+dropped 2.51% at the lower edge strip against the top's 1.8%.
+
+In the spine the pitch of the whole stacks comes from the current. The
+spine's own cells drew 6.75 mW at full load in run 015, and the densest
+25 um of it (x = 125 to 150 um) 0.92 mW, which is 2.32 uA per um2 at 0.70 V.
+Each M7 strap of a net gathers the rails of 10.8 um of spine, so its M3
+strap carries 25.1 uA per um of its length into the stacks. A stack from M3
+to M7 has 7 cuts on V3, V4 and V6 and one on V5, which is 17.1 ohm at the
+sign-off's cut resistances, so each micrometre of stack pitch costs 0.43 mV
+at the densest spot. The M3 strap (0.5 um wide) adds 0.12 mV at a pitch of
+5.4 um, and the stacks on every rail of release 1.0 cost 0.23 mV.
+
+.. list-table:: Stack pitch in the spine, densest spot at full load
+   :header-rows: 1
+
+   * - pitch (um)
+     - drop added to release 1.0's (mV)
+     - worst spine drop on VSS, from run 015's 7.41 mV
+     - gcells holding a stack, per strap
+   * - 0.54 (every rail, release 1.0)
+     - 0
+     - 7.4 mV, 1.06%
+     - every one
+   * - 2.7
+     - 1.0
+     - 8.4 mV, 1.20%
+     - one in five
+   * - 5.4
+     - 2.2
+     - 9.6 mV, 1.37%
+     - one in ten
+   * - 10.8
+     - 4.9
+     - 12.3 mV, 1.76%
+     - one in nineteen
+
+The top's share is 1.8% (12.6 mV), so 10.8 um would leave 0.3 mV, and 5.4 um
+is taken. The stacks of all straps stand at the same heights, so
+that most gcell rows hold none. Trial 017d staggered them from strap to
+strap, which left no gcell row free of them, and overflowed ten times as
+many gcells as trial 017c. Cells are kept from under the spine's M3 straps
+and the channels' M3 pairs, which cover the M3 above them, because gates
+packed there reached their pins on M2 alone and shorted (trial 017f).
+
+The spine's placement density comes from the same track budget. Of the 26
+tracks of a gcell edge the east-west wires take 15 to 17, and the local
+wiring of the spine's cells takes at most 8 to 10 (the 95th percentile at
+local densities of 0.5 to 0.8, trial 017c). The local part hardly changes
+with density, so the budget is set by the east-west wires, and the density
+stays at 0.60. Trial 017e at 0.45 overflowed as many gcells as trial 017c.
+The east-west wires, not the grid, limit the spine's overflow: with the
+spine's supply shapes above M2 taken out, which is no grid but a measure,
+the first global route of trial 017c's placement overflowed 343 gcells
+against 40 with them. At this fill the router's count moves by hundreds
+with small changes, so counts a few tens apart do not rank two designs.
 
 Scan
 ----

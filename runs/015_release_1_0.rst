@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``74eb42a``, tagged ``v1.0``. Its release run was
+Release 1.0 is commit ``74eb42a``. Its release run was
 made in a fresh clone of that commit with ``build/`` on an empty folder, in
 four steps, one after the other:
 

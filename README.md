@@ -14,7 +14,7 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 ## Targets
 
 Measured by the release run of release 1.0 (run 015): `make signoff` from
-a fresh clone of commit `74eb42a`, tagged `v1.0`, with `build/` on an
+a fresh clone of commit `74eb42a`, with `build/` on an
 empty folder (run record "Release 1.0"). Run 014, from a fresh clone of
 commit `e2f5799`, had given the same verdicts and figures (run record
 "Clean sign-off of both levels"). The RTL is frozen at commit `59f02f7`,
@@ -112,7 +112,7 @@ the project's own checks passed: scan shift through all 32 chains,
 four-state reset at RTL, synthesis and layout, SLVT share, power ratios, IR
 drop and flat timing.
 
-Release 1.0 is commit `74eb42a`, tagged `v1.0`. Its release run started
+Release 1.0 is commit `74eb42a`. Its release run started
 from a fresh clone of that commit with `build/` on an empty folder, and ran
 `make signoff`, then `signoff run --release` at each level, then `make
 handoff`. Every step passed: `SIGNOFF PASS` for `xbar_tile` (27 checks, 28
