@@ -8,9 +8,63 @@ work as its interface document says, and the figures needed to place, supply,
 clock, test and time it. Chip integration checks each condition. What the
 ports carry is given in the interface document and is not repeated here.
 
-Figures come from the top of run 014 and from the tile of run 007, which run
-014 still uses. Each table names the run behind it. The state of the
-block's sign-off is given under Open items and known weaknesses.
+Figures come from the release run of release 1.1 (run 018), which built and
+signed off both levels from a fresh clone of commit ``9d2a284``. A figure
+that this run did not measure again names the run it comes from, and each
+table names the run behind it. The state of the block's sign-off is given
+under Open items and known weaknesses.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 keeps the RTL, the outline, the stream and supply pins, the
+tile's pins and the port budgets of release 1.0. What chip integration sees
+change is below, from run 018 against the release 1.0 layouts.
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+   * - top's west and east pins
+     - the pin placer placed them differently. 94 of the 110 west pins
+       (clocks, resets and AXI4-Lite) and 23 of the 65 east pins (scan)
+       moved along their edge, by up to 6.1 um on the west and 0.4 um on the
+       east, and 57 west and 13 east pins of these changed layer between M4
+       and M6. ``clk`` is now on M6, and ``axil_clk``, ``axil_rst_n`` and
+       ``scan_en`` on M4. They stay between y = 66.4 and 89.1 um (see
+       Outline and pins).
+   * - supply grid in the spine
+     - each rail reaches M7 through an M3 strap under each M7 strap and a
+       stack every 5.4 um, in place of a stack on every rail (see Supply).
+       The supply pins on M9 are unchanged. The top's own IR check at full
+       load reads 9.71 mV on VDD against 6.53 mV in release 1.0.
+   * - cells
+     - every cell drives a load. The scan stitch removed 260 placement
+       buffers of the top from the nets between the scan pins and the
+       tiles, and five cells of each tile that only drove its old scan
+       outputs. The top holds delay cells on the enables of the
+       gates that hold ``s_axis_tready`` low (see Cell make-up of the top).
+   * - scan chains
+     - the same 32 chains of 1,547 and 1,548 flops, but chain 17 now also
+       starts with ``axil_clk`` flops, so three chains carry a lockup latch
+       (see Test)
+   * - tile views
+     - the tile was laid out again, so its LEF and Liberty models were
+       written again. Its pins lie where they did, on the same layers, and
+       only the pin shapes that the abstract keeps as drawn follow the new
+       routes. Its clock tree reaches most registers earlier (see Clocks).
+   * - timing
+     - setup at SS rose at both levels and flat. Flat hold at FF fell from
+       +10.0 to +1.6 ps, on the stream inputs into the tiles' ingress
+       registers (see Hold inside the tile).
+   * - hand-off constraints
+     - each port budget is written on the side of its reference register's
+       clock arrival that makes its check tighter, with a fixed margin of
+       1 ps (see Port budgets in the hand-off constraints)
+   * - hand-off parasitics
+     - the SPEF of each level is the sign-off's own, so ``make handoff``
+       runs after ``make signoff``
 
 Outline and pins
 ----------------
@@ -21,7 +75,7 @@ at y = 90.18 um, and the lower row (ports 4 to 7) at y = 4.32 um, mirrored
 about the x axis. The spine runs between them, from y = 65.34 to 90.18 um.
 The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
 
-.. list-table:: Pins of ``xbar_top``, from the final layout of run 014
+.. list-table:: Pins of ``xbar_top``, from the final layout of run 018
    :header-rows: 1
 
    * - ports
@@ -33,13 +87,13 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``clk``
      - in
      - west
-     - M4
+     - M6
      - 1
      - clock, 1.000 ns in ``func``, 10 ns in ``shift``
    * - ``axil_clk``
      - in
      - west
-     - M6
+     - M4
      - 1
      - clock, 2.000 ns in ``func``, 10 ns in ``shift``
    * - ``rst_n``
@@ -51,19 +105,19 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``axil_rst_n``
      - in
      - west
-     - M6
+     - M4
      - 1
      - asynchronous, at most 1000 ps inside to its synchronizer
    * - ``s_axil_*`` inputs
      - in
      - west
-     - M4 and M6
+     - 36 on M4, 29 on M6
      - 65
      - 1000 ps against ``axil_clk``
    * - ``s_axil_*`` outputs
      - out
      - west
-     - M4 and M6
+     - 25 on M4, 16 on M6
      - 41
      - 1000 ps against ``axil_clk``, 10 fF load
    * - ``s_axis_*`` except ``tready``
@@ -93,19 +147,19 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``scan_en``
      - in
      - east
-     - M6
+     - M4
      - 1
      - none, held constant in each mode (see Test)
    * - ``scan_in``
      - in
      - east
-     - 16 on M4, 16 on M6
+     - 18 on M4, 14 on M6
      - 32
      - 300 ps against ``clk`` in ``func``, 3000 ps in ``shift``
    * - ``scan_out``
      - out
      - east
-     - 20 on M4, 12 on M6
+     - 18 on M4, 14 on M6
      - 32
      - as ``scan_in``, 10 fF load
    * - ``VDD``, ``VSS``
@@ -122,11 +176,13 @@ The stream ports are timed for the MAC beside the block, and the AXI4-Lite
 ports for management logic across the die.
 
 The west and east pins lie within the height of the spine, between y = 66.4
-and 89.1 um. Each port's stream pins sit on the die edge straight outside
-its tile's stream edge, and the MAC of a port belongs directly north or
-south of it.
+and 89.1 um. Their order and layers are left to the pin placer in the
+floorplan, so they can differ from one layout to the next, and the chip must
+route to them as the abstract view of its release gives them. Each port's
+stream pins are fixed on the die edge straight outside its tile's stream
+edge, and the MAC of a port belongs directly north or south of it.
 
-.. list-table:: Stream pins by port, run 014
+.. list-table:: Stream pins by port, run 018
    :header-rows: 1
 
    * - ports
@@ -153,7 +209,7 @@ A design that reuses the tile takes its abstract view and its Liberty models
 the edges. As drawn, its spine edge is the south edge, and every signal pin
 sits on the south or the north edge.
 
-.. list-table:: Pins of ``xbar_tile`` by edge, abstract view of the tile of run 007
+.. list-table:: Pins of ``xbar_tile`` by edge, abstract view of the tile of run 018
    :header-rows: 1
 
    * - edge
@@ -218,15 +274,17 @@ MACs and the management logic) must therefore see the clock when the block's
 registers do, which is the insertion delay in the table below, counted
 from the block's pins.
 
-We read the propagated clock latency with OpenROAD on the final databases
-of run 014 (top) and run 007 (tile), with the wires as the layout flow
-extracts them and the ``func`` constraints. Each figure is midway between the
-early and the late arrival under the 5% derates, as sign-off takes it. On
-run 014 the sign-off's clocks check, with its own extraction, gave mean
-arrivals of 430, 325 and 264 ps for ``clk`` at SS, TT and FF, 6 to 7 ps
-above ours, and of 447, 330 and 260 ps for ``axil_clk``.
+We read the propagated clock arrival on the flat block of run 018, from the
+netlists and extracted parasitics of both levels that its flat timing check
+writes, with the ``func`` constraints at SS, TT and FF. Each figure is
+midway between the early and the late arrival under the 5% derates, as
+sign-off takes it, and a tile's registers count from that tile's clock pin
+in the top. On run 018 the sign-off's clocks check, with its own extraction,
+gave mean arrivals of 425, 321 and 260 ps for ``clk`` at SS, TT and FF, 6
+to 7 ps above ours, and of 443, 327 and 257 ps for ``axil_clk``, within
+0.5 ps of ours.
 
-.. list-table:: Clock latency in ps, runs 014 (top) and 007 (tile)
+.. list-table:: Clock latency in ps, run 018
    :header-rows: 1
 
    * - from, to
@@ -234,55 +292,61 @@ above ours, and of 447, 330 and 260 ps for ``axil_clk``.
      - TT
      - FF
    * - ``clk`` pin to the spine's registers (2,028)
-     - 416 to 434, mean 423
-     - 315 to 326, mean 319
-     - 255 to 268, mean 258
-   * - ``axil_clk`` pin to its registers (104)
-     - 447 to 449
-     - 330 to 332
-     - 260 to 261
+     - 411 to 430, mean 418
+     - 310 to 325, mean 314
+     - 250 to 267, mean 255
+   * - ``axil_clk`` pin to its flops (104)
+     - 443 to 444
+     - 326 to 328
+     - 257 to 259
    * - ``clk`` pin to the root gates' enable registers (8)
-     - 204 to 220
-     - 158 to 173
-     - 132 to 146
+     - 204 to 221
+     - 159 to 174
+     - 132 to 147
    * - ``clk`` pin to the tiles' clock pins (8)
-     - 223 to 238, mean 232
-     - 172 to 185, mean 179
-     - 142 to 155, mean 150
-   * - tile clock pin to the tile's registers (5,924)
-     - 187 to 207, mean 195
-     - 135 to 151, mean 142
-     - 105 to 120, mean 112
+     - 226 to 239, mean 231
+     - 174 to 186, mean 178
+     - 143 to 155, mean 148
+   * - tile clock pin to the tile's registers (5,924 in each tile)
+     - 159 to 196, mean 180
+     - 116 to 144, mean 132
+     - 91 to 115, mean 104
 
 The enable registers of the root clock gates are clocked early from the
 ungated trunk by design, as the specification describes in its section Clock
 gating. They are the only registers far from the mean. ``axil_clk`` is
 delayed at its port by a chain of buffers until its registers sit with
-those of ``clk``, taken over SS and FF together. In run 014 they are 25 ps
-after ``clk``'s mean at SS, 12 ps after it at TT and 2 ps after it at FF.
-Against run 013, whose clock tree run 014 keeps, these figures moved by
-2 ps at most.
+those of ``clk``, taken over SS and FF together. In run 018 its flops are
+25 ps after ``clk``'s mean at SS, 13 ps after it at TT and 3 ps after it at
+FF, and its three scan lockup latches 3 to 7 ps before its flops.
+
+The tile's tree spreads wider than in release 1.0. Measured the same way on
+the flat views of release 1.0 (run 015) at SS, the tile's registers lay 178
+to 198 ps after its clock pin, and in run 018 they lie 159 to 196 ps after
+it. The E0, ingress, egress and arbiter registers lie between 159 and
+178 ps, and those of the crosspoint buffers between 160 and 196 ps. The
+spine's mean moved from 423 to 418 ps at SS.
 
 Tile latency in the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The top sees each tile through its Liberty model, whose ``clk`` pin carries
 the tile's clock tree as minimum and maximum clock-tree-path arcs. At the
-slew that the top gives the tile pins in run 014 (17 to 18 ps at SS, 12 ps
-at TT and 9 to 10 ps at FF), the model reads about 171 and 204 ps at SS, 124
-and 149 ps at TT, and 98 and 119 ps at FF. The top's clock tree builder reads
-these arcs and drives each tile's clock pin early by that latency. At SS the
-tile pins are reached at 223 to 238 ps, and the tiles' trees add 187 to 207
-ps, which puts the tiles' registers at about 410 to 445 ps, around the
-spine's 416 to 434 ps.
+slew that the top gives the tile pins in run 018 (17 ps at the outer tiles
+and 25 ps at the inner ones at SS, 12 to 17 ps at TT and 9 to 13 ps at FF),
+the model reads about 153 and 200 ps at SS, 112 and 147 ps at TT, and 88
+and 117 ps at FF. The top's clock tree builder reads these arcs and drives
+each tile's clock pin early by that latency. At SS the tile pins are reached
+at 226 to 239 ps, and the tiles' trees add 159 to 196 ps, which puts the
+tiles' registers at 388 to 433 ps, around the spine's 411 to 430 ps.
 
 The Liberty model of the top is built the same way for the chip, and it has
-the same kind of arcs on ``clk``. In the models of run 014, at a pin slew of
-20 ps, their minimum (about 201 ps at SS and 132 ps at FF) comes from the
-early enable registers and their maximum (about 446 ps at SS and 279 ps at
+the same kind of arcs on ``clk``. In the models of run 018, at a pin slew of
+20 ps, their minimum (about 202 ps at SS and 133 ps at FF) comes from the
+early enable registers and their maximum (about 444 ps at SS and 277 ps at
 FF) from the latest register. A chip tree that balances the block to the
-middle of the two would clock its registers about 100 ps late at SS. Balance
-it to the mean arrival of the table instead (423 ps at SS, 258 ps at FF).
+middle of the two would clock its registers about 95 ps late at SS. Balance
+it to the mean arrival of the table instead (418 ps at SS, 255 ps at FF).
 
 Resets
 ------
@@ -316,7 +380,7 @@ a bump of the right net at every point of the map below. The feed point of a
 VDD bump lies 0.5 um east of the bump centre and that of a VSS bump 2.1 um
 west.
 
-.. list-table:: Bump map, centres in um from the die's corner, run 014
+.. list-table:: Bump map, centres in um from the die's corner, run 018
    :header-rows: 1
    :stub-columns: 1
 
@@ -360,7 +424,7 @@ west.
 The nominal supply is 0.70 V, with the kit's corners at 0.63 V and 0.77 V
 (see Timing views). There is one supply domain and no power switch.
 
-.. list-table:: Power grid as built, runs 014 (top) and 007 (tile)
+.. list-table:: Power grid as built, run 018
    :header-rows: 1
 
    * - layer
@@ -384,6 +448,13 @@ The nominal supply is 0.70 V, with the kit's corners at 0.63 V and 0.77 V
      - one pair down the middle of each gap between tiles and one beside
        each outer tile, joining the rails there to those of the spine and
        the edge strips
+   * - M3
+     - top
+     - 0.496
+     - 0.208
+     - 10.8
+     - in the spine only, one strap under each M7 strap, joining the V2
+       cuts of every rail to the stacks
    * - M5
      - tile
      - 0.12
@@ -402,7 +473,8 @@ The nominal supply is 0.70 V, with the kit's corners at 0.63 V and 0.77 V
      - 0.544
      - 0.16
      - 10.8
-     - vertical straps down to the tiles' M6 and the spine's rails
+     - vertical straps down to the tiles' M6, to every rail of the edge
+       strips, and to the spine's M3 straps through a stack every 5.4 um
    * - M8
      - top
      - 1.6
@@ -416,13 +488,21 @@ The nominal supply is 0.70 V, with the kit's corners at 0.63 V and 0.77 V
      - 50
      - one pair under each bump column, the block's supply pins
 
-The V6 cuts from the spine's rails and from the tiles' M6 straps to M7 are
+The V6 cuts of the spine's stacks and from the tiles' M6 straps to M7 are
 drawn at a cut pitch of 0.078 um, and the V8 cuts at 0.114 um.
 
-At full load the block draws 38.989 mW at TT (run 014), which is 55.7 mA at
-0.70 V. The eight tiles take 31.18 mW of it (3.86 to 3.95 mW each) and the
-top's cells 7.81 mW. At 1.25 times full load, the load at which the IR
-budget is set, the block draws 48.7 mW or 69.6 mA.
+Release 1.1 changed the grid in the spine only. Release 1.0 joined every
+spine rail to each M7 strap by its own stack, and those stacks took the
+horizontal tracks that the spine's east-west wires need. The spine's rails
+now meet an M3 strap under each M7 strap, and that strap reaches M7
+through a stack every 5.4 um. The specification derives the pitch (section
+Top grid by region). The spine's cells are kept from under its M3 straps
+and the channels' M3 pairs, which cover the M3 above them.
+
+At full load the block draws 39.215 mW at TT (run 018), which is 56.0 mA at
+0.70 V. The eight tiles take 31.53 mW of it (3.90 to 3.99 mW each) and the
+top's cells 7.68 mW. At 1.25 times full load, the load at which the IR
+budget is set, the block draws 49.0 mW or 70.0 mA.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -433,7 +513,7 @@ package and the bumps is therefore the chip's. At full load the 3% becomes
 2.4%, and the specification splits it between the levels, because their
 drops add. Each level's sign-off limit holds it to its share at full load.
 
-.. list-table:: Static IR drop, percent of 0.70 V, run 014 (tile of run 007)
+.. list-table:: Static IR drop, percent of 0.70 V, run 018
    :header-rows: 1
 
    * - level
@@ -444,30 +524,33 @@ drops add. Each level's sign-off limit holds it to its share at full load.
    * - ``xbar_tile``, inside the tile
      - 0.6
      - 0.75
-     - 0.585
-     - 0.574
+     - 0.616
+     - 0.581
    * - ``xbar_top``, bumps to the tile pins
      - 1.8
      - 2.25
-     - 1.167
-     - 1.224
+     - 1.734
+     - 1.457
    * - both
      - 2.4
      - 3
-     - 1.75
-     - 1.80
+     - 2.35
+     - 2.04
 
-These figures come from the project's IR-drop check on run 014. At full
-load the top drops 6.53 mV on VDD and 6.85 mV on VSS, and the tile 3.28 and
-3.21 mV (on the tile of run 007). The worst VDD spot of the top lies in the
-spine beside tile 1, and the worst VSS spot at the supply pins of tile 0.
-The IR check of the sign-off at full load read 1.28% for the top in run 014
-and 0.38% for the tile in runs 007 and 014.
+These figures come from the project's IR-drop check on run 018. At full
+load the top drops 9.71 mV on VDD and 8.16 mV on VSS, and the tile 3.45 and
+3.25 mV. The worst VDD spot of the top lies at the lower edge of the spine
+beside tile 5, and the worst VSS spot in the spine beside tile 1. In release
+1.0 (run 015) the top dropped 6.53 and 6.85 mV. The rise comes from the
+spine's sparser stacks, whose pitch the specification weighs against the
+IR share (section Top grid by region). The IR check of the sign-off at full
+load read 1.11% on VDD and 1.28% on VSS for the top, and 0.39% for the
+tile, in run 018.
 
 Power by workload
 -----------------
 
-.. list-table:: Block power at TT, routed netlists, run 014
+.. list-table:: Block power at TT, routed netlists, run 018
    :header-rows: 1
 
    * - testbench run
@@ -475,15 +558,15 @@ Power by workload
      - share of full load
      - specification's limit
    * - ``workload`` (full load)
-     - 38.989 mW
+     - 39.215 mW
      - 100%
      -
    * - ``partial``
-     - 11.282 mW
-     - 28.9%
+     - 11.389 mW
+     - 29.0%
      - 35%
    * - ``idle``
-     - 2.768 mW
+     - 2.803 mW
      - 7.1%
      - 18%
 
@@ -492,7 +575,7 @@ netlists of both levels, with extracted wires. At full load the power
 splits as below. The clock tree is every cell that drives a clock net, clock
 gates included, and registers are the other flops and latches.
 
-.. list-table:: Full-load power at TT in mW, by level and part, run 014
+.. list-table:: Full-load power at TT in mW, by level and part, run 018
    :header-rows: 1
 
    * - level
@@ -504,35 +587,38 @@ gates included, and registers are the other flops and latches.
      - logic
      - total
    * - top
-     - 4.015
-     - 3.774
-     - 0.015
-     - 1.729
-     - 2.723
-     - 3.353
-     - 7.805
+     - 3.936
+     - 3.728
+     - 0.020
+     - 1.702
+     - 2.717
+     - 3.265
+     - 7.684
    * - eight tiles
-     - 20.716
-     - 10.418
-     - 0.050
-     - 7.126
-     - 18.343
-     - 5.714
-     - 31.184
+     - 20.997
+     - 10.494
+     - 0.040
+     - 7.419
+     - 18.361
+     - 5.751
+     - 31.531
    * - block
-     - 24.732
-     - 14.192
-     - 0.065
-     - 8.855
-     - 21.067
-     - 9.067
-     - 38.989
+     - 24.933
+     - 14.222
+     - 0.060
+     - 9.121
+     - 21.078
+     - 9.015
+     - 39.215
 
-The tiles' registers take 18.3 mW, almost half of the full load. In
-``idle`` the root clock gates stop the tiles, which draw 0.080 mW together,
-while the top's clock tree and registers keep running and draw 2.63 of the
-top's 2.688 mW. In ``partial`` tiles 2 and 5 draw 2.24 and 2.16 mW and the
+The tiles' registers take 18.4 mW, almost half of the full load. In
+``idle`` the root clock gates stop the tiles, which draw 0.071 mW together,
+while the top's clock tree and registers keep running and draw 2.67 of the
+top's 2.732 mW. In ``partial`` tiles 2 and 5 draw 2.28 and 2.20 mW and the
 other six 0.45 to 0.65 mW each. Leakage stays below 0.1 mW in every run.
+Against release 1.0 (run 015, 38.989 mW) the full load rose by 0.6%. The
+tiles' clock trees draw 0.29 mW more (7.42 against 7.13 mW), and the top
+0.12 mW less.
 
 Test
 ----
@@ -547,7 +633,7 @@ the spine, then through chain ``k mod 4`` of tile ``k div 4``, and ends at
 ``clk`` flops after them, in order of place from the east edge towards its
 tile.
 
-.. list-table:: Chain lengths, run 014 (tile chains from run 007)
+.. list-table:: Chain lengths, run 018
    :header-rows: 1
 
    * - chains
@@ -568,28 +654,30 @@ tile.
 
 Each scan flop shifts from its inverting output, and a chain of odd length
 returns its data inverted. The project's scan shift check passes on
-run 014: its simulation shifts all 32 chains, of 1,547 to 1,548 flops,
+run 018: its simulation shifts all 32 chains, of 1,547 to 1,548 flops,
 through in exactly their length (3,224 cycles), with the polarity above. Its
-trace of the netlist now follows the clock inverters (``CKINVDCx16``) that
-repair put behind ``scan_in[16]`` and ``scan_in[17]``.
+trace of the netlist follows the pairs of inverters that repair put behind
+16 of the 32 scan inputs, a ``CKINVDCx16`` among them behind
+``scan_in[17]``.
 
-Two chains pass from the ``axil_clk`` tree to the ``clk`` tree: chain 1 (49
-``axil_clk`` flops) and chain 16 (55). Each has one lockup latch on
-``axil_clk``, open while that clock is low, placed at its last ``axil_clk``
-flop.
+Three chains pass from the ``axil_clk`` tree to the ``clk`` tree, chain 1
+(41 ``axil_clk`` flops), chain 16 (55) and chain 17 (8). Each has one lockup
+latch on ``axil_clk``, open while that clock is low, placed at its last
+``axil_clk`` flop. Release 1.0 had two such chains, 1 (49) and 16 (55), and
+the chains keep their lengths.
 
 Neither mode times ``scan_en``. Both hold it constant by case analysis, and
 it has no budget, nor does the block bound the delay of its tree, which has
-75 buffers of its own in the top (run 014). Since run 014 the top's design
-repair runs with the case analysis lifted, so that it repairs the slew of
-that tree, and 12 of its slew and load buffers stand in it. We measured the
-tree with OpenROAD on the run 014 and run 007 databases, with the case
-analysis left out. At SS ``scan_en`` reaches the last load in the spine
-0.85 ns after the pin, a tile's
-``scan_en`` pin after up to 0.65 ns, and the last flop in a tile 0.41 ns
-after that, about 1.1 ns in all. The tester should therefore switch
-``scan_en`` only with the clocks stopped or at a falling edge of the shift
-clock, which leaves 5 ns before the next rising edge.
+69 buffers of its own in the top (run 018). The top's design repair runs
+with the case analysis lifted, so that it repairs the slew of that tree,
+and 8 of its slew and load buffers and 49 placement buffers stand in it. We
+measured the tree on the flat views of run 018, with the case analysis left
+out. At SS ``scan_en`` reaches the last load in the spine 0.81 ns after the
+pin, a tile's ``scan_en`` pin after up to 0.81 ns, and the last flop in a
+tile 0.48 ns after that, about 1.3 ns in all (about 1.1 ns in run 014). The
+tester should therefore switch ``scan_en`` only with the clocks stopped or
+at a falling edge of the shift clock, which leaves 5 ns before the next
+rising edge.
 
 In ``func`` the scan ports stay timed at the core clock, because
 ``scan_out`` follows the last flop of its chain and toggles in normal
@@ -622,7 +710,7 @@ Every corner carries 5% on-chip variation, early and late, on cells and
 nets. The kit has one set of extraction rules, and one extraction serves all
 three corners. Sign-off checks setup and hold at all three, in both modes.
 
-.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check
+.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check, run 018
    :header-rows: 1
 
    * - view
@@ -632,41 +720,44 @@ three corners. Sign-off checks setup and hold at all three, in both modes.
      - hold SS
      - hold TT
      - hold FF
-   * - ``xbar_tile`` alone (run 007)
-     - +41.9
-     - +115.4
-     - +142.1
-     - +28.7
-     - +17.4
-     - +8.9
-   * - ``xbar_top`` with tile models (run 014, sign-off)
-     - +72.9
-     - +218.8
-     - +286.2
-     - +29.0
-     - +18.5
-     - +10.0
-   * - ``xbar_top`` with tile models (run 014, layout flow)
-     - +47.5
+   * - ``xbar_tile`` alone (sign-off)
+     - +61.2
+     - +118.1
+     - +143.3
+     - +34.9
+     - +18.1
+     - +8.4
+   * - ``xbar_top`` with tile models (sign-off)
+     - +86.6
+     - +235.4
+     - +299.4
+     - +33.7
+     - +21.3
+     - +9.5
+   * - ``xbar_top`` with tile models (layout flow)
+     - +84.6
      -
+     - +297.8
+     - +37.9
      -
+     - +11.1
+   * - flat across the hierarchy
+     - +80.2
      -
+     - +310.7
+     - +24.8
      -
-     - +10.2
-   * - flat across the hierarchy (run 014)
-     - +39.7
-     -
-     - +287.0
-     - +28.0
-     -
-     - +10.0
+     - +1.6
 
-The tile's row is its sign-off (run 007, the same in run 014). For the
-run 014 top the table gives both the sign-off and the layout flow's own
-timing after the ECO stage, which checks setup at SS and hold at FF only.
-The flow reads output ports about 30 ps tighter than the sign-off. Flat
-timing of run 014 in ``shift`` keeps +723.3 ps of setup at SS and +10.0 ps of hold at
-FF.
+For the top the table gives both the sign-off and the layout flow's own
+timing after the ECO stage, which checks SS and FF only.
+The flow times the output ports on the tighter side of their reference
+register's clock arrival, as the hand-off constraints do (section Port
+budgets in the hand-off constraints), and the sign-off on the looser one.
+Flat timing of run 018 in ``shift`` keeps +726.9 ps of setup at SS and
++1.6 ps of hold at FF. Against release 1.0 (run 015) setup rose at every
+level (tile +41.9, top +72.9 and flat +39.7 ps at SS), and the flat hold
+at FF fell from +10.0 to +1.6 ps (section Hold inside the tile).
 
 Which view to use
 ~~~~~~~~~~~~~~~~~
@@ -706,24 +797,26 @@ output of ``make signoff`` for both levels, and ``make handoff`` must run
 after it. Before copying, the target checks three things, and it stops on
 any other outcome, a missing file included:
 
-.. list-table:: Checks on the sign-off's parasitics, release 1.0 databases (run 015)
+.. list-table:: Checks on the sign-off's parasitics, run 018
    :header-rows: 1
 
    * - check
      - ``xbar_tile``
      - ``xbar_top``
    * - the sign-off's report gives the digest of our ``9_eco`` DEF as its layout
-     - ``24679bb1ad37``
-     - ``5b64e70242bf``
+     - ``42fd9e74e92d``
+     - ``8f7737036741``
    * - each corner's SPEF adds up to the wire capacitance that the sign-off timed that corner with
-     - 22.312 pF
-     - 69.763 pF
+     - 22.687 pF
+     - 69.115 pF
    * - the SPEF's nets are exactly the nets of the final database that have a load
-     - 17,368
-     - 19,509
+     - 16,898
+     - 19,601
 
-The nets without a load (65 in the tile, 22 in the top, besides the supplies)
-have no wires and no SPEF entry. ``make handoff-bad-inputs`` shows the copy
+The nets without a load have no wires and no SPEF entry. Besides the
+supplies they are 65 in the tile (56 row-bus input bits that it does not
+read and nine unused full-adder outputs) and 22 in the top (AXI4-Lite
+inputs that it does not read). ``make handoff-bad-inputs`` shows the copy
 failing on a sign-off folder without parasitics, on a sign-off report of
 another layout and on a SPEF with one net renamed.
 
@@ -753,7 +846,7 @@ budgets, or name one that the final database lacks, and
 ``make handoff-bad-inputs`` shows both. The sign-off takes the same
 registers in both modes:
 
-.. list-table:: Reference registers of the sign-off, release 1.0 databases (run 015)
+.. list-table:: Reference registers of the sign-off, run 018
    :header-rows: 1
 
    * - level
@@ -763,19 +856,22 @@ registers in both modes:
      - FF
    * - ``xbar_tile``
      - ``clk``
-     - ``g_xp[1].u_xpbuf.u_mem.g_entry[0].stored[55]``
-     - ``g_xp[5].u_xpbuf.u_mem.g_entry[0].stored[31]``
-     - ``u_ingress.i2_flit[17]``
+     - ``g_xp[4].u_xpbuf.u_mem.g_entry[1].stored[51]``
+     - ``g_xp[4].u_xpbuf.u_mem.g_entry[5].stored[4]``
+     - ``g_xp[3].u_xpbuf.u_mem.g_entry[6].stored[50]``
    * - ``xbar_top``
      - ``clk``
-     - ``u_counters.count[359]``
-     - ``u_counters.count[603]``
-     - ``u_counters.event_q[6]``
+     - ``g_idle[2].u_idle_ctrl.idle_run[15]``
+     - ``u_counters.count[932]``
+     - ``u_counters.count[972]``
    * - ``xbar_top``
      - ``axil_clk``
-     - ``u_axil_rst_sync.stage2``
-     - ``u_axil_slave.wr_data[4]``
+     - ``u_axil_slave.s_axil_rdata[4]``
      - ``u_axil_slave.s_axil_rdata[30]``
+     - ``u_regs.idle_threshold[7]``
+
+Each register is picked again for every layout, so the names change from
+one release to the next.
 
 Under the 5% derates that register has an early and a late arrival, and a
 plain number can carry only one of them. Each hand-off delay takes the one
@@ -820,8 +916,8 @@ The hold requirement is that arrival less the ``-min`` delay, and the late
 arrival or a smaller delay pushes it back.
 When the timer reads the committed constraints, it also credits clock
 reconvergence between the launching register and the reference register
-(5.6 ps on the ``tile_idle`` path below, run 015), and a plain number gets
-no such credit. Up to
+(6.2 ps on the ``tile_idle`` path below, run 018, where our timer picks
+its own reference register), and a plain number gets no such credit. Up to
 release 1.0 the output delays took the late arrival for ``-max`` and the early
 one for ``-min``, which made every output budget optimistic by the reference
 register's early-to-late spread.
@@ -832,48 +928,50 @@ parasitics. Our read-back of the release 1.0 databases came out looser than
 the sign-off by up to 0.56 ps with our timer's own reference registers, and
 by up to 0.08 ps with the sign-off's registers and rounding alone (run 015,
 section Hand-off against sign-off). Rounding alone gains almost nothing on a
-delay just above a whole picosecond. The tile's ``-min`` input delays at SS
-are 177.01 ps before rounding and would gain 0.01 ps, and with the margin
-they are 176 ps. The margin applies to every plain number that bounds a
-port. The top's resets have no reference register and a 0 ps input delay,
-which becomes 1 ps for ``-max`` and -1 ps for ``-min``, and their
-``set_max_delay`` bound of 1000 ps becomes 999 ps. A ``set_min_delay``
-bound would go up by 1 ps, but the constraints have none.
+delay just above a whole picosecond. In run 015 the tile's ``-min`` input
+delays at SS were 177.01 ps before rounding and would have gained 0.01 ps,
+and with the margin they were 176 ps. The margin applies to every plain
+number that bounds a port. The top's resets have no reference register and
+a 0 ps input delay, which becomes 1 ps for ``-max`` and -1 ps for ``-min``,
+and their ``set_max_delay`` bound of 1000 ps becomes 999 ps. A
+``set_min_delay`` bound would go up by 1 ps, but the constraints have none.
 
 Each hand-off SDC lists its reference registers with both arrivals in its
 header. On the tile at SS the reference is
-``g_xp[1].u_xpbuf.u_mem.g_entry[0].stored[55]``, which the clock reaches at
-177.01 ps early and 210.41 ps late. The ``tile_idle`` output has a budget of
-500 ps, and its worst setup path, from ``u_ingress.credit[5]``, reaches the
-port at 599.9 ps. With 30 ps of setup uncertainty the slack works out as
-follows.
+``g_xp[4].u_xpbuf.u_mem.g_entry[1].stored[51]``, which the clock reaches at
+169.54 ps early and 200.67 ps late (run 018). The ``tile_idle`` output has a
+budget of 500 ps, and its worst setup path, from ``u_ingress.credit[6]``,
+reaches the port at 562.8 ps. With 30 ps of setup uncertainty the slack
+works out as follows.
 
-.. list-table:: ``tile_idle`` setup at SS in ``func``, read-back of the release 1.0 databases (run 015)
+.. list-table:: ``tile_idle`` setup at SS in ``func``, run 018
    :header-rows: 1
 
    * - constraints
      - output delay
      - required time
      - slack
-   * - hand-off up to release 1.0, our timer's own register (``g_xp[1].u_xpbuf.u_mem.g_entry[7].stored[4]``), late arrival
-     - 500 - 210.6 = 289.4 ps
-     - 1000 - 30 - 289.4 = 680.6 ps
-     - +80.7 ps
-   * - hand-off now, the sign-off's register, early arrival, rounded up, 1 ps margin
-     - 500 - 177.01 = 322.99, so 323 + 1 = 324 ps
-     - 1000 - 30 - 324 = 646.0 ps
-     - +46.1 ps
-   * - sign-off of release 1.0, committed constraints
+   * - hand-off, the sign-off's register, early arrival, rounded up, 1 ps margin (read back)
+     - 500 - 169.54 = 330.46, so 331 + 1 = 332 ps
+     - 1000 - 30 - 332 = 638.0 ps
+     - +75.2 ps
+   * - release 1.0's rule, late arrival, no rounding (worked by hand)
+     - 500 - 200.67 = 299.33 ps
+     - 1000 - 30 - 299.33 = 670.7 ps
+     - +107.9 ps
+   * - sign-off, committed constraints
      -
      -
-     - +80.6 ps
+     - +108.0 ps
 
-On the hold side the ``-min`` delay of 0 ps counts back from the late
-arrival, 0 - 210.41 rounded down to -211 ps and lowered to -212 ps, and the
-worst hold path to the status outputs, to ``stat_pkt_out``, has +125.2 ps
-against +160.4 ps up to release 1.0 (run 015). The ``credit_in`` ports take
-650 + 210.41, rounded up to 861 ps and raised to 862 ps, for setup and
-0 + 177.01, rounded down to 177 ps and lowered to 176 ps, for hold.
+The rule of release 1.0 gives about the sign-off's figure, which is
+optimistic by the reference register's early-to-late spread (31.1 ps). On
+the hold side the ``-min`` delay of 0 ps counts back from the late arrival,
+0 - 200.67 rounded down to -201 ps and lowered to -202 ps, and the worst
+hold path to the status outputs, to ``stat_drop``, has +89.7 ps against
++122.1 ps at sign-off. The ``credit_in`` ports take 650 + 200.67, rounded up
+to 851 ps and raised to 852 ps, for setup and 0 + 169.54, rounded down to
+169 ps and lowered to 168 ps, for hold.
 
 Hand-off against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -926,7 +1024,7 @@ audit of that mode, which it runs at SS, also times none of its ports. Only
 the top's resets on hold are such a group, because their hold checks are
 false paths.
 
-.. list-table:: Read-back less sign-off in ``func``, in ps, release 1.0 databases (run 015), with the 1 ps margin
+.. list-table:: Read-back less sign-off in ``func``, in ps, run 018, with the 1 ps margin
    :header-rows: 1
 
    * - level
@@ -937,128 +1035,176 @@ false paths.
      - hold FF
    * - ``xbar_tile``
      - ``stream_in``
-     - -8.93
-     - -0.98
-     - -1.30
-     - -1.25
+     - -1.71
+     - -1.85
+     - -2.05
+     - -1.61
    * - ``xbar_tile``
      - ``stream_out``
-     - -34.55
-     - -34.92
-     - -19.84
-     - -19.82
+     - -32.76
+     - -32.42
+     - -18.04
+     - -18.44
    * - ``xbar_tile``
      - ``rowbus_in``
-     - -1.55
-     - -1.00
-     - -1.19
-     - -1.20
+     - -1.41
+     - -1.59
+     - -1.90
+     - -1.52
    * - ``xbar_tile``
      - ``rowbus_out``
-     - -34.42
-     - -34.93
-     - -19.77
-     - -19.84
+     - -32.69
+     - -32.43
+     - -18.00
+     - -18.45
    * - ``xbar_tile``
      - ``credit_in``
-     - -1.84
-     - -9.65
-     - -1.21
-     - -4.78
+     - -7.69
+     - -8.60
+     - -3.50
+     - -3.74
    * - ``xbar_tile``
      - ``credit_out``
-     - -34.41
-     - -34.93
-     - -19.76
-     - -19.84
+     - -32.72
+     - -32.43
+     - -18.01
+     - -18.45
    * - ``xbar_tile``
      - ``config``
-     - -1.75
-     - -1.02
-     - -1.29
-     - -1.16
+     - -19.19
+     - -1.56
+     - -2.03
+     - -1.52
    * - ``xbar_tile``
      - ``status``
-     - -34.54
-     - -34.93
-     - -19.83
-     - -19.84
+     - -32.75
+     - -32.42
+     - -18.08
+     - -18.45
    * - ``xbar_tile``
      - ``reset``
-     - -1.57
-     - -1.00
-     - -1.21
-     - -1.16
+     - -1.33
+     - -1.55
+     - -1.96
+     - -1.50
    * - ``xbar_tile``
      - ``scan_in``
-     - -1.48
-     - -0.92
-     - -1.21
-     - -1.14
+     - -1.29
+     - -1.52
+     - -1.95
+     - -1.55
    * - ``xbar_tile``
      - ``scan_out``
-     - -34.44
-     - -34.92
-     - -19.77
-     - -19.84
+     - -32.70
+     - -32.43
+     - -18.03
+     - -18.43
    * - ``xbar_top``
      - ``stream_in``
-     - -1.84
-     - -1.71
-     - -1.56
-     - -1.11
+     - -1.69
+     - -1.70
+     - -1.60
+     - -1.58
    * - ``xbar_top``
      - ``stream_out``
-     - -59.24
-     - -59.37
-     - -35.51
-     - -35.93
+     - -58.36
+     - -58.36
+     - -35.43
+     - -35.47
    * - ``xbar_top``
      - ``axil_in``
-     - -83.38
-     - -2.55
-     - -44.52
-     - -1.94
+     - -31.35
+     - -1.71
+     - -23.98
+     - -1.16
    * - ``xbar_top``
      - ``axil_out``
-     - -55.39
-     - -55.95
-     - -31.78
-     - -31.76
+     - -55.29
+     - -55.51
+     - -31.27
+     - -31.90
    * - ``xbar_top``
      - ``reset``
-     - -1.94
+     - -2.02
      - no path
-     - -2.07
+     - -2.10
      - no path
    * - ``xbar_top``
      - ``scan_in``
-     - -1.80
-     - -1.86
-     - -1.51
-     - -1.10
+     - -1.34
+     - -1.42
+     - -1.66
+     - -1.60
    * - ``xbar_top``
      - ``scan_out``
-     - -59.31
-     - -59.26
-     - -35.65
-     - -35.88
+     - -58.68
+     - -58.43
+     - -35.42
+     - -35.43
 
-In ``shift`` the differences are the same, except on setup from the top's
-AXI4-Lite inputs (-2.08 ps at SS, -1.45 ps at FF). ``make handoff`` prints
-every row with both slacks, and once the comparison passes it keeps them in
-``build/handoff/port_slack.tsv``.
+In ``shift`` the differences are the same to 0.01 ps, except on setup from
+the top's AXI4-Lite inputs (-2.43 ps at SS, -2.03 ps at FF). ``make
+handoff`` prints every row with both slacks, and once the comparison passes
+it keeps them in ``build/handoff/port_slack.tsv``.
 
-Every output group is tighter than the sign-off, by 19.8 to 59.4 ps, mostly
-the reference register's spread (33.4 ps on the tile and 57.6 ps on the
-top's ``clk`` at SS). Most input rows are 0.92 to 2.1 ps tighter, which is
-the margin, the rounding and the small differences between the timers. The
-tile's stream inputs on setup at SS (8.9 ps), its credit inputs on hold
-(9.7 ps at SS, 4.8 ps at FF) and the top's AXI4-Lite inputs (83.4 and
-44.5 ps on setup in ``func``, 2.6 and 1.9 ps on hold) are tighter by more.
-No row is looser, so ``make handoff`` passes on the release 1.0 databases.
-With rounding alone, six rows were still looser, the same three in both
-modes, and the margin makes each of them tighter:
+Every output group is tighter than the sign-off, by 18.0 to 58.7 ps, mostly
+the reference register's spread (31.1 ps on the tile, 56.7 ps on the top's
+``clk`` and 53.8 ps on its ``axil_clk`` at SS). Most input rows are 1.16 to
+2.4 ps tighter, which is the margin, the rounding and the small differences
+between the timers. The tile's credit inputs (7.7 and 8.6 ps at SS, 3.5 and
+3.7 ps at FF), its configuration inputs on setup at SS (19.2 ps) and the
+top's AXI4-Lite inputs on setup in ``func`` (31.4 ps at SS, 24.0 ps at FF)
+are tighter by more, where the sign-off's figure for an input group is
+looser than the group's true worst. Of the 144 rows of both modes, 140 are
+tighter and 4 have no path, none is equal or looser, and ``make handoff``
+passes on run 018. The tightest row is hold from the top's AXI4-Lite inputs
+at FF, 1.16 ps below the sign-off.
+
+The read-back also gives the worst slack of each level alone, with the
+hand-off constraints on their tight side:
+
+.. list-table:: Worst slack of the read-back in ps, run 018
+   :header-rows: 1
+
+   * - level
+     - mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+     - sign-off, SS setup / FF hold
+   * - ``xbar_tile``
+     - ``func``
+     - +39.9 / +33.4
+     - +94.5 / +16.2
+     - +125.3 / +6.9
+     - +61.2 / +8.4
+   * - ``xbar_tile``
+     - ``shift``
+     - +4793.5 / +33.4
+     - +4851.8 / +16.2
+     - +4881.5 / +6.9
+     - +4794.8 / +8.4
+   * - ``xbar_top``
+     - ``func``
+     - +84.9 / +33.7
+     - +233.9 / +21.0
+     - +297.8 / +8.2
+     - +86.6 / +9.5
+   * - ``xbar_top``
+     - ``shift``
+     - +730.8 / +33.7
+     - +818.7 / +21.0
+     - +866.1 / +8.2
+     - +732.8 / +9.5
+
+The tile's worst setup in the read-back, +39.9 ps at SS, is on its row-bus
+outputs, whose budget the hand-off counts from the early arrival.
+
+The hand-off's rules were worked out on the release 1.0 databases (run
+015), and the figures from here to the end of this section are theirs. With
+the 1 ps margin every row of that comparison was tighter as well, by 0.92 to
+83.4 ps. With rounding alone, six rows were still looser, the same three in
+both modes, and the margin made each of them tighter:
 
 .. list-table:: Rows that rounding alone left looser, both modes, release 1.0 databases (run 015)
    :header-rows: 1
@@ -1092,13 +1238,13 @@ The reset row gains 2 ps, 1 ps from its input delay and 1 ps from its
 ``set_max_delay`` bound.
 
 Two changes to the constraints brought the input groups this close. Up to
-now our timer found the reference register for itself, and at FF it took
-another register than the sign-off. The tile's 5,924 clock sinks average
-111.458 ps there. The sign-off takes ``u_ingress.i2_flit[17]``, at
+release 1.0 our timer found the reference register for itself, and at FF it
+took another register than the sign-off. The tile's 5,924 clock sinks
+averaged 111.458 ps there. The sign-off took ``u_ingress.i2_flit[17]``, at
 111.458 ps, and our timer took
-``g_xp[0].u_xpbuf.u_mem.g_entry[6].stored[34]``, which the sign-off puts
-at 111.427 ps. Under the 5% derates the two registers are not alike, and
-on the same parasitics our timer gives them these arrivals:
+``g_xp[0].u_xpbuf.u_mem.g_entry[6].stored[34]``, which the sign-off put at
+111.427 ps. Under the 5% derates the two registers are not alike, and on
+the same parasitics our timer gave them these arrivals:
 
 .. list-table:: Reference registers of the tile's ``clk`` at FF in ``func``, on the sign-off's parasitics (run 015)
    :header-rows: 1
@@ -1108,7 +1254,7 @@ on the same parasitics our timer gives them these arrivals:
      - early
      - late
    * - ``u_ingress.i2_flit[17]``
-     - sign-off, and the hand-off now
+     - sign-off, and the hand-off since
      - 102.16 ps
      - 120.81 ps
    * - ``g_xp[0].u_xpbuf.u_mem.g_entry[6].stored[34]``
@@ -1118,7 +1264,7 @@ on the same parasitics our timer gives them these arrivals:
 
 Every input delay of the tile at FF was therefore 0.46 ps later for hold and
 0.47 ps earlier for setup than the sign-off's, and all its input rows at FF
-came out looser by 0.36 to 0.48 ps. With the sign-off's register they are
+came out looser by 0.36 to 0.48 ps. With the sign-off's register they were
 within 0.03 ps, and setup from the top's AXI4-Lite inputs in ``shift`` at SS
 went from 0.56 ps looser to 0.46 ps tighter. At SS our timer's own pick had
 happened to lie on the safe side, and with the sign-off's register the
@@ -1160,51 +1306,70 @@ margin of 1 ps the rest.
      - 4
      -
 
-The six rows that rounding alone left looser are differences between the
-two timers on the same parasitics, where the rounding gains little or
+The six rows that rounding alone left looser were differences between the
+two timers on the same parasitics, where the rounding gained little or
 nothing, and they are the reason for the margin:
 
 - Hold from the tile's stream and scan inputs at SS. The reference
-  register's early arrival is 177.01 ps, so the ``-min`` delays gain only
-  0.01 ps from the rounding. The worst paths run from ``m_axis_tready`` to
-  ``u_egress.stat_flit_q``, and from ``scan_in[0]`` through ``input1925``
-  and the hold buffer ``hold2180`` to ``e0_flit[99]``. The sign-off's list
-  of clock sinks puts the reference register and both capturing registers
-  0.07 to 0.08 ps later than our timer does, midway between early and late
-  (193.78 against 193.71 ps at the reference register), which nearly
-  cancels in a hold check. The 0.02 and 0.08 ps therefore lie in the data
-  path or the library hold time. The sign-off's reports give only its five
-  worst hold paths, all from the row bus, so they cannot be split further.
+  register's early arrival was 177.01 ps, so the ``-min`` delays gained
+  only 0.01 ps from the rounding. The worst paths ran from
+  ``m_axis_tready`` to ``u_egress.stat_flit_q``, and from ``scan_in[0]``
+  through ``input1925`` and the hold buffer ``hold2180`` to
+  ``e0_flit[99]``. The sign-off's list of clock sinks put the reference
+  register and both capturing registers 0.07 to 0.08 ps later than our
+  timer did, midway between early and late (193.78 against 193.71 ps at the
+  reference register), which nearly cancels in a hold check. The 0.02 and
+  0.08 ps therefore lay in the data path or the library hold time. The
+  sign-off's reports give only its five worst hold paths, all from the row
+  bus, so they could not be split further.
 - Setup from the top's resets at SS. The path from ``rst_n`` to its
   synchronizer is bounded by a 1000 ps maximum delay without clock latency
   and has no reference register, so its input delay is 0 ps before and
   after rounding. The two timers split the first stage differently. The
-  sign-off puts 9.3 ps on the port's driving cell and 57.9 ps on
+  sign-off put 9.3 ps on the port's driving cell and 57.9 ps on
   ``rebuffer1``, and the hand-off's timer 7.1 and 60.0 ps, so the data
-  arrival ends 0.06 ps earlier in the read-back.
+  arrival ended 0.06 ps earlier in the read-back.
 
-The margin takes them up with 0.92 ps to spare on the tightest row, hold
-from the tile's scan inputs at SS. The comparison itself allows no
-tolerance.
+The margin took them up with 0.92 ps to spare on the tightest row, hold
+from the tile's scan inputs at SS, and in run 018 the tightest row has
+1.16 ps to spare. The comparison itself allows no tolerance.
 
 Hold inside the tile
 ~~~~~~~~~~~~~~~~~~~~
 
 The tile's models hide its internal paths, and timing the block through them
 relies on the tile's sign-off for those. Inside the tile hold is met by
-+8.9 ps at FF (run 007), on a scan link between two crosspoint entries. Hold
-repair in both levels works to a 10 ps margin at FF on top of the 5%
-derates, so that sign-off extraction and the few picoseconds that flat
-timing loses inside a block leave hold met. Flat timing
-across the hierarchy keeps +10.0 ps at FF (run 014). A chip flow that derates
-more than 5% or adds clock uncertainty inside the block must therefore time
-the block flat, from the netlists and SPEF of both levels.
++9.4 ps at FF (run 018), on a scan link between two crosspoint entries, and
+the tile's worst hold, +8.4 ps, runs from its row-bus input
+``rb_in_flit[625]`` to its E0 register. Hold repair in both levels works to
+a 10 ps margin at FF on top of the 5% derates, so that sign-off extraction
+and the few picoseconds that flat timing loses inside a block leave hold
+met.
+
+Flat timing across the hierarchy keeps only +1.6 ps of hold at FF in run 018,
+against +10.0 ps in release 1.0 (run 015). The worst paths run from the stream
+inputs to the tiles' ingress registers, such as ``s_axis_tdata[343]`` to
+``u_ingress.skid_beat[23]`` in tile 5. Neither level's sign-off sees them so
+close. The tile's gives these inputs +12.0 ps at FF, and the top's, through
+the tile's models, +9.8 ps. Flat, the input budget counts from a crosspoint
+register of tile 2, whose early arrival (228.1 ps) launches the data, and the
+ingress register captures on its late arrival (263.9 ps). The two clock
+arrivals lie about as far apart as on the worst such path of release 1.0
+(35.8 against 37.0 ps), but the data path has 51.3 ps of delay against
+66.2 ps, and the tile's hold buffer on it gives 12.9 ps against 21.9 ps.
+In release 1.1 the tile's tree reaches its ingress registers 91 to 102 ps
+after its clock pin at FF, before the tile's mean of 104 ps, and the tile's
+own constraints count the stream inputs' budget from its mean arrival.
+
+A chip flow that derates more than 5% or adds clock uncertainty inside the
+block must therefore time the block flat, from the netlists and SPEF of
+both levels, and it may have to add hold delay on the stream inputs.
 
 Cell make-up of the top
 -----------------------
 
 The logic of the top synthesizes to 9,332 cells, against about 11,000
-planned. In layout it grows to 17,429 placed cells (run 014), with 5,713 taps
+planned. In layout it grows to 17,489 placed cells (run 018), with 5,713 taps
 and endcaps and the eight tiles beside them. The growth is the placement
 and port buffers, the setup and hold repair, the clock tree and the
 ``scan_en`` tree.
@@ -1213,44 +1378,47 @@ Cell account by class
 ~~~~~~~~~~~~~~~~~~~~~
 
 The cell account of the final database sorts every placed cell of the top
-into one class.
+into one class, and it stops on any cell that drives no load.
 
-.. list-table:: Cells of ``xbar_top`` by class, final layout of run 014
+.. list-table:: Cells of ``xbar_top`` by class, final layout of run 018
    :header-rows: 1
 
    * - class
      - cells
      - SLVT
    * - synthesized flops and logic, root clock gates
-     - 9,208
-     - 6.4%
+     - 9,190
+     - 9.2%
    * - scan lockup latches and ``scan_en`` tree
-     - 77
-     - 1.3%
+     - 72
+     - 1.4%
    * - placement buffers
-     - 4,649
-     - 5.2%
+     - 4,612
+     - 5.6%
    * - port buffers
-     - 1,339
-     - 1.2%
+     - 1,337
+     - 1.7%
    * - slew and load buffers
-     - 66
-     - 27.3%
+     - 203
+     - 14.3%
    * - tie copies
      - 23
      - 0%
    * - setup buffers and rebuilt logic
-     - 1,616
-     - 16.3%
+     - 1,565
+     - 25.8%
    * - hold buffers
-     - 190
+     - 241
+     - 0%
+   * - ready gate delay cells
+     - 2
      - 0%
    * - clock tree, ``clk`` trunk, ``axil_clk`` delay and enable clocks
-     - 261
+     - 244
      - 0%
    * - all cells
-     - 17,429
-     - 6.5%
+     - 17,489
+     - 8.9%
    * - taps and endcaps (not counted as cells)
      - 5,713
      - 0%
@@ -1259,75 +1427,115 @@ Against run 012 (24,826 cells, 17.6% SLVT), repair no longer buffers nets
 into and over the tiles for coupling noise, which took the slew and load
 buffers from 7,841 to 56 in run 013, and hold repair now mends only the ends
 that miss its margin (189 hold buffers in run 013 instead of 971), as the
-run record "Top rows, repair cells and global-route overflow" describes. In
-run 014 design repair also works on the ``scan_en`` tree, and the slew and
-load buffers number 66.
+run record "Top rows, repair cells and global-route overflow" describes.
+
+Release 1.1 changed the account as the run record "Top grid by region"
+describes. The scan stitch removes every cell that it leaves without a load.
+In run 018 these were 260 placement buffers of the top, which the placer had
+put on the nets from the tiles' scan outputs to the ``scan_out`` pins and
+from the ``scan_in`` pins to the tiles before the chains were stitched, and
+five cells of each tile. Even so the placement
+buffers number 4,612 against 4,649 in release 1.0 (run 015), because the
+placement of release 1.1 put in about 220 more. The ready gate delay cells
+stand on the enable inputs of the gates that hold ``s_axis_tready`` low,
+where the clock tree stage puts them until that path holds 20 ps beyond the
+hold margin at FF, and two of the eight gates needed one. Setup repair at
+global route mends only failing paths, and behind the clock tree it aims
+70 ps beyond zero.
+The slew and load buffers grew from 66 to 203, the hold buffers from 190 to
+241, and 332 input port buffers (29 in release 1.0) were resized to hold
+delay cells. The SLVT share rose from 6.5% to 8.9%, mostly in the setup
+buffers and the synthesized gates.
 
 Open items and known weaknesses
 -------------------------------
 
-Both levels are signed off. One ``make signoff`` from a fresh clone (run
-014) gave ``SIGNOFF PASS`` for the tile and for the top, with the outline
-goals in force, and the project's own checks passed. Its figures are in the
-README, section Targets, and in the run record "Clean sign-off of both
-levels". The placement item that was open in runs 011 and 012 is closed,
-because the top now has rows at every height, and the sign-off's pending
-list is empty. Release 1.0 is commit ``74eb42a``. Its
-release run, from a fresh clone, gave ``SIGNOFF PASS`` at both levels in
-``make signoff`` and with ``--release``, passed the project's own checks
-and the hand-off read-back, and repeated run 014's figures (run record
-"Release 1.0").
+Both levels are signed off, and the sign-off's pending list is empty.
+Release 1.1 is commit ``9d2a284``. Its release run (run 018, run record
+"Release 1.1"), from a fresh clone with ``build/`` on an empty folder, ran
+four steps, and each ended without error:
+
+.. list-table:: Release run of release 1.1 (run 018)
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make signoff``, tile
+     - ``SIGNOFF PASS xbar_tile: 27 passed; not applicable: frozen, macros,
+       antenna, rebuilt, levels, faults, record``
+   * - ``make signoff``, top
+     - ``SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna,
+       rebuilt, faults, record``
+   * - ``make signoff``, own checks
+     - every check passed: scan shift at both levels, the four-state reset
+       check at RTL, on the synthesized and on the layout netlists, SLVT
+       share, power ratios, IR drop at both levels, flat timing in both
+       modes at SS and FF, and no load-free cell in the tile or in the
+       top's cell account
+   * - ``signoff run --release``, tile
+     - ``SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros,
+       antenna, rebuilt, levels, faults``
+   * - ``signoff run --release``, top
+     - ``SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults``
+   * - ``make handoff``
+     - 36 files of stage ``9_eco`` and commit ``9d2a284``, twelve read-back
+       sessions passed, and the port-group comparison passed (140 rows
+       tighter, 4 with no path, none equal or looser)
+
+Release 1.0 is commit ``74eb42a``, and its release run (run 015) gave
+``SIGNOFF PASS`` at both levels in both steps and passed the project's own
+checks and the hand-off read-back (run record "Release 1.0").
 
 Known weaknesses:
 
 - The hand-off's margin of 1 ps for differences between timers is a fixed
   figure. It is checked only between our timer and the sign-off's, where
-  the tightest row of the port-group comparison has 0.92 ps to spare (run
-  015, section Hand-off against sign-off). The chip's own timer was not run
+  the tightest row of the port-group comparison has 1.16 ps to spare (run
+  018, section Hand-off against sign-off). The chip's own timer was not run
   on the views.
-- 64 buffers drive nothing: 32 in the top and four in each tile, 5.2 um2
-  in all. They were buffers on the scan-out nets: in the tile, synthesis
-  drove the scan outputs, which the RTL ties low, through them, and in the
-  top the placer had buffered the nets from the tiles' scan outputs to the
-  top's ports. The scan stitch rewired those nets to the chain ends and
-  left these buffers without a load. Each still loads its input net by one
-  pin, which the hand-off SPEF and Liberty include. The read-back's
-  parasitic annotation lists them as drivers without parasitics.
+- Flat timing keeps only +1.6 ps of hold at FF (run 018), against the
+  10 ps that hold repair aims for at each level, on the stream inputs into
+  the tiles' ingress registers (section Hold inside the tile). The sign-off
+  of each level passes with +8.4 ps (tile) and +9.5 ps (top).
 - The block is smaller than planned. By the sign-off's count, buffers and
   ties aside, it holds 100,023 cells (9,327 in the top and 11,337 in each
-  tile, runs 012 and 014) against about 195,000 planned (eight tiles of
-  23,000 and 11,000 in the top). Runs 013 and 014 changed mostly the top's
-  buffers, which this count leaves aside. The crosspoint depth is 8, the largest allowed, and
-  still leaves each tile at 16,628 placed cells (run 007).
+  tile, run 018) against about 195,000 planned (eight tiles of 23,000 and
+  11,000 in the top). The crosspoint depth is 8, the largest allowed, and
+  still leaves each tile at 16,154 placed cells (run 018).
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
   RTL there, would see that state before the reset reaches them.
 - Three mutants that the sign-off's mutant runs leave alive cannot be told
   apart from the design by any test, because the four-cycle minimum idle
-  threshold or the reset length hides them. The README lists them under
-  Open items and known weaknesses.
-- The top's global route leaves 987 gcell edges over their adjusted
-  capacity in run 014, and 1,087 after the repair at global route, though
-  detailed routing ends clean. The ECO stage routed 22 nets again and stored
-  no new overflow. The overflow lies in the spine, in the gcell
-  columns under the M7 strap pairs, where the power grid's stacks from the
-  rails take about a third of the horizontal tracks. The run record "Top
-  rows, repair cells and global-route overflow" gives the cause. A trial
-  of the spine grid it proposes, with stacks from the rails only every few
-  microns (run record "Spine supply stacks and global-route overflow"),
-  left 49 edges after a full global route, but dropped 2.5% on VDD at full
-  load in the lower edge strip and the channel rows, over the top's 1.8%
-  share, and is not in the design.
-- 6.5% of the top's cells are SLVT (run 014), 589 of them synthesized gates
-  and inverters, 244 placement buffers and 263 setup buffers and rebuilt
-  logic. The share is within the specification's limit. A swap of every
-  cell to the highest threshold that its slack allows was tried in the
-  run 013 layouts and not kept, because setup fell to +27.0 ps. The idle power carries
-  their leakage.
-- The sign-off's DRC checks a sample of windows, 125 of the top's 624 (run
-  012) and 36 of the tile's 70 (run 007), and as many on the release
-  layouts. Further draws with other seeds, one on the top and two on the
-  tile, and one of each on the release layouts, found no violation either, but
-  together they cover an unknown part of each die, and the markers of the
-  deck's stock rule classes are not judged. Chip DRC must cover the whole
-  block.
+  threshold or the reset length hides them. Run 018 left the same three.
+  The README lists them under Open items and known weaknesses.
+- The top's global route still overflows, by 14 gcells at the first route
+  and 34 after the repair at global route and in the ECO stage (run 018,
+  the same as run 017), against 644, 763 and 763 in release 1.0 (run 015).
+  Each overflowed gcell is one marker of the router's congestion reports.
+  Detailed routing ends clean. The overflow lies in the spine, about half
+  of it at x = 131 to 145 um. The spine's east-west wires limit it. The
+  routing guides of trial 017c carry about 750 of them across x = 125 to
+  145 um against 1,040 tracks, because the router takes every row bus
+  along the spine rather than over the tiles' reserved bands. Three grid
+  designs were tried (the specification, section Top grid by region, and
+  the run record "Top grid by region"), and none reached zero.
+- The tile's own global route overflows 29 gcells at the first route and 18
+  after the repair at global route and in the ECO stage (run 018), in its
+  E0 band along the spine edge. Its detailed routing ends clean.
+- The IR margin is smaller than in release 1.0. Both levels drop 2.35% on
+  VDD at 1.25 times full load against 3% (1.75% in release 1.0), and the
+  top alone 1.734% against its 2.25% (run 018).
+- 8.9% of the top's cells are SLVT (run 018), 845 of them synthesized gates
+  and inverters, 258 placement buffers and 404 setup buffers and rebuilt
+  logic. The share is within the specification's limit, and the whole block
+  holds 1.21%. A swap of every cell to the highest threshold that its slack
+  allows was tried in the run 013 layouts and not kept, because setup fell
+  to +27.0 ps. The idle power carries their leakage.
+- The sign-off's DRC checks a sample of windows, 125 of the top's 624 and 36
+  of the tile's 70, in run 018 as in every run before. Further draws with
+  other seeds on earlier layouts, release 1.0's among them, found no
+  violation either. None was made on the layouts of run 018. Together
+  they cover an unknown part of each die, and the markers of the deck's
+  stock rule classes are not judged. Chip DRC must cover the whole block.

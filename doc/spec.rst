@@ -549,7 +549,9 @@ at the densest spot. The M3 strap (0.5 um wide) adds 0.12 mV at a pitch of
      - one in nineteen
 
 The top's share is 1.8% (12.6 mV), so 10.8 um would leave 0.3 mV, and 5.4 um
-is taken. The stacks of all straps stand at the same heights, so
+is taken. The sign-off's map of release 1.1 (run 018) reads 8.64 mV (1.23%)
+on VSS and 7.74 mV (1.11%) on VDD as the spine's worst, 1.2 and 2.3 mV above
+release 1.0's. The stacks of all straps stand at the same heights, so
 that most gcell rows hold none. Trial 017d staggered them from strap to
 strap, which left no gcell row free of them, and overflowed ten times as
 many gcells as trial 017c. Cells are kept from under the spine's M3 straps

@@ -13,25 +13,24 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 
 ## Targets
 
-Measured by the release run of release 1.0 (run 015): `make signoff` from
-a fresh clone of commit `74eb42a`, with `build/` on an
-empty folder (run record "Release 1.0"). Run 014, from a fresh clone of
-commit `e2f5799`, had given the same verdicts and figures (run record
-"Clean sign-off of both levels"). The RTL is frozen at commit `59f02f7`,
-with the outline below.
+Measured by the release run of release 1.1 (run 018): `make signoff` from
+a fresh clone of commit `9d2a284` with `build/` on an empty folder (run
+record "Release 1.1"). The RTL is frozen at commit `59f02f7`, with the
+outline below. Release 1.0's figures (run 015) stand beside them.
 
-| target | limit | measured | where | state |
-|---|---|---|---|---|
-| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +41.9 ps, hold +8.9 ps; top: setup +72.9 ps, hold +10.0 ps; flat across the hierarchy: setup +39.7 ps, hold +10.0 ps | sign-off of each level; flat timing | met |
-| bypass latency | at most 7 cycles | 6 cycles | testbench `latency` run, RTL and netlists | met |
-| throughput, distinct outputs | 512 Gb/s | 512 Gb/s, also at depth 4 | testbench `permutation` run | met |
-| SLVT share | at most 32% | tile 0.41%, top 6.49%, whole block 1.12% | SLVT check, final layouts | met |
-| idle power | at most 18% of full load | 7.1% (2.77 of 38.99 mW) | power check, TT, routed netlists | met |
-| partial-load power | at most 35% of full load | 28.9% (11.28 of 38.99 mW) | power check | met |
-| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.585% + 1.167% = 1.75%, VSS 0.574% + 1.224% = 1.80% | IR-drop check; sign-off at full load: tile 0.38%, top 1.28% | met |
-| die area | at most 5,536 um2 tile, 60,198 um2 top | 5,536 um2 (90.72 x 61.02 um), 60,197 um2 (387.072 x 155.52 um) | sign-off goals | met |
-| tile size | about 23,000 placed instances | 16,628 placed (11,342 cells synthesized), depth 8 | run 007, rebuilt bit for bit | below plan; depth 8 is the nearest |
-| top size | about 11,000 own cells | 9,332 synthesized, 17,429 placed with port, repair and hold buffers, besides 5,713 taps | cell account | |
+| target | limit | measured (release 1.1) | release 1.0 | where | state |
+|---|---|---|---|---|---|
+| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +61.2 ps, hold +8.4 ps; top: setup +86.6 ps, hold +9.5 ps; flat across the hierarchy: setup +80.2 ps, hold +1.6 ps | tile: +41.9 / +8.9 ps; top: +72.9 / +10.0 ps; flat: +39.7 / +10.0 ps | sign-off of each level; flat timing | met (flat hold below release 1.0) |
+| bypass latency | at most 7 cycles | 6 cycles | 6 cycles | testbench `latency` run, RTL and netlists | met |
+| throughput, distinct outputs | 512 Gb/s | 512 Gb/s, also at depth 4 | 512 Gb/s | testbench `permutation` run | met |
+| SLVT share | at most 32% | tile 0.17%, top 8.92%, whole block 1.21% | tile 0.41%, top 6.49%, block 1.12% | SLVT check, final layouts | met |
+| idle power | at most 18% of full load | 7.1% (2.80 of 39.22 mW) | 7.1% | power check, TT, routed netlists | met |
+| partial-load power | at most 35% of full load | 29.0% (11.39 of 39.22 mW) | 28.9% | power check | met |
+| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.616% + 1.734% = 2.35%, VSS 0.581% + 1.457% = 2.04% | VDD 1.75%, VSS 1.80% | IR-drop check; sign-off at full load: tile 0.39%, top 1.28% | met |
+| top global route | no overflowed gcell | 14, 34 and 34 gcells | 644, 763 and 763 | congestion reports of the first route, after repair and in the ECO stage | not met |
+| die area | at most 5,536 um2 tile, 60,198 um2 top | 5,536 um2 (90.72 x 61.02 um), 60,197 um2 (387.072 x 155.52 um) | the same | sign-off goals | met |
+| tile size | about 23,000 placed instances | 16,154 placed (11,342 cells synthesized), depth 8 | 16,628 | final tile | below plan; depth 8 is the nearest |
+| top size | about 11,000 own cells | 9,332 synthesized, 17,489 placed with port, repair and hold buffers, besides 5,713 taps | 17,429 | cell account | |
 
 The crosspoint depth is 8, the largest allowed, because every depth from 4 to
 8 synthesizes well below the planned tile size (run record "First synthesis
@@ -43,14 +42,13 @@ cell counts").
 | `xbar_top` | 387.072 x 155.52 um | 385.992 x 154.44 um |
 
 Power at TT on the routed netlists, with each tile's own activity from the
-testbench runs, in mW (run 014, and the same in the release run;
-`build/power/block_9_eco/report/summary.txt`):
+testbench runs, in mW (run 018; `build/power/block_9_eco/report/summary.txt`):
 
 | run | tiles | top | block | internal | switching | leakage | clock tree | registers | logic | of full load |
 |---|---|---|---|---|---|---|---|---|---|---|
-| full load | 31.18 | 7.81 | 38.99 | 24.73 | 14.19 | 0.07 | 8.86 | 21.07 | 9.07 | 100% |
-| partial (two ports at 25%) | 7.67 | 3.61 | 11.28 | 8.07 | 3.15 | 0.07 | 3.68 | 6.72 | 0.89 | 28.9% (limit 35%) |
-| idle | 0.08 | 2.69 | 2.77 | 2.05 | 0.65 | 0.07 | 0.93 | 1.77 | 0.08 | 7.1% (limit 18%) |
+| full load | 31.53 | 7.68 | 39.22 | 24.93 | 14.22 | 0.06 | 9.12 | 21.08 | 9.02 | 100% |
+| partial (two ports at 25%) | 7.78 | 3.61 | 11.39 | 8.16 | 3.16 | 0.07 | 3.79 | 6.72 | 0.88 | 29.0% (limit 35%) |
+| idle | 0.07 | 2.73 | 2.80 | 2.08 | 0.66 | 0.07 | 0.96 | 1.77 | 0.08 | 7.1% (limit 18%) |
 
 ## Hand-off views
 
@@ -105,39 +103,39 @@ margin.
 
 ## Status
 
-Both levels are signed off. Run 014, one `make signoff` from a fresh clone
-of commit `e2f5799`, gave `SIGNOFF PASS` for `xbar_tile` (27 checks passed)
-and for `xbar_top` (29 checks passed), with the outline goals in force, and
-the project's own checks passed: scan shift through all 32 chains,
-four-state reset at RTL, synthesis and layout, SLVT share, power ratios, IR
-drop and flat timing.
+Both levels are signed off. Each release is the commit from which one
+release run, from a fresh clone with `build/` on an empty folder, ran `make
+signoff`, then `signoff run --release` at each level, then `make handoff`.
 
-Release 1.0 is commit `74eb42a`. Its release run started
-from a fresh clone of that commit with `build/` on an empty folder, and ran
-`make signoff`, then `signoff run --release` at each level, then `make
-handoff`. Every step passed: `SIGNOFF PASS` for `xbar_tile` (27 checks, 28
-with `--release`) and for `xbar_top` (29 checks, 30 with `--release`), the
-project's own checks, and the hand-off read-back at SS, TT and FF, with the
-figures of run 014 (run record "Release 1.0").
+| release | commit | run record | verdicts | what changed |
+|---|---|---|---|---|
+| 1.0 | `74eb42a` | "Release 1.0" (run 015) | `SIGNOFF PASS` at both levels, also with `--release`; own checks and hand-off read-back pass | first release |
+| 1.1 | `9d2a284` | "Release 1.1" (run 018) | `SIGNOFF PASS` at both levels, also with `--release`; own checks pass; hand-off read-back and its comparison with the sign-off pass | top grid by region, no load-free cells, hand-off budgets no looser than the sign-off's (run record "Top grid by region") |
+
+Release 1.1 keeps the RTL of release 1.0 (frozen at `59f02f7`). The tile
+was laid out again, because the scan stitch now removes the cells that it
+leaves without a load, and the top was laid out on the new tile's views.
+Release 1.0 still builds from its own commit: its layouts were rebuilt from
+`74eb42a` during this work and gave run 015's routes and slack again.
 
 ## Open items and known weaknesses
 
 No item is open: the pending list (`signoff/pending`) is empty. Known
 weaknesses:
 
-- Global-route overflow. The top's global route still finds 987 gcell edges
-  over their adjusted capacity, and 1,087 after repair, though detailed
-  routing ends clean. They lie in the spine under the M7 strap pairs, where
-  the power grid's stacks from every rail take M4 and M6 tracks (run record
-  "Top rows, repair cells and global-route overflow"). A trial grid with
-  stacks only every few microns left 49 edges after a full global route,
-  but dropped 2.5% on VDD in the lower edge strip, over the top's 1.8%
-  share, and is not in the design (run record "Spine supply stacks and
-  global-route overflow").
+- Global-route overflow. The top's global routes still overflow a few tens
+  of gcells: 14, 34 and 34 at the first route, after the repair at global
+  route and in the ECO stage (run 018), against 644, 763 and 763 in release
+  1.0. Detailed routing ends clean. They lie in the west half of the
+  spine, where about 750 east-west wires cross it against 1,040 tracks,
+  because the router takes every row bus along the spine and not over the
+  tiles' bands. Three grid designs and a lower placement density did not
+  reach zero (run record "Top grid by region").
+- The tile's own global route overflows 29 gcells in its E0 band, and 18
+  after repair (run 018). Its detailed routing ends clean.
 - The sign-off's DRC checks a sample of windows: 125 of the top's 624 and 36
-  of the tile's 70. Further draws on earlier layouts, and one more on the
-  release layouts (seed 4), found nothing, but chip DRC must cover the
-  whole block.
+  of the tile's 70. Further draws on earlier layouts found nothing, but chip
+  DRC must cover the whole block.
 - Mutant survivors. Three that the sign-off's mutant runs left alive
   cannot be told apart from the design by any test, because the four-cycle
   minimum idle threshold or the reset length hides them: the tile's idle
@@ -153,25 +151,21 @@ weaknesses:
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
   RTL there, would see that state before the reset reaches them.
-- For an output budget, the layout tool takes the early arrival at its
-  reference register and the sign-off the late one, so the flow times the
-  output ports about 30 ps tighter than the sign-off does (top in run 014:
-  +47.5 ps in the flow, +72.9 ps at sign-off). The hand-off SDC writes each
-  budget on the side that makes its check tighter, from the sign-off's own
-  reference register, with the 1 ps margin, and the hand-off ships the
-  sign-off's own parasitics. In a read-back of the release 1.0 databases
-  (run 015), every output group is 19.8 to 59.4 ps tighter than at
-  sign-off, mostly by the reference register's early-to-late spread (33.4
-  ps on the tile at SS), and every timed input row is at least 0.92 ps
-  tighter. The margin is a fixed figure, checked only between our timer
-  and the sign-off's. The chip's own timer was not run on the views.
-- 64 buffers drive nothing, 32 in the top and four in each tile (5.2 um2
-  in all). They were buffers on the scan-out nets: in the tile, synthesis
-  drove the scan outputs, which the RTL ties low, through them, and in the
-  top the placer had buffered the nets from the tiles' scan outputs to the
-  top's ports. The scan stitch rewired those nets to the chain ends and
-  left these buffers without a load. They were found after the release
-  run, from its hand-off read-back, whose parasitic annotation lists them.
+- Flat timing across the hierarchy holds +1.6 ps of hold at FF (run 018),
+  against +10.0 ps in release 1.0. The worst path runs from a stream input
+  (`s_axis_tdata[343]`) into tile 5's ingress skid. The top's hold repair
+  and sign-off see the tile through its Liberty model, where the same path
+  holds +10.3 ps, and the tile laid out again reaches its registers about
+  10 ps earlier at FF than release 1.0's did. Hold is met at both levels'
+  sign-off (+8.4 and +9.5 ps) and in flat timing, but with less margin than
+  release 1.0 had. A hold margin at the tiles' inputs that covers the
+  model's 8.7 ps would mend it.
+- The flow times the output ports on the tighter side of their reference
+  register's clock arrival, as the hand-off constraints do, and the
+  sign-off on the looser one, so the flow's output slack is about 30 to 60
+  ps below the sign-off's. The hand-off's margin of 1 ps for differences
+  between timers is a fixed figure, checked only between our timer and the
+  sign-off's. The chip's own timer was not run on the views.
 - The block is smaller than planned: 100,023 cells by the sign-off's count
   (buffers and ties aside) against about 195,000, because every crosspoint
   depth from 4 to 8 synthesizes well below the planned tile size.
@@ -197,8 +191,9 @@ sign-off of the placed tile and of the synthesized top.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 whole sign-off of the tile and then of the top with their figures recorded
-in `runs/signoff.csv`, and runs the project's own checks. It took 75
-minutes on the build machine (run 014) and runs outside CI.
+in `runs/signoff.csv`, and runs the project's own checks. It took 53
+minutes on the build machine (run 018) and runs outside CI. `make handoff`
+comes after it.
 
 Other targets: `make bench` (the testbench in Verilator and in the
 simulator), `make model` (protocol models), `make synth`, `make layout-tile`,
@@ -218,5 +213,5 @@ simulator), `make model` (protocol models), `make synth`, `make layout-tile`,
 | `tools/` | tool invocations, synthesis script, make include |
 | `designs/`, `signoff/` | sign-off configuration of each level, pending items |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the scripts behind their measures |
 | `tests/` | recorded stimuli and directed cases |
