@@ -126,11 +126,15 @@ weaknesses:
 - Global-route overflow. The top's global routes still overflow a few tens
   of gcells: 14, 34 and 34 at the first route, after the repair at global
   route and in the ECO stage (run 018), against 644, 763 and 763 in release
-  1.0. Detailed routing ends clean. They lie in the west half of the
-  spine, where about 750 east-west wires cross it against 1,040 tracks,
+  1.0. Detailed routing ends clean. They lie in the spine, half of them
+  at x = 130 to 145 um, where about 750 east-west wires cross it against
+  1,040 tracks,
   because the router takes every row bus along the spine and not over the
   tiles' bands. Three grid designs and a lower placement density did not
   reach zero (run record "Top grid by region").
+- The spine's sparse supply stacks cost IR margin: the top drops 1.73% on
+  VDD at 1.25 times full load by the project's check (1.17% in release
+  1.0, limit 2.25%), and both levels together 2.35% (limit 3%).
 - The tile's own global route overflows 29 gcells in its E0 band, and 18
   after repair (run 018). Its detailed routing ends clean.
 - The sign-off's DRC checks a sample of windows: 125 of the top's 624 and 36
