@@ -1,5 +1,6 @@
 # Top routing: global route and repair on its wires, then detailed route
 source [file join [file dirname [info script]] .. backend.tcl]
+source [file join [file dirname [info script]] .. row_bus.tcl]
 
 load_corners 6_cts
 if {[info exists ::env(REPAIR_HOOK)]} {
@@ -11,9 +12,14 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($desig
 if {[info exists ::env(TRUNK_HOOK)]} {
   source $::env(TRUNK_HOOK)
 }
+set row_bus_routes [plan_row_bus_routes $reports_dir/7_route_row_bus.tsv]
+if {[info exists ::env(ROW_BUS_HOOK)]} {
+  source $::env(ROW_BUS_HOOK)
+}
 
 # A route that overflows stops the stage here.
 global_route -verbose -congestion_report_file $reports_dir/7_route_congestion.rpt
+write_guides $reports_dir/7_route.guide
 estimate_parasitics -global_routing
 set figures [report_corners 7_global_route]
 puts "global route: $figures"
@@ -24,13 +30,28 @@ repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
 repair_hold
 puts "port buffers put back: [buffer_bare_ports]"
 detailed_placement
-global_route -end_incremental -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt
+
+# The repaired nets are routed again with all others, since the incremental
+# route of the repaired nets alone left many more gcells over capacity.
+if {[flow_setting REPAIRED_FULL_ROUTE 1]} {
+  global_route -end_incremental
+  global_route -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt
+} else {
+  global_route -end_incremental -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt
+}
+write_guides $reports_dir/7_repaired.guide
+row_bus_parts $reports_dir/7_repaired_row_bus.tsv
 estimate_parasitics -global_routing
 set figures [report_corners 7_repaired]
 puts "repaired: $figures"
 
 # ASAP7's LEF has no antenna rules, so this is expected to find nothing.
 check_antennas -report_file $reports_dir/7_route_antennas.rpt
+
+# Trials are judged here, before detailed routing.
+if {[flow_setting GLOBAL_ROUTE_ONLY 0]} {
+  exit
+}
 
 detailed_route -output_drc $reports_dir/7_route_drc_last.rpt -droute_end_iter 64 -verbose 1
 set violations [routing_violations 7_route]

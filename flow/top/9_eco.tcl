@@ -1,5 +1,6 @@
 # Top ECO: the last timing and limit misses, repaired on extracted wires
 source [file join [file dirname [info script]] .. backend.tcl]
+source [file join [file dirname [info script]] .. row_bus.tcl]
 
 load_corners 8_finish
 if {[info exists ::env(REPAIR_HOOK)]} {
@@ -16,8 +17,15 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+set_routing_layers -signal $min_routing_layer-$max_routing_layer($design) \
+  -clock $min_clock_layer-$max_routing_layer($design)
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($design) $route_adjustment
 if {[info exists ::env(TRUNK_HOOK)]} {
   source $::env(TRUNK_HOOK)
+}
+set row_bus_routes [plan_row_bus_routes $reports_dir/9_eco_row_bus.tsv]
+if {[info exists ::env(ROW_BUS_HOOK)]} {
+  source $::env(ROW_BUS_HOOK)
 }
 global_route -start_incremental
 repair_limits

@@ -1,0 +1,154 @@
+# Row-bus routing plan of the top
+
+# Sources whose trunks run over each tile row's reserved band, and those that
+# stay in the spine. The split is derived in the specification, section
+# Row-bus tracks.
+set row_bus_plan [flow_setting ROW_BUS_PLAN {upper {0 1 3} lower {4 5 6} spine {2 7}}]
+set row_bus_steering [flow_setting ROW_BUS_STEERING 1]
+set row_bus_layers(upper) M5-M7
+set row_bus_layers(lower) M5-M7
+set row_bus_layers(spine) M2-M5
+
+# A net of a source's tree that spans less than this from east to west
+# runs across the spine, such as a buffer's to the two tiles beside it,
+# and keeps every layer.
+set row_bus_local 10.0
+
+# Capacity of M6 and M7. A band is 317 tracks for three sources' 252
+# wires, so the reserve that other layers keep would leave too few. Half of
+# the spine's M6 is kept from trunks: closed whole, the spine's M2 and M4
+# overflowed (trial 019c). M7 carries only drops, risers and straps, and
+# with the usual reserve the gcells at the tiles' pin edges overflowed.
+set band_m6_adjustment [flow_setting BAND_M6_ADJUSTMENT 0.1]
+set spine_m6_adjustment [flow_setting SPINE_M6_ADJUSTMENT 0.5]
+set m7_adjustment [flow_setting M7_ADJUSTMENT 0.05]
+
+# Spine and bands from the tiles' placement: the spine lies between the rows,
+# and each band is the third of a tile next to it.
+proc row_bus_regions {} {
+  set spine_low ""
+  set spine_high ""
+  set tile_height 0
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne "xbar_tile"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set tile_height [expr {[$box yMax] - [$box yMin]}]
+    if {[$inst getOrient] eq "MX"} {
+      if {$spine_low eq "" || [$box yMax] > $spine_low} {
+        set spine_low [$box yMax]
+      }
+    } elseif {$spine_high eq "" || [$box yMin] < $spine_high} {
+      set spine_high [$box yMin]
+    }
+  }
+  if {$spine_low eq "" || $spine_high eq ""} {
+    error "row bus: no tile rows found"
+  }
+  set band [dbu [snap_down [expr {[microns $tile_height] / 3}] 0.064]]
+  set die [[block] getDieArea]
+  return [dict create \
+    spine [list [$die xMin] $spine_low [$die xMax] $spine_high] \
+    upper [list [$die xMin] $spine_high [$die xMax] [expr {$spine_high + $band}]] \
+    lower [list [$die xMin] [expr {$spine_low - $band}] [$die xMax] $spine_low]]
+}
+
+# Nets of one source's row-bus tree, from its repeater flops through the
+# buffers and inverters in front of the tiles' rb_in pins
+proc row_bus_nets {source} {
+  global row_bus_local
+  set pending {}
+  foreach inst [[block] getInsts] {
+    if {[regexp "^g_rep\\\\?\\\[$source\\\\?\\\]\\.u_repeater\\." [$inst getName]]
+        && [[$inst getMaster] getType] eq "CORE"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pending [$iterm getNet]
+        }
+      }
+    }
+  }
+  set nets {}
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set xs {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      lappend xs [lindex [$inst getLocation] 0]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    if {$span > $row_bus_local} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The row-bus nets by part of the plan, also written out for the wire count
+# of the run records
+proc row_bus_parts {file} {
+  global row_bus_plan
+  set plan [dict create]
+  set out [open $file w]
+  foreach {part sources} $row_bus_plan {
+    set nets {}
+    foreach source $sources {
+      set found [row_bus_nets $source]
+      if {![llength $found]} {
+        error "row bus: no nets of source $source"
+      }
+      foreach net $found {
+        puts $out "[$net getName]\t$source\t$part"
+      }
+      lappend nets {*}$found
+    }
+    dict set plan $part $nets
+  }
+  close $out
+  return $plan
+}
+
+# The capacity that keeps the row buses to the plan: the spine's M6 is
+# partly closed to trunks, apart from the clk trunk's rows, so that the
+# band sources, which keep off M2 and M4, take their band.
+proc plan_row_bus_routes {table} {
+  global row_bus_steering band_m6_adjustment spine_m6_adjustment m7_adjustment
+  set plan [row_bus_parts $table]
+  if {!$row_bus_steering} {
+    return {}
+  }
+  set regions [row_bus_regions]
+  lassign [dict get $regions spine] x1 y1 x2 y2
+  set trunk_y ""
+  foreach net [[block] getNets] {
+    if {[string match clk_trunk* [$net getName]]} {
+      set trunk_y [lindex [[[lindex [$net getITerms] 0] getInst] getLocation] 1]
+    }
+  }
+  if {$trunk_y eq ""} {
+    error "row bus: no clk trunk"
+  }
+  set gap [dbu 1.2]
+  set_global_routing_layer_adjustment M6 $band_m6_adjustment
+  set_global_routing_layer_adjustment M7 $m7_adjustment
+  set_global_routing_region_adjustment [list [microns $x1] [microns $y1] [microns $x2] [microns [expr {$trunk_y - $gap}]]] \
+    -layer M6 -adjustment $spine_m6_adjustment
+  set_global_routing_region_adjustment [list [microns $x1] [microns [expr {$trunk_y + $gap}]] [microns $x2] [microns $y2]] \
+    -layer M6 -adjustment $spine_m6_adjustment
+  return $plan
+}
