@@ -169,14 +169,15 @@ $(TOP_DIR)/5_scan_stitch.odb: $(TOP_DIR)/4_place.odb $(call hashed,flow/top/5_sc
 # GDS, keeps its clk trunk on M6 and sets two of its repairs, by hooks of
 # laypnr's own.
 TOP_BACK_BLOCKS = $(TOP_BLOCKS) BLOCK_LIBS_FF=$(ABSTRACT_DIR)/xbar_tile_FF.lib \
-  BLOCK_GDS=$(TILE_DIR)/9_eco.gds TRUNK_HOOK=tools/trunk_layer.tcl REPAIR_HOOK=tools/repair_parts.tcl
+  BLOCK_GDS=$(TILE_DIR)/9_eco.gds TRUNK_HOOK=tools/trunk_layer.tcl REPAIR_HOOK=tools/repair_parts.tcl \
+  ROW_BUS_HOOK=tools/row_bus_layers.tcl
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_scan_stitch.odb $(call hashed,flow/top/6_cts.tcl tools/trunk_layer.tcl tools/repair_parts.tcl $(BACKEND))
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/6_cts.tcl,$(TOP_BACK_BLOCKS))
-$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call hashed,flow/top/7_route.tcl $(BACKEND))
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call hashed,flow/top/7_route.tcl tools/row_bus_layers.tcl flow/row_bus.tcl $(BACKEND))
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/7_route.tcl,$(TOP_BACK_BLOCKS))
 $(TOP_DIR)/8_finish.odb: $(TOP_DIR)/7_route.odb $(TILE_DIR)/9_eco.odb $(call hashed,flow/top/8_finish.tcl $(BACKEND))
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/8_finish.tcl,$(TOP_BACK_BLOCKS))
-$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/8_finish.odb $(call hashed,flow/top/9_eco.tcl $(BACKEND))
+$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/8_finish.odb $(call hashed,flow/top/9_eco.tcl tools/row_bus_layers.tcl flow/row_bus.tcl $(BACKEND))
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/9_eco.tcl,$(TOP_BACK_BLOCKS))
 
 .PHONY: layout-top-placed signoff-xbar-top
