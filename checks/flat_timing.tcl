@@ -48,16 +48,6 @@ read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier xbar_top
 
-# Clocks are propagated once the top's tree is built. Before that they stay
-# ideal at every register, the tiles' too, because a propagated clock would
-# run through the top's unbuffered clock nets and an ideal top against the
-# tiles' trees would skew every path between the levels by their latency.
-set ::clock_tree_built $::env(FLAT_TOP_TREE)
-read_sdc constraints/xbar_top_${mode}.sdc
-if {$::env(FLAT_TOP_TREE)} {
-  set_propagated_clock [all_clocks]
-}
-
 # parasitics of the top, then of each tile instance from the tile's own file
 read_spef $::env(FLAT_TOP_SPEF)
 set tiles {}
@@ -71,6 +61,64 @@ if {[llength $tiles] == 0} {
 }
 foreach tile $tiles {
   read_spef -path $tile $::env(FLAT_TILE_SPEF)
+}
+
+# The port budgets count from the register nearest the mean clock arrival.
+# at_mean_arrival would pick it among every register here, the tiles' too,
+# and before the parasitics it picked a register in tile 2 that is clocked
+# about 9 ps before the top's own pick at FF (run 018). So the SDC is read
+# after the parasitics, from copies that pick among the top's registers,
+# as the top's sign-off and its hand-off constraints do.
+proc top_mean_arrival {clock} {
+  global tiles
+  if {!$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $tiles} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]} {
+      continue
+    }
+    lappend arrivals [list $name [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]]
+  }
+  if {![llength $arrivals]} {
+    error "no register of the top on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set ranked [lmap entry $arrivals {list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]}]
+  set name [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  return [list -clock $clock -reference_pin [get_pins $name]]
+}
+set sdc_dir $out_dir/sdc_${mode}_$corner
+file mkdir $sdc_dir
+set substituted 0
+foreach file [list constraints/xbar_top_${mode}.sdc constraints/xbar_top_ports.sdc] {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  incr substituted [regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text]
+  set out [open [file join $sdc_dir [file tail $file]] w]
+  puts -nonewline $out $text
+  close $out
+}
+if {$substituted == 0} {
+  error "the top's SDC takes no budget from at_mean_arrival"
+}
+
+# Clocks are propagated once the top's tree is built. Before that they stay
+# ideal at every register, the tiles' too, because a propagated clock would
+# run through the top's unbuffered clock nets and an ideal top against the
+# tiles' trees would skew every path between the levels by their latency.
+set ::clock_tree_built $::env(FLAT_TOP_TREE)
+read_sdc [file join $sdc_dir xbar_top_${mode}.sdc]
+if {$::env(FLAT_TOP_TREE)} {
+  set_propagated_clock [all_clocks]
 }
 
 # Clock arrival at every register, with the top's registers and each tile's
