@@ -33,8 +33,80 @@ if {$step eq "views"} {
   exit
 }
 
+# Worst setup and hold slack at every pin of every tile instance, with the
+# reference register of each clock that the port budgets count from. The
+# model step and the flat step write the same lines, so that the two can
+# be compared pin by pin. Only the model knows a clock pin as such, since
+# in flat timing the tile's pins are hierarchical.
+proc write_tile_pins {file tiles references} {
+  set out [open $file w]
+  dict for {clock pin} $references {
+    puts $out [join [list reference $clock $pin] \t]
+  }
+  set count 0
+  foreach tile $tiles {
+    foreach pin [get_pins $tile/*] {
+      set direction [get_property $pin direction]
+      if {[get_property $pin is_clock]} {
+        set direction clock
+      }
+      set slacks {}
+      foreach property {slack_max slack_min} {
+        set slack [get_property $pin $property]
+        lappend slacks [expr {[string is double -strict $slack] && abs($slack) < 1e20 ? [format %.2f $slack] : "none"}]
+      }
+      set port [string range [get_full_name $pin] [string length $tile/] end]
+      puts $out [join [list pin $tile $port $direction {*}$slacks] \t]
+      incr count
+    }
+  }
+  close $out
+  if {$count == 0} {
+    error "no tile pin written to $file"
+  }
+}
+
+proc tile_instances {} {
+  set tiles {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "xbar_tile"} {
+      lappend tiles [get_full_name $cell]
+    }
+  }
+  if {[llength $tiles] == 0} {
+    error "no xbar_tile instance in the top"
+  }
+  return $tiles
+}
+
+# The top timed through the tiles' Liberty models, as its sign-off times it:
+# its DEF with the tiles' abstract LEF, the top's parasitics before the SDC,
+# and the reference registers that at_mean_arrival picks among the top's
+# own registers.
+if {$step eq "model"} {
+  set corner $::env(FLAT_CORNER)
+  set mode $::env(FLAT_MODE)
+  read_technology $corner
+  read_def $::env(FLAT_DEF)
+  read_spef $::env(FLAT_TOP_SPEF)
+  set ::clock_tree_built $::env(FLAT_TOP_TREE)
+  read_sdc constraints/xbar_top_${mode}.sdc
+  if {$::env(FLAT_TOP_TREE)} {
+    set_propagated_clock [all_clocks]
+  }
+  set references {}
+  foreach clock [get_clocks *] {
+    set words [at_mean_arrival [get_name $clock]]
+    if {[llength $words] == 4} {
+      dict set references [get_name $clock] [get_full_name [lindex $words 3]]
+    }
+  }
+  write_tile_pins $out_dir/${mode}_${corner}.model [tile_instances] $references
+  exit
+}
+
 if {$step ne "time"} {
-  error "FLAT_STEP must be views or time"
+  error "FLAT_STEP must be views, model or time"
 }
 
 # One mode and one corner a session, as sign-off times each level, linked
@@ -50,15 +122,7 @@ link_design -hier xbar_top
 
 # parasitics of the top, then of each tile instance from the tile's own file
 read_spef $::env(FLAT_TOP_SPEF)
-set tiles {}
-foreach cell [get_cells *] {
-  if {[get_property $cell ref_name] eq "xbar_tile"} {
-    lappend tiles [get_full_name $cell]
-  }
-}
-if {[llength $tiles] == 0} {
-  error "no xbar_tile instance in the top's netlist"
-}
+set tiles [tile_instances]
 foreach tile $tiles {
   read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }
@@ -70,7 +134,7 @@ foreach tile $tiles {
 # after the parasitics, from copies that pick among the top's registers,
 # as the top's sign-off and its hand-off constraints do.
 proc top_mean_arrival {clock} {
-  global tiles
+  global tiles references
   if {!$::clock_tree_built} {
     return [list -clock $clock]
   }
@@ -93,8 +157,10 @@ proc top_mean_arrival {clock} {
   set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
   set ranked [lmap entry $arrivals {list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]}]
   set name [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  dict set references $clock $name
   return [list -clock $clock -reference_pin [get_pins $name]]
 }
+set references {}
 set sdc_dir $out_dir/sdc_${mode}_$corner
 file mkdir $sdc_dir
 set substituted 0
@@ -192,4 +258,5 @@ foreach line $clock_lines {
   puts $figures $line
 }
 close $figures
+write_tile_pins $out_dir/${mode}_${corner}.pins $tiles $references
 puts "flat timing $mode $corner: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, [llength $tiles] tiles"
