@@ -173,6 +173,26 @@ $(FLAT_DIR)/%.figures: $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST) $(call hashed,
 flat-timing: $(FLAT_RESULTS)
 	$(PYTHON) checks/flat_timing.py --results $(FLAT_DIR)
 
+# The top timed through the tile's Liberty model, one session for each mode
+# and corner, on the same top parasitics as flat timing. Each flat session
+# leaves its slack at the tiles' pins beside its figures (.pins), and the
+# comparison takes both.
+FLAT_MODELS = $(FLAT_RESULTS:.figures=.model)
+POWER_TILE_MODEL_LIBS = $(foreach corner,SS TT FF,$(LAYOUT_DIR)/abstract/xbar_tile_$(corner).lib)
+$(FLAT_DIR)/%.model: $(POWER_TOP_DEF) $(POWER_TOP_NETLIST) $(POWER_TILE_LEF) $(POWER_TILE_MODEL_LIBS) \
+    $(call hashed,checks/flat_timing.tcl flow/common.tcl constraints/xbar_top_func.sdc constraints/xbar_top_shift.sdc \
+    constraints/xbar_top_ports.sdc)
+	@mkdir -p $(@D)/logs
+	rm -f $@
+	set -o pipefail; env DESIGN=xbar_top RESULTS_DIR=$(@D) THREADS=$(POWER_THREADS) FLAT_STEP=model FLAT_OUT=$(@D) \
+	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_TOP_TREE=$(FLAT_TOP_TREE) \
+	  $(POWER_TOP_BLOCKS) FLAT_DEF=$(POWER_TOP_DEF) FLAT_TOP_SPEF=$(POWER_TOP_NETLIST:.v=.spef) \
+	  $(LAYPNR) -threads $(POWER_THREADS) -exit checks/flat_timing.tcl 2>&1 | tee $(@D)/logs/$*.model.log
+
+.PHONY: tile-model
+tile-model: $(FLAT_RESULTS) $(FLAT_MODELS) $(call hashed,checks/tile_model.py checks/port_groups.tsv)
+	$(PYTHON) checks/tile_model.py --results $(FLAT_DIR) --groups checks/port_groups.tsv
+
 # Each check fails on a bad input: the idle run's power taken from the
 # full-load run, a tile's cell groups without its registers, the top's VDD
 # drop at 1.25 times full load raised by 3% of the supply (so that both
