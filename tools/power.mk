@@ -193,12 +193,33 @@ $(FLAT_DIR)/%.model: $(POWER_TOP_DEF) $(POWER_TOP_NETLIST) $(POWER_TILE_LEF) $(P
 tile-model: $(FLAT_RESULTS) $(FLAT_MODELS) $(call hashed,checks/tile_model.py checks/port_groups.tsv)
 	$(PYTHON) checks/tile_model.py --results $(FLAT_DIR) --groups checks/port_groups.tsv
 
+# The comparison must fail on a model whose hold slack at every tile input
+# is 2 ps looser at FF in func mode, and on a model session that is missing.
+TILE_MODEL_BAD = $(POWER_DIR)/bad_tile_model
+.PHONY: tile-model-bad-input
+tile-model-bad-input: $(FLAT_RESULTS) $(FLAT_MODELS)
+	rm -rf $(TILE_MODEL_BAD)
+	mkdir -p $(TILE_MODEL_BAD)/looser $(TILE_MODEL_BAD)/missing
+	cp $(FLAT_RESULTS:.figures=.pins) $(FLAT_MODELS) $(TILE_MODEL_BAD)/looser/
+	awk -F'\t' -v OFS='\t' '$$1 == "pin" && $$4 == "input" && $$6 != "none" { $$6 = sprintf("%.2f", $$6 + 2) } 1' \
+	  $(FLAT_DIR)/func_FF.model > $(TILE_MODEL_BAD)/looser/func_FF.model
+	@if $(PYTHON) checks/tile_model.py --results $(TILE_MODEL_BAD)/looser > $(TILE_MODEL_BAD)/looser.log 2>&1; then \
+	  tail -n 3 $(TILE_MODEL_BAD)/looser.log; echo "tile-model-bad-input: the comparison passed a looser model"; exit 1; fi
+	@grep -E '^tile model FAIL: stream_in func FF hold: the model is' $(TILE_MODEL_BAD)/looser.log \
+	  || { tail -n 5 $(TILE_MODEL_BAD)/looser.log; echo "tile-model-bad-input: the looser model failed for another reason"; exit 1; }
+	cp $(FLAT_RESULTS:.figures=.pins) $(filter-out %/shift_SS.model,$(FLAT_MODELS)) $(TILE_MODEL_BAD)/missing/
+	@if $(PYTHON) checks/tile_model.py --results $(TILE_MODEL_BAD)/missing > $(TILE_MODEL_BAD)/missing.log 2>&1; then \
+	  tail -n 3 $(TILE_MODEL_BAD)/missing.log; echo "tile-model-bad-input: the comparison passed without a model session"; exit 1; fi
+	@grep -E '^tile model FAIL: shift SS: no tile pin slacks in ' $(TILE_MODEL_BAD)/missing.log \
+	  || { tail -n 5 $(TILE_MODEL_BAD)/missing.log; echo "tile-model-bad-input: the missing session failed for another reason"; exit 1; }
+	@echo "tile-model-bad-input: the comparison failed on a looser model and on a missing session"
+
 # Each check fails on a bad input: the idle run's power taken from the
 # full-load run, a tile's cell groups without its registers, the top's VDD
 # drop at 1.25 times full load raised by 3% of the supply (so that both
 # levels together are over 3% whatever the layout's own drop), a tile
-# layout without its supply nets for the maps, and one flat timing
-# session's setup slack made negative.
+# layout without its supply nets for the maps, one flat timing session's
+# setup slack made negative, and the tile model's own bad inputs.
 POWER_BAD = $(POWER_DIR)/bad
 define power_expect_fail
 	@mkdir -p $(POWER_BAD)
@@ -236,4 +257,5 @@ power-bad-inputs: $(call power_done,$(POWER_BLOCK),xbar_tile xbar_top) $(IR_DIR)
 	cp $(FLAT_RESULTS) $(POWER_BAD)/flat/
 	sed -i 's/^setup_ps .*/setup_ps -1.00/' $(POWER_BAD)/flat/func_SS.figures
 	$(call power_expect_fail,$(PYTHON) checks/flat_timing.py --results $(POWER_BAD)/flat,flat,^flat timing func SS FAIL)
-	@echo "power-bad-inputs: the power ratio, cell group, IR-drop, map and flat timing checks failed on their bad inputs"
+	$(MAKE) tile-model-bad-input
+	@echo "power-bad-inputs: the power ratio, cell group, IR-drop, map, flat timing and tile model checks failed on their bad inputs"
