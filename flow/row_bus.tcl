@@ -140,15 +140,18 @@ proc plan_row_bus_routes {table} {
       set trunk_y [lindex [[[lindex [$net getITerms] 0] getInst] getLocation] 1]
     }
   }
-  if {$trunk_y eq ""} {
-    error "row bus: no clk trunk"
-  }
-  set gap [dbu 1.2]
   set_global_routing_layer_adjustment M6 $band_m6_adjustment
   set_global_routing_layer_adjustment M7 $m7_adjustment
-  set_global_routing_region_adjustment [list [microns $x1] [microns $y1] [microns $x2] [microns [expr {$trunk_y - $gap}]]] \
-    -layer M6 -adjustment $spine_m6_adjustment
-  set_global_routing_region_adjustment [list [microns $x1] [microns [expr {$trunk_y + $gap}]] [microns $x2] [microns $y2]] \
-    -layer M6 -adjustment $spine_m6_adjustment
+  if {$trunk_y eq ""} {
+    set rows [list [list $y1 $y2]]
+  } else {
+    set gap [dbu 1.2]
+    set rows [list [list $y1 [expr {$trunk_y - $gap}]] [list [expr {$trunk_y + $gap}] $y2]]
+  }
+  foreach row $rows {
+    lassign $row low high
+    set_global_routing_region_adjustment [list [microns $x1] [microns $low] [microns $x2] [microns $high]] \
+      -layer M6 -adjustment $spine_m6_adjustment
+  }
   return $plan
 }
