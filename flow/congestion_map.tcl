@@ -11,9 +11,16 @@ read_def $::env(DEF)
 
 # The report marks each gcell whose use passes its adjusted capacity, once
 # for each direction. The runs table and the records count the same markers.
-set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(REPORT)]
-puts "congestion map: [$category getMarkerCount] overflowed gcells"
-gui::select_marker_category $category
+# The route stage deletes its reports before routing and the router writes
+# none when no gcell overflows, so a missing report is a route without
+# overflow, and the map shows the density alone.
+if {[file exists $::env(REPORT)]} {
+  set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(REPORT)]
+  puts "congestion map: [$category getMarkerCount] overflowed gcells"
+  gui::select_marker_category $category
+} else {
+  puts "congestion map: 0 overflowed gcells (no report)"
+}
 
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false

@@ -5,14 +5,16 @@
 # Row-bus tracks.
 set row_bus_plan [flow_setting ROW_BUS_PLAN {upper {0 1 3} lower {4 5 6} spine {2 7}}]
 set row_bus_steering [flow_setting ROW_BUS_STEERING 1]
-set row_bus_layers(upper) M5-M7
-set row_bus_layers(lower) M5-M7
+set row_bus_layers(upper) [flow_setting ROW_BUS_BAND_LAYERS M6-M7]
+set row_bus_layers(lower) $row_bus_layers(upper)
 set row_bus_layers(spine) M2-M5
 
-# A net of a source's tree that spans less than this from east to west
-# runs across the spine, such as a buffer's to the two tiles beside it,
-# and keeps every layer.
+# A net of a source's tree that spans less than row_bus_local from east to
+# west runs across the spine, such as a buffer's to the two tiles beside
+# it, and keeps every layer. So does one of up to row_bus_trunk that
+# reaches no tile, such as a flop's own net to the first inverters.
 set row_bus_local 10.0
+set row_bus_trunk [flow_setting ROW_BUS_TRUNK 40.0]
 
 # Capacity of M6 and M7. A band is 317 tracks for three sources' 252
 # wires, so the reserve that other layers keep would leave too few. Half of
@@ -20,8 +22,13 @@ set row_bus_local 10.0
 # overflowed (trial 019c). M7 carries only drops, risers and straps, and
 # with the usual reserve the gcells at the tiles' pin edges overflowed.
 set band_m6_adjustment [flow_setting BAND_M6_ADJUSTMENT 0.1]
-set spine_m6_adjustment [flow_setting SPINE_M6_ADJUSTMENT 0.5]
+set spine_m6_adjustment [flow_setting SPINE_M6_ADJUSTMENT 0.75]
 set m7_adjustment [flow_setting M7_ADJUSTMENT 0.05]
+
+# Rounds of every global route of the top. With its early end, the first
+# route stopped at 2,614 overflowed gcells where the same route after
+# repair, given more rounds, reached 1 (trial 019o).
+set route_iterations [flow_setting ROUTE_ITERATIONS 100]
 
 # Spine and bands from the tiles' placement: the spine lies between the rows,
 # and each band is the third of a tile next to it.
@@ -57,7 +64,7 @@ proc row_bus_regions {} {
 # Nets of one source's row-bus tree, from its repeater flops through the
 # buffers and inverters in front of the tiles' rb_in pins
 proc row_bus_nets {source} {
-  global row_bus_local
+  global row_bus_local row_bus_trunk
   set pending {}
   foreach inst [[block] getInsts] {
     if {[regexp "^g_rep\\\\?\\\[$source\\\\?\\\]\\.u_repeater\\." [$inst getName]]
@@ -79,11 +86,14 @@ proc row_bus_nets {source} {
     }
     dict set seen [$net getName] 1
     set xs {}
+    set tile_pins 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       lappend xs [lindex [$inst getLocation] 0]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      if {[$master getName] eq "xbar_tile"} {
+        incr tile_pins
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -92,7 +102,7 @@ proc row_bus_nets {source} {
       }
     }
     set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
-    if {$span > $row_bus_local} {
+    if {$span > $row_bus_trunk || ($tile_pins && $span > $row_bus_local)} {
       lappend nets $net
     }
   }

@@ -17,8 +17,12 @@ if {[info exists ::env(ROW_BUS_HOOK)]} {
   source $::env(ROW_BUS_HOOK)
 }
 
+# The router writes no congestion report when no gcell overflows, so old
+# reports are deleted first.
+file delete {*}[glob -nocomplain $reports_dir/7_*congestion.rpt]
+
 # A route that overflows stops the stage here.
-global_route -verbose -congestion_report_file $reports_dir/7_route_congestion.rpt
+global_route -congestion_iterations $route_iterations -verbose -congestion_report_file $reports_dir/7_route_congestion.rpt
 write_guides $reports_dir/7_route.guide
 estimate_parasitics -global_routing
 set figures [report_corners 7_global_route]
@@ -33,11 +37,11 @@ detailed_placement
 
 # The repaired nets are routed again with all others, since the incremental
 # route of the repaired nets alone left many more gcells over capacity.
-if {[flow_setting REPAIRED_FULL_ROUTE 1]} {
-  global_route -end_incremental
-  global_route -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt
+if {[flow_setting REPAIRED_FULL_ROUTE 0]} {
+  global_route -end_incremental -congestion_report_file $reports_dir/7_incremental_congestion.rpt
+  global_route -congestion_iterations $route_iterations -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt
 } else {
-  global_route -end_incremental -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt
+  global_route -end_incremental -congestion_iterations $route_iterations -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt
 }
 write_guides $reports_dir/7_repaired.guide
 row_bus_parts $reports_dir/7_repaired_row_bus.tsv

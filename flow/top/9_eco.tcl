@@ -27,6 +27,7 @@ set row_bus_routes [plan_row_bus_routes $reports_dir/9_eco_row_bus.tsv]
 if {[info exists ::env(ROW_BUS_HOOK)]} {
   source $::env(ROW_BUS_HOOK)
 }
+file delete $reports_dir/9_eco_congestion.rpt
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
@@ -56,7 +57,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -verbose -congestion_report_file $reports_dir/9_eco_congestion.rpt
+global_route -end_incremental -congestion_iterations $route_iterations -verbose -congestion_report_file $reports_dir/9_eco_congestion.rpt
 
 detailed_route -output_drc $reports_dir/9_eco_drc_last.rpt -droute_end_iter 64 -verbose 1
 filler_placement $filler_cells
