@@ -103,6 +103,15 @@ set placement_groups(xbar_top) {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set place_density 0.60
 
+# Tile band keep-outs for global placement, in um from the die's bottom edge
+# (0 leaves one out). The band routes east-west on M2 and M4 alone, and its
+# lowest rows carry the wires from the source-ordered pins to the E0
+# registers. The strap keep-out stops the flops' own M2 from meeting the strap
+# stacks' M4 pads in one gcell column.
+set band_port_rows_top [flow_setting BAND_PORT_ROWS_TOP 3.0]
+set band_strap_keepout_top [flow_setting BAND_STRAP_KEEPOUT_TOP 11.4]
+set band_strap_keepout_margin 0.1
+
 # The spine's cells share its tracks with the east-west wires that cross it.
 # Its density is derived in the specification, section Power grid.
 set spine_place_density [flow_setting SPINE_PLACE_DENSITY 0.60]

@@ -6,6 +6,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer($design) \
   -clock $min_clock_layer-$max_routing_layer($design)
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($design) $route_adjustment
 
+# The router writes no congestion report when no gcell overflows, so old
+# reports are deleted first.
+file delete $reports_dir/7_route_congestion.rpt $reports_dir/7_repaired_congestion.rpt
+
 # A route that overflows stops the stage here.
 global_route -congestion_report_file $reports_dir/7_route_congestion.rpt
 estimate_parasitics -global_routing

@@ -13,6 +13,7 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+file delete $reports_dir/9_eco_congestion.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
