@@ -50,6 +50,16 @@ if {$design eq "xbar_top"} {
   set tree_setup_margin [flow_setting TOP_TREE_SETUP_MARGIN 70]
 }
 
+# The tile's worst path at sign-off runs from a credit input on the south
+# edge to the ingress counters at the north, and the earlier repairs leave it
+# wherever their 10 ps aim is met (+47.6 ps at sign-off in trial 019td). The
+# ECO repair, on extracted wires, aims further for the tile, because the
+# sign-off read that path 5.4 ps above the flow's own timing.
+set eco_setup_margin $setup_margin
+if {$design eq "xbar_tile"} {
+  set eco_setup_margin [flow_setting TILE_ECO_SETUP_MARGIN 55]
+}
+
 # routing
 set route_adjustment 0.25
 

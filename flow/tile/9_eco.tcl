@@ -16,7 +16,7 @@ foreach inst [[block] getInsts] {
 file delete $reports_dir/9_eco_congestion.rpt
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold
 detailed_placement
 
