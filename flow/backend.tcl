@@ -53,11 +53,13 @@ if {$design eq "xbar_top"} {
 # The tile's worst path at sign-off runs from a credit input on the south
 # edge to the ingress counters at the north, and the earlier repairs leave it
 # wherever their 10 ps aim is met (+47.6 ps at sign-off in trial 019td). The
-# ECO repair, on extracted wires, aims further for the tile, because the
-# sign-off read that path 5.4 ps above the flow's own timing.
+# ECO repair, on extracted wires, aims 5 ps above the sign-off's +60 ps for
+# the tile, since the sign-off read these paths from 0.3 ps below to 9.9 ps
+# above the flow's own timing (runs 018, 019td and 019te). Hold repair after
+# it puts delay on some of them, which an aim of 55 ps did not cover.
 set eco_setup_margin $setup_margin
 if {$design eq "xbar_tile"} {
-  set eco_setup_margin [flow_setting TILE_ECO_SETUP_MARGIN 55]
+  set eco_setup_margin [flow_setting TILE_ECO_SETUP_MARGIN 65]
 }
 
 # routing
