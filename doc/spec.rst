@@ -340,6 +340,40 @@ The tile routes on M1 to M6. The southern third of the tile, next to the
 spine, is the reserved M6 band. It holds no tile wire or strap, and the top
 runs row buses over it.
 
+The band therefore routes east to west on M2 and M4 alone, and its lowest
+rows carry most of that traffic. The row-bus pins are in source order, but
+global placement puts each E0 register near the crosspoint entries and the
+egress select that read its bit, which are in bit order. In release 1.1 a
+register lay 14.6 um from its pin in x on average, and the wires between
+them ran in the lowest four gcell rows (trial 019ta, which repeats run
+018). Two kinds of shape take tracks in the same gcells there: the via
+stacks that join each M5 strap to every rail of its net take M4, and each
+flop's own M2 wiring takes M2. Every overflowed gcell of release 1.1 lay
+below 11.4 um in a column that holds a strap pair.
+
+Global placement therefore keeps two soft keep-outs in the band. The
+detailed placer may still put cells there, and the port buffers and some
+repair buffers do go into the port rows.
+
+.. list-table:: Band keep-outs of global placement
+   :header-rows: 1
+
+   * - keep-out
+     - extent
+     - purpose
+   * - port rows
+     - the core's width, up to 3 um
+     - leaves the lowest rows to the port buffers, which are added after
+       placement, and lifts the E0 registers off them
+   * - straps
+     - each M5 strap and 0.1 um on either side, up to 11.4 um
+     - keeps most flops off the gcell columns whose M4 the stacks already
+       take
+
+With both, the E0 registers lie 6.7 um from their pins on average, the
+wires from the pins spread over the rows from 2 to 7 um, and 368 flops
+touch a strap keep-out against 864 without them (trials 019tf and 019ta).
+
 Top
 ~~~
 

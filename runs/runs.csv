@@ -67,3 +67,9 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 017,2026-12-21,xbar_top,9_eco,9d2a284,84.6,0.0,11.1,14,0,,,"release 1.1 layout; 34 gcells after repair and in the ECO stage; sign-off electrical, slack, structure, placement, equiv and LVS PASS (+86.6 ps and +9.5 ps)"
 018t,2026-12-21,xbar_tile,9_eco,9d2a284,48.9,0.0,10.0,29,0,3138.7,16154,release 1.1 run from a fresh clone: 18 gcells after repair; no load-free cell; sign-off PASS (setup +61.2 ps and hold +8.4 ps extracted) and PASS with --release
 018,2026-12-21,xbar_top,9_eco,9d2a284,84.6,0.0,11.1,14,0,2016.4,17489,release 1.1 run from a fresh clone: 34 gcells after repair and in the ECO stage; sign-off PASS (setup +86.6 ps and hold +9.5 ps extracted) and PASS with --release; hand-off read-back and comparison PASS; own checks PASS (flat hold +1.6 ps)
+019ta,2026-12-21,xbar_tile,9_eco,74ab9c3,48.9,0.0,10.0,29,0,3138.7,16154,BAND_PORT_ROWS_TOP=0 BAND_STRAP_KEEPOUT_TOP=0 (release 1.1 placement); 18 gcells after repair and in the ECO stage; repeats run 018
+019tb,2026-12-21,xbar_tile,9_eco,74ab9c3,36.9,0.0,10.0,4,0,3162.1,16322,BAND_PORT_ROWS_TOP=0 (strap keep-outs alone); 3 gcells after repair and in the ECO stage
+019tc,2026-12-21,xbar_tile,9_eco,74ab9c3,22.1,0.0,10.0,1,0,3180.0,16496,BAND_STRAP_KEEPOUT_TOP=0 (port rows alone); 1 gcell after repair and in the ECO stage
+019td,2026-12-21,xbar_tile,9_eco,74ab9c3,42.2,0.0,10.1,0,0,3171.3,16338,design of 74ab9c3 (both band keep-outs); no overflow after repair or in the ECO stage; sign-off slack +47.6 ps and +10.0 ps
+019te,2026-12-21,xbar_tile,9_eco,ea6da74,45.2,0.0,9.9,0,0,3167.0,16405,design of ea6da74 (ECO setup aim 55 ps); no overflow after repair or in the ECO stage; sign-off slack +53.1 ps and +9.4 ps
+019tf,2026-12-21,xbar_tile,9_eco,0955608,45.0,0.0,10.2,0,0,3168.9,16413,design of 0955608 (ECO setup aim 65 ps); no overflow after repair or in the ECO stage; sign-off slack +64.9 ps and +10.0 ps; electrical PASS

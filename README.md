@@ -135,8 +135,12 @@ weaknesses:
 - The spine's sparse supply stacks cost IR margin: the top drops 1.73% on
   VDD at 1.25 times full load by the project's check (1.17% in release
   1.0, limit 2.25%), and both levels together 2.35% (limit 3%).
-- The tile's own global route overflows 29 gcells in its E0 band, and 18
-  after repair (run 018). Its detailed routing ends clean.
+- The tile's own global route overflowed 29 gcells in its E0 band in
+  release 1.1, and 18 after repair (run 018). Two soft keep-outs of global
+  placement in the band and a wider setup aim of the tile's ECO repair clear
+  every route of the tile (trial 019tf, run record "Tile band overflow").
+  That layout has passed only the sign-off's slack and electrical checks
+  (setup +64.9 ps, hold +10.0 ps), and the top has not been laid out on it.
 - The sign-off's DRC checks a sample of windows: 125 of the top's 624 and 36
   of the tile's 70. Further draws on earlier layouts found nothing, but chip
   DRC must cover the whole block.
