@@ -50,13 +50,11 @@ if {$design eq "xbar_top"} {
   set tree_setup_margin [flow_setting TOP_TREE_SETUP_MARGIN 70]
 }
 
-# The tile's worst path at sign-off runs from a credit input on the south
-# edge to the ingress counters at the north, and the earlier repairs leave it
-# wherever their 10 ps aim is met (+47.6 ps at sign-off in trial 019td). The
-# ECO repair, on extracted wires, aims 5 ps above the sign-off's +60 ps for
-# the tile, since the sign-off read these paths from 0.3 ps below to 9.9 ps
-# above the flow's own timing (runs 018, 019td and 019te). Hold repair after
-# it puts delay on some of them, which an aim of 55 ps did not cover.
+# The tile's worst path at sign-off, from a credit input on the south edge
+# to the ingress counters, keeps only what the 10 ps aim leaves (+47.6 ps in
+# trial 019td). Its ECO repair on extracted wires aims 65 ps, 5 ps above what
+# release 1.1 reached at sign-off, because the hold repair behind it adds
+# delay to some of these paths (+53.1 ps at an aim of 55, trial 019te).
 set eco_setup_margin $setup_margin
 if {$design eq "xbar_tile"} {
   set eco_setup_margin [flow_setting TILE_ECO_SETUP_MARGIN 65]

@@ -103,11 +103,11 @@ set placement_groups(xbar_top) {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set place_density 0.60
 
-# Tile band keep-outs for global placement, in um from the die's bottom edge
-# (0 leaves one out). The band routes east-west on M2 and M4 alone, and its
-# lowest rows carry the wires from the source-ordered pins to the E0
-# registers. The strap keep-out stops the flops' own M2 from meeting the strap
-# stacks' M4 pads in one gcell column.
+# Tile band keep-outs for global placement, tops in um from the die's bottom
+# edge (0 leaves one out). The band routes east-west on M2 and M4 alone, and
+# its lowest rows carry the wires from the source-ordered pins to the E0
+# registers. Flops kept off the M5 straps leave M2 free in the gcell columns
+# whose M4 the strap stacks take.
 set band_port_rows_top [flow_setting BAND_PORT_ROWS_TOP 3.0]
 set band_strap_keepout_top [flow_setting BAND_STRAP_KEEPOUT_TOP 11.4]
 set band_strap_keepout_margin 0.1
