@@ -254,7 +254,9 @@ Result
      - 768
      - 1,971
 
-The pins are those of release 1.1 (954 pins, the same in the final DEF),
+Commit ``fb477bd``, which changes only comments after ``0955608``, rebuilt
+the same final DEF (sha256 ``f2b702cb``) that the sign-off judged. The pins
+are those of release 1.1 (954 pins, the same in the final DEF),
 the M6 band holds no tile wire or strap (``make layout-ci-tile`` passes),
 and the outline is unchanged. The router's tightest area at the first
 global route of trial 019tf's placement is 81% of what detailed routing can
