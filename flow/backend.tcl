@@ -50,6 +50,16 @@ if {$design eq "xbar_top"} {
   set tree_setup_margin [flow_setting TOP_TREE_SETUP_MARGIN 70]
 }
 
+# The tile's worst path at sign-off, from a credit input on the south edge
+# to the ingress counters, keeps only what the 10 ps aim leaves (+47.6 ps in
+# trial 019td). Its ECO repair on extracted wires aims 65 ps, 5 ps above what
+# release 1.1 reached at sign-off, because the hold repair behind it adds
+# delay to some of these paths (+53.1 ps at an aim of 55, trial 019te).
+set eco_setup_margin $setup_margin
+if {$design eq "xbar_tile"} {
+  set eco_setup_margin [flow_setting TILE_ECO_SETUP_MARGIN 65]
+}
+
 # routing
 set route_adjustment 0.25
 
