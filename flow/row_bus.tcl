@@ -5,7 +5,7 @@
 # Row-bus tracks.
 set row_bus_plan [flow_setting ROW_BUS_PLAN {upper {0 1 3} lower {4 5 6} spine {2 7}}]
 set row_bus_steering [flow_setting ROW_BUS_STEERING 1]
-set row_bus_layers(upper) [flow_setting ROW_BUS_BAND_LAYERS M6-M7]
+set row_bus_layers(upper) [flow_setting ROW_BUS_BAND_LAYERS M5-M7]
 set row_bus_layers(lower) $row_bus_layers(upper)
 set row_bus_layers(spine) M2-M5
 

@@ -252,6 +252,9 @@ puts "cts: $ready_delays delay cells on the enables of the s_axis_tready gates"
 detailed_placement
 
 repair_timing -setup -setup_margin $tree_setup_margin
+for {set pass 1} {$pass < [flow_setting TREE_REPAIR_PASSES 2]} {incr pass} {
+  repair_timing -setup -setup_margin $tree_setup_margin
+}
 repair_hold
 puts "port buffers put back: [buffer_bare_ports]"
 detailed_placement
