@@ -81,10 +81,11 @@ model:
 # Every level from a clean checkout to GDS, the whole sign-off of each (the
 # tile first, since the top's check of levels reads its verdict) with its
 # figures recorded, the project's own checks (scan shift, four-state reset,
-# SLVT share, power ratios and reports, IR drop and its maps, flat timing,
-# and the top timed through the tile model against it at the tiles' pins),
-# the top's views for chip integration, the top's cell account, the
-# tile's check for load-free cells and the congestion map. Outside CI; it takes
+# SLVT share, power ratios and reports, IR drop and its maps and flat
+# timing), the top's views for chip integration, the top's cell account, the
+# tile's check for load-free cells and the congestion map, and last the top
+# timed through the tile model against flat timing at the tiles' pins, so
+# that its verdict leaves every other result in place. Outside CI; it takes
 # hours. make handoff must come after it, because the hand-off ships the
 # parasitics that each level was signed off with and compares its timing with
 # the sign-off's.
@@ -92,5 +93,6 @@ model:
 signoff:
 	$(MAKE) signoff-xbar-tile
 	$(MAKE) signoff-xbar-top
-	$(MAKE) checks power ir-drop ir-maps flat-timing tile-model
+	$(MAKE) checks power ir-drop ir-maps flat-timing
 	$(MAKE) layout-abstract-top layout-cell-account layout-load-free-tile layout-congestion-map
+	$(MAKE) tile-model
