@@ -446,17 +446,118 @@ the spine is 24.84 um tall. At 50% the first global route overflowed by
 1,566 tracks, so 40% is kept (run 003, review finding DR-7). M7 runs north to south
 only, so it carries drops and risers and never a trunk (review finding DR-8).
 
-The router does not keep to this split. Each row-bus wire has pins on both
-spine edges, at the E0 inputs of the upper and the lower tiles, so its
-shortest tree runs along the spine, and the router takes a band over the
-tiles only where the spine is full. Read from the routing guides of trial
-017c, the spine carries about 750 wires longer than 20 um at x = 125 to 145
-um: 61 to 75 wires of each of the eight row buses and about 200 others,
-and 895 wires in all with the local ones. The bands carry 73 and 89 wires.
-The spine's 40 gcell rows of 0.57 um offer 26
-horizontal tracks each on M2, M4 and M6 after the router's 25% reserve,
-1,040 in all, so the east-west wires alone fill 72% of them before any
-local wiring. This sets the spine's grid and its placement density below.
+Which source goes where
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every source's bus reaches all eight tiles, so each trunk runs the whole
+length of the block, and the sources differ only in where their repeaters
+sit and how much slack their paths have. The repeaters of source ``s`` sit
+in the spine opposite tile ``s``, in the half of the spine next to that
+tile's row, because they take the tile's ``rb_out`` pins. A trunk over the
+band of the repeaters' own row therefore rises only from that half of the
+spine. Each row keeps one source in the spine and sends its other three
+over its own band. The source kept in the spine is the one whose R-to-E0
+paths had the least setup slack in release 1.1 (run 018, at SS), so that the
+paths with the least margin keep the shortest route.
+
+.. list-table:: Row-bus sources by route
+   :header-rows: 1
+
+   * - route
+     - sources
+     - least R-to-E0 slack of the row's sources in release 1.1
+   * - upper band
+     - 0, 1, 3
+     - 139.1 ps (source 3 to tile 0)
+   * - lower band
+     - 4, 5, 6
+     - 174.0 ps (source 6 to tile 0)
+   * - spine
+     - 2, 7
+     - 127.3 ps (source 2 to tile 0), 145.5 ps (source 7 to tile 0)
+
+Far-row drops
+^^^^^^^^^^^^^
+
+A band trunk reaches the near row's pins by short M7 drops and the far
+row's by M7 drops across the spine. The tiles' row-bus pins are on M3 at
+their spine edges, and the upper and lower tiles of a column have them at
+the same x, so one M7 wire from the trunk serves both pins of a column. From
+the middle of the band (about 10 um into it) across the spine (24.84 um) it
+is about 35 um long, 0.44 kOhm and 5.1 fF at the kit's M7 values (12.5
+ohm/um, 0.147 fF/um). On its own it adds under 2 ps to the far pin, and it
+loads the trunk with 5.1 fF where a spine trunk's stub to the same pin
+loads it with about 2 fF. The trunk itself runs on M6 at 11.9 ohm/um, where
+a spine trunk runs mostly on M4 at 20.3 ohm/um. A 100 um stretch between two
+repeater buffers, with two near and two far drops, thus costs about as much
+delay over a band as along the spine (25 against 27 ps of wire delay, each
+with its buffer's own). The risers from the buffers in the spine to the band
+add about 20 um of M7 to each stretch. We expected the band sources' R-to-E0
+paths within about 10 ps of their release 1.1 figures, whose least is
+139.1 ps, so the plan keeps every R-to-E0 path with a wide margin. In run
+020 they lost more, up to 54 ps on the longest (source 0 to tile 7, from
++164.7 to +110.6 ps at SS), because every buffer of their trees stands in
+the spine and each stretch between two buffers rises to the band and comes
+back down. The least R-to-E0 slack is +110.6 ps, against +127.3 ps in
+release 1.1.
+
+Keeping the router to the plan
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each row-bus wire has pins on both spine edges, at the E0 inputs of the
+upper and the lower tiles, so its shortest tree runs along the spine. Left
+alone, the router put every bus there and took a band only where the spine
+was full. Read from the routing guides of trial 017c, the spine carried
+about 750 wires longer than 20 um at x = 125 to 145 um, 61 to 75 wires of
+each of the eight row buses and about 200 others, and the bands 73 and 89.
+The spine's 40 gcell rows of 0.57 um offer 26 horizontal tracks each on M2,
+M4 and M6 after the router's 25% reserve, 1,040 in all, so those wires alone
+filled 72% of them before any local wiring.
+
+The route stage therefore steers the buses by layer and capacity. It finds
+each source's nets by query, from the source's repeater flops through the
+buffers and inverters in front of the tiles' ``rb_in`` pins, and takes
+those that span more than 40 um east to west, or more than 10 um with a tile
+pin among their loads. The others stay local to the spine (a flop's own
+net to its first inverters, or a buffer's to the two tiles beside it).
+
+.. list-table:: Routing of the row-bus nets
+   :header-rows: 1
+
+   * - nets or region
+     - layers or capacity
+     - why
+   * - band sources' nets
+     - M5 to M7
+     - no east-west wire on M2 or M4, which exist only in the spine; M5
+       takes part of their north-south wiring in the spine
+   * - spine sources' nets
+     - M2 to M5
+     - they cannot reach a band, since the tiles block M1 to M5
+   * - spine, M6
+     - a quarter of its tracks for trunks, apart from the clk trunk's rows
+     - the band sources take their band and not the spine's M6. Closed
+       whole, the spine's M6 left one gcell of M2 and M4 over capacity
+       (trial 020c). With the band sources on M6 and M7 alone, they filled
+       the open quarter and overflowed it (trial 020e)
+   * - M6 elsewhere
+     - 10% reserve, against 25% on M2 to M5
+     - a band has 317 tracks for 252 wires, which the usual reserve would
+       not leave
+   * - M7
+     - 5% reserve
+     - it carries only drops, risers and straps, and with the usual reserve
+       the gcells at the tiles' pin edges overflowed (trial 020b)
+
+A net's layers hold for the buffers that repair puts on it later. The
+router takes the layers as a strong preference, not a rule, so near a
+source's own repeaters, where the buffers of its tree lie in the spine
+tens of micrometres apart, some of its nets still run along the spine. It
+also chooses between the two bands itself, since both are M6; a band
+source's buffers lie in its own half of the spine, so its own band is the
+nearer one. The detailed router routes each net inside the guides that the
+global router wrote for it, so the split of the global route is the split
+of the detailed one, and the run records count both.
 
 Power grid
 ----------
@@ -591,6 +692,21 @@ strap, which left no gcell row free of them, and overflowed ten times as
 many gcells as trial 017c. Cells are kept from under the spine's M3 straps
 and the channels' M3 pairs, which cover the M3 above them, because gates
 packed there reached their pins on M2 alone and shorted (trial 017f).
+
+With six row buses over the bands, the spine's east-west demand fell, and
+the pitch was derived again from the tracks that were then free. At x = 125
+to 145 um the first global route carries 556 wires longer than 20 um in the
+spine, against 808 before (run 020). The spine's M6 now keeps a quarter of
+its tracks for trunks, so the spine offers about 870 horizontal tracks
+instead of 1,040, and the wires fill 64% of them instead of 78%, which
+frees about 120 tracks. Stacks every 2.7 um take about 40 more tracks at
+each strap than stacks every 5.4 um, so on paper the spine can afford them,
+and they would bring the spine's drop back by about 1.2 mV (table above).
+In trial 020g, the layout with stacks every 2.7 um, the first global route
+had no overflowed gcell, but the route after repair overflowed 1,872 gcells,
+and 2,950 when the repaired design was routed again in full. The spine at
+that pitch no longer converges once repair has added its buffers, so 5.4 um
+is kept, and the top's IR drop stays at release 1.1's level.
 
 The spine's placement density comes from the same track budget. Of the 26
 tracks of a gcell edge the east-west wires take 15 to 17, and the local

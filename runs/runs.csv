@@ -73,3 +73,12 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 019td,2026-12-21,xbar_tile,9_eco,74ab9c3,42.2,0.0,10.1,0,0,3171.3,16338,design of 74ab9c3 (both band keep-outs); no overflow after repair or in the ECO stage; sign-off slack +47.6 ps and +10.0 ps
 019te,2026-12-21,xbar_tile,9_eco,ea6da74,45.2,0.0,9.9,0,0,3167.0,16405,design of ea6da74 (ECO setup aim 55 ps); no overflow after repair or in the ECO stage; sign-off slack +53.1 ps and +9.4 ps
 019tf,2026-12-21,xbar_tile,9_eco,0955608,45.0,0.0,10.2,0,0,3168.9,16413,design of 0955608 (ECO setup aim 65 ps); no overflow after repair or in the ECO stage; sign-off slack +64.9 ps and +10.0 ps; electrical PASS
+020i,2026-12-21,xbar_top,7_route,47f266c,-43.0,-112.5,10.1,2050,,,,"tile of run 019, one setup repair behind the tree (stage -42.2 ps); 2,621 gcells after repair; stopped before detailed routing"
+020a,2026-12-21,xbar_top,7_route,4965b3f,35.8,0.0,11.0,12,,,,ROW_BUS_STEERING=0; 13 gcells after repair; global route only
+020b,2026-12-21,xbar_top,7_route,4965b3f,13.1,0.0,10.9,98,,,,SPINE_M6_ADJUSTMENT=1.0 M7_ADJUSTMENT=0.25; 91 gcells after repair; global route only
+020c,2026-12-21,xbar_top,7_route,4965b3f,33.8,0.0,10.9,1,,,,SPINE_M6_ADJUSTMENT=1.0; 1 gcell after repair; global route only
+020d,2026-12-21,xbar_top,7_route,4965b3f,29.8,0.0,-1.0,7,,,,SPINE_M6_ADJUSTMENT=0.5 REPAIRED_FULL_ROUTE=1; 1 gcell after repair; global route only
+020e,2026-12-21,xbar_top,7_route,4965b3f,33.5,0.0,10.4,2986,,,,"ROW_BUS_BAND_LAYERS=M6-M7; 3,048 gcells after repair; global route only"
+020g,2026-12-21,xbar_top,7_route,4965b3f,36.5,0.0,10.7,0,,,,"SPINE_STACK_PITCH=2.7 from the floorplan; 1,872 gcells after repair (2,950 with REPAIRED_FULL_ROUTE=1); stopped before detailed routing"
+020h,2026-12-21,xbar_top,7_route,4965b3f,31.4,0.0,10.5,0,,,,TOP_TREE_SETUP_MARGIN=90 from the tree stage (+46.1 ps there; -40.8 and -20.7 ps at 80 and 100); 1 gcell after repair; global route only
+020f,2026-12-21,xbar_top,9_eco,4965b3f,74.2,0.0,10.1,0,0,2016.6,17663,design of 4965b3f on the tile of trial 019tf; no overflow after repair or in the ECO stage; sign-off slack +77.0 ps and +10.1 ps
