@@ -82,3 +82,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 020g,2026-12-21,xbar_top,7_route,4965b3f,36.5,0.0,10.7,0,,,,"SPINE_STACK_PITCH=2.7 from the floorplan; 1,872 gcells after repair (2,950 with REPAIRED_FULL_ROUTE=1); stopped before detailed routing"
 020h,2026-12-21,xbar_top,7_route,4965b3f,31.4,0.0,10.5,0,,,,TOP_TREE_SETUP_MARGIN=90 from the tree stage (+46.1 ps there; -40.8 and -20.7 ps at 80 and 100); 1 gcell after repair; global route only
 020f,2026-12-21,xbar_top,9_eco,4965b3f,74.2,0.0,10.1,0,0,2016.6,17663,design of 4965b3f on the tile of trial 019tf; no overflow after repair or in the ECO stage; sign-off slack +77.0 ps and +10.1 ps
+021t,2026-12-21,xbar_tile,9_eco,a31e7b1,45.0,0.0,10.2,0,0,3168.9,16413,release 1.2 run from a fresh clone: no overflow after repair or in the ECO stage; no load-free cell; sign-off PASS (setup +64.9 ps and hold +10.0 ps extracted) and PASS with --release
+021,2026-12-21,xbar_top,9_eco,a31e7b1,74.2,0.0,10.1,0,0,2016.6,17663,release 1.2 run from a fresh clone: no overflow after repair or in the ECO stage; sign-off PASS (setup +77.0 ps and hold +10.1 ps extracted) and PASS with --release; hand-off read-back and comparison PASS; own checks PASS but the tile model check (0.64 ps looser than flat timing at SS against 0.5 ps)
