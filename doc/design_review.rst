@@ -73,8 +73,10 @@ column names the test or run that covers each finding, and whether it passes.
      - The band holds no tile wire or strap and carries three sources per
        row (72% of its tracks); the rest runs in a taller spine.
      - floorplan check of the band blockage and the spine height (passes);
-       top global route, whose gcell edges over the adjusted capacity all
-       have free tracks, and a clean detailed route (run 011); both pass
+       top global route with the row buses steered into the bands by plan,
+       no overflowed gcell, and a clean detailed route (runs 020 and 021);
+       the bands carry six sources' trunks, in part as planned (run record
+       "Row buses in the reserved bands")
    * - DR-8
      - serious
      - The clock trunk and east-west credit wires were planned on M7, which

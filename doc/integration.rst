@@ -8,63 +8,57 @@ work as its interface document says, and the figures needed to place, supply,
 clock, test and time it. Chip integration checks each condition. What the
 ports carry is given in the interface document and is not repeated here.
 
-Figures come from the release run of release 1.1 (run 018), which built and
-signed off both levels from a fresh clone of commit ``9d2a284``. A figure
+Figures come from the release run of release 1.2 (run 021), which built and
+signed off both levels from a fresh clone of commit ``a31e7b1``. A figure
 that this run did not measure again names the run it comes from, and each
-table names the run behind it. The state of the block's sign-off is given
+table names the run behind it. Tables that name run 018 describe release
+1.1's layouts and were not measured again on release 1.2's, which differ in
+the tile's placement and the top's routing. The state of the block's sign-off is given
 under Open items and known weaknesses.
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
 
-Release 1.1 keeps the RTL, the outline, the stream and supply pins, the
-tile's pins and the port budgets of release 1.0. What chip integration sees
-change is below, from run 018 against the release 1.0 layouts.
+Release 1.2 keeps the RTL, the outline, the stream and supply pins, the
+tile's pins and the port budgets of release 1.1. What chip integration sees
+change is below, from the release run of release 1.2 against the release
+1.1 layouts.
 
-.. list-table:: Release 1.1 against release 1.0
+.. list-table:: Release 1.2 against release 1.1
    :header-rows: 1
 
    * - item
-     - release 1.1
+     - release 1.2
+   * - row buses
+     - six of the eight sources' row buses run over the tiles' reserved M6
+       bands, three over each row, with M7 drops to both rows, and two
+       stay in the spine (specification, section Row-bus tracks). Nothing
+       changes at the block's pins.
+   * - global routes
+     - no gcell overflows at any global route of either level, against
+       14, 34 and 34 at the top and 29, 18 and 18 at the tile in release
+       1.1 (run records "Row buses in the reserved bands" and "Tile band
+       overflow")
    * - top's west and east pins
-     - the pin placer placed them differently. 94 of the 110 west pins
-       (clocks, resets and AXI4-Lite) and 23 of the 65 east pins (scan)
-       moved along their edge, by up to 6.1 um on the west and 0.4 um on the
-       east, and 57 west and 13 east pins of these changed layer between M4
-       and M6. ``clk`` is now on M6, and ``axil_clk``, ``axil_rst_n`` and
-       ``scan_en`` on M4. They stay between y = 66.4 and 89.1 um (see
+     - the pin placer placed them differently again. 96 of the 110 west
+       pins and 64 of the 65 east pins moved along their edge, by up to
+       6.2 um, and 91 of them changed layer between M4 and M6. ``clk`` and
+       ``rst_n`` are now on M4. They stay within the spine's height (see
        Outline and pins).
-   * - supply grid in the spine
-     - each rail reaches M7 through an M3 strap under each M7 strap and a
-       stack every 5.4 um, in place of a stack on every rail (see Supply).
-       The supply pins on M9 are unchanged. The top's own IR check at full
-       load reads 9.71 mV on VDD against 6.53 mV in release 1.0.
-   * - cells
-     - every cell drives a load. The scan stitch removed 260 placement
-       buffers of the top from the nets between the scan pins and the
-       tiles, and five cells of each tile that only drove its old scan
-       outputs. The top holds delay cells on the enables of the
-       gates that hold ``s_axis_tready`` low (see Cell make-up of the top).
-   * - scan chains
-     - the same 32 chains of 1,547 and 1,548 flops, but chain 17 now also
-       starts with ``axil_clk`` flops, so three chains carry a lockup latch
-       (see Test)
    * - tile views
-     - the tile was laid out again, so its LEF and Liberty models were
-       written again. Its pins lie where they did, on the same layers, and
-       only the pin shapes that the abstract keeps as drawn follow the new
-       routes. Its clock tree reaches most registers earlier (see Clocks).
+     - the tile was laid out again with two keep-outs of global placement
+       in its E0 band, so its LEF and Liberty models were written again.
+       Its pins lie where they did, on the same layers. Its clock tree is
+       about 25 ps longer at SS (the model's shortest clock tree path, at
+       the smallest slew, is 180.3 ps against 147.8 ps).
    * - timing
-     - setup at SS rose at both levels and flat. Flat hold at FF fell from
-       +10.0 to +1.6 ps, on the stream inputs into the tiles' ingress
-       registers (see Hold inside the tile).
-   * - hand-off constraints
-     - each port budget is written on the side of its reference register's
-       clock arrival that makes its check tighter, with a fixed margin of
-       1 ps (see Port budgets in the hand-off constraints)
-   * - hand-off parasitics
-     - the SPEF of each level is the sign-off's own, so ``make handoff``
-       runs after ``make signoff``
+     - the top's setup at sign-off fell from +86.6 to +77.0 ps, on the
+       stream inputs, whose reference register the tiles' longer tree
+       moved. Flat hold at FF is back to about +10 ps; the model was not
+       what lost it (see Hold inside the tile).
+   * - tile model against flat timing
+     - compared at every port group of the tile in both modes at SS and
+       FF (see Hold inside the tile)
 
 Outline and pins
 ----------------
@@ -75,7 +69,7 @@ at y = 90.18 um, and the lower row (ports 4 to 7) at y = 4.32 um, mirrored
 about the x axis. The spine runs between them, from y = 65.34 to 90.18 um.
 The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
 
-.. list-table:: Pins of ``xbar_top``, from the final layout of run 018
+.. list-table:: Pins of ``xbar_top``, from the final layout of run 021
    :header-rows: 1
 
    * - ports
@@ -87,7 +81,7 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``clk``
      - in
      - west
-     - M6
+     - M4
      - 1
      - clock, 1.000 ns in ``func``, 10 ns in ``shift``
    * - ``axil_clk``
@@ -99,7 +93,7 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``rst_n``
      - in
      - west
-     - M6
+     - M4
      - 1
      - asynchronous, at most 1000 ps inside to its synchronizer
    * - ``axil_rst_n``
@@ -111,13 +105,13 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``s_axil_*`` inputs
      - in
      - west
-     - 36 on M4, 29 on M6
+     - 41 on M4, 24 on M6
      - 65
      - 1000 ps against ``axil_clk``
    * - ``s_axil_*`` outputs
      - out
      - west
-     - 25 on M4, 16 on M6
+     - 19 on M4, 22 on M6
      - 41
      - 1000 ps against ``axil_clk``, 10 fF load
    * - ``s_axis_*`` except ``tready``
@@ -499,10 +493,10 @@ through a stack every 5.4 um. The specification derives the pitch (section
 Top grid by region). The spine's cells are kept from under its M3 straps
 and the channels' M3 pairs, which cover the M3 above them.
 
-At full load the block draws 39.215 mW at TT (run 018), which is 56.0 mA at
-0.70 V. The eight tiles take 31.53 mW of it (3.90 to 3.99 mW each) and the
-top's cells 7.68 mW. At 1.25 times full load, the load at which the IR
-budget is set, the block draws 49.0 mW or 70.0 mA.
+At full load the block draws 39.667 mW at TT (run 021), which is 56.7 mA at
+0.70 V. The eight tiles take 31.75 mW of it (3.93 to 4.02 mW each) and the
+top's cells 7.92 mW. At 1.25 times full load, the load at which the IR
+budget is set, the block draws 49.6 mW or 70.8 mA.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -513,7 +507,7 @@ package and the bumps is therefore the chip's. At full load the 3% becomes
 2.4%, and the specification splits it between the levels, because their
 drops add. Each level's sign-off limit holds it to its share at full load.
 
-.. list-table:: Static IR drop, percent of 0.70 V, run 018
+.. list-table:: Static IR drop, percent of 0.70 V, run 021
    :header-rows: 1
 
    * - level
@@ -524,33 +518,34 @@ drops add. Each level's sign-off limit holds it to its share at full load.
    * - ``xbar_tile``, inside the tile
      - 0.6
      - 0.75
-     - 0.616
-     - 0.581
+     - 0.585
+     - 0.561
    * - ``xbar_top``, bumps to the tile pins
      - 1.8
      - 2.25
-     - 1.734
-     - 1.457
+     - 1.668
+     - 1.628
    * - both
      - 2.4
      - 3
-     - 2.35
-     - 2.04
+     - 2.25
+     - 2.19
 
-These figures come from the project's IR-drop check on run 018. At full
-load the top drops 9.71 mV on VDD and 8.16 mV on VSS, and the tile 3.45 and
-3.25 mV. The worst VDD spot of the top lies at the lower edge of the spine
-beside tile 5, and the worst VSS spot in the spine beside tile 1. In release
-1.0 (run 015) the top dropped 6.53 and 6.85 mV. The rise comes from the
-spine's sparser stacks, whose pitch the specification weighs against the
-IR share (section Top grid by region). The IR check of the sign-off at full
-load read 1.11% on VDD and 1.28% on VSS for the top, and 0.39% for the
-tile, in run 018.
+These figures come from the project's IR-drop check on run 021. At full
+load the top drops 9.34 mV on VDD and 9.12 mV on VSS, and the tile 3.27 and
+3.14 mV. The worst VDD spot of the top lies at the lower edge of the spine
+beside tile 6, and the worst VSS spot at its upper edge beside tile 1. In
+release 1.1 (run 018) the top dropped 9.71 and 8.16 mV,
+and in release 1.0 (run 015) 6.53 and 6.85 mV. The spine's stacks stand
+every 5.4 um, as in release 1.1, because stacks every 2.7 um did not route
+(specification, section Top grid by region). The IR check of the sign-off
+at full load read 1.06% on VDD and 1.36% on VSS for the top, and 0.38% for
+the tile, in run 021.
 
 Power by workload
 -----------------
 
-.. list-table:: Block power at TT, routed netlists, run 018
+.. list-table:: Block power at TT, routed netlists, run 021
    :header-rows: 1
 
    * - testbench run
@@ -558,15 +553,15 @@ Power by workload
      - share of full load
      - specification's limit
    * - ``workload`` (full load)
-     - 39.215 mW
+     - 39.667 mW
      - 100%
      -
    * - ``partial``
-     - 11.389 mW
-     - 29.0%
+     - 11.448 mW
+     - 28.9%
      - 35%
    * - ``idle``
-     - 2.803 mW
+     - 2.812 mW
      - 7.1%
      - 18%
 
@@ -575,7 +570,7 @@ netlists of both levels, with extracted wires. At full load the power
 splits as below. The clock tree is every cell that drives a clock net, clock
 gates included, and registers are the other flops and latches.
 
-.. list-table:: Full-load power at TT in mW, by level and part, run 018
+.. list-table:: Full-load power at TT in mW, by level and part, run 021
    :header-rows: 1
 
    * - level
@@ -587,38 +582,38 @@ gates included, and registers are the other flops and latches.
      - logic
      - total
    * - top
-     - 3.936
-     - 3.728
-     - 0.020
-     - 1.702
-     - 2.717
-     - 3.265
-     - 7.684
+     - 3.962
+     - 3.944
+     - 0.013
+     - 1.710
+     - 2.716
+     - 3.492
+     - 7.918
    * - eight tiles
-     - 20.997
-     - 10.494
-     - 0.040
-     - 7.419
-     - 18.361
-     - 5.751
-     - 31.531
+     - 21.324
+     - 10.368
+     - 0.056
+     - 7.662
+     - 18.420
+     - 5.666
+     - 31.749
    * - block
-     - 24.933
-     - 14.222
-     - 0.060
-     - 9.121
-     - 21.078
-     - 9.015
-     - 39.215
+     - 25.286
+     - 14.312
+     - 0.069
+     - 9.372
+     - 21.136
+     - 9.159
+     - 39.667
 
 The tiles' registers take 18.4 mW, almost half of the full load. In
-``idle`` the root clock gates stop the tiles, which draw 0.071 mW together,
+``idle`` the root clock gates stop the tiles, which draw 0.091 mW together,
 while the top's clock tree and registers keep running and draw 2.67 of the
-top's 2.732 mW. In ``partial`` tiles 2 and 5 draw 2.28 and 2.20 mW and the
-other six 0.45 to 0.65 mW each. Leakage stays below 0.1 mW in every run.
-Against release 1.0 (run 015, 38.989 mW) the full load rose by 0.6%. The
-tiles' clock trees draw 0.29 mW more (7.42 against 7.13 mW), and the top
-0.12 mW less.
+top's 2.721 mW. In ``partial`` tiles 2 and 5 draw 2.30 and 2.22 mW and the
+other six 0.45 to 0.66 mW each. Leakage stays below 0.1 mW in every run.
+Against release 1.1 (run 018, 39.215 mW) the full load rose by 1.2%: the
+tiles' clock trees draw 0.24 mW more (7.66 against 7.42 mW), and the top's
+logic 0.23 mW more, on the longer row-bus wires over the bands.
 
 Test
 ----
@@ -710,7 +705,7 @@ Every corner carries 5% on-chip variation, early and late, on cells and
 nets. The kit has one set of extraction rules, and one extraction serves all
 three corners. Sign-off checks setup and hold at all three, in both modes.
 
-.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check, run 018
+.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check, run 021
    :header-rows: 1
 
    * - view
@@ -721,43 +716,43 @@ three corners. Sign-off checks setup and hold at all three, in both modes.
      - hold TT
      - hold FF
    * - ``xbar_tile`` alone (sign-off)
-     - +61.2
-     - +118.1
-     - +143.3
-     - +34.9
-     - +18.1
-     - +8.4
+     - +64.9
+     - +146.6
+     - +183.0
+     - +35.4
+     - +21.1
+     - +10.0
    * - ``xbar_top`` with tile models (sign-off)
-     - +86.6
-     - +235.4
-     - +299.4
-     - +33.7
-     - +21.3
-     - +9.5
+     - +77.0
+     - +213.0
+     - +291.8
+     - +34.5
+     - +21.9
+     - +10.1
    * - ``xbar_top`` with tile models (layout flow)
-     - +84.6
+     - +74.2
      -
-     - +297.8
-     - +37.9
+     - +294.2
+     - +31.8
      -
-     - +11.1
+     - +10.1
    * - flat across the hierarchy
-     - +80.2
+     - +73.4
      -
-     - +310.7
-     - +24.8
+     - +290.8
+     - +31.8
      -
-     - +1.6
+     - +10.2
 
 For the top the table gives both the sign-off and the layout flow's own
 timing after the ECO stage, which checks SS and FF only.
 The flow times the output ports on the tighter side of their reference
 register's clock arrival, as the hand-off constraints do (section Port
 budgets in the hand-off constraints), and the sign-off on the looser one.
-Flat timing of run 018 in ``shift`` keeps +726.9 ps of setup at SS and
-+1.6 ps of hold at FF. Against release 1.0 (run 015) setup rose at every
-level (tile +41.9, top +72.9 and flat +39.7 ps at SS), and the flat hold
-at FF fell from +10.0 to +1.6 ps (section Hold inside the tile).
+Flat timing of run 021 in ``shift`` keeps +705.0 ps of setup at SS and
++10.2 ps of hold at FF. Against release 1.1 (run 018) setup rose in the
+tile (+61.2 ps) and fell at the top (+86.6 ps) and flat (+80.2 ps), and
+flat hold at FF rose from +1.6 to +10.2 ps (section Hold inside the tile).
 
 Which view to use
 ~~~~~~~~~~~~~~~~~
@@ -1338,28 +1333,40 @@ Hold inside the tile
 ~~~~~~~~~~~~~~~~~~~~
 
 The tile's models hide its internal paths, and timing the block through them
-relies on the tile's sign-off for those. Inside the tile hold is met by
-+9.4 ps at FF (run 018), on a scan link between two crosspoint entries, and
-the tile's worst hold, +8.4 ps, runs from its row-bus input
-``rb_in_flit[625]`` to its E0 register. Hold repair in both levels works to
+relies on the tile's sign-off for those. The tile's sign-off meets hold by
++10.0 ps at FF (run 021; +8.4 ps in run 018). Hold repair in both levels works to
 a 10 ps margin at FF on top of the 5% derates, so that sign-off extraction
 and the few picoseconds that flat timing loses inside a block leave hold
 met.
 
-Flat timing across the hierarchy keeps only +1.6 ps of hold at FF in run 018,
-against +10.0 ps in release 1.0 (run 015). The worst paths run from the stream
-inputs to the tiles' ingress registers, such as ``s_axis_tdata[343]`` to
-``u_ingress.skid_beat[23]`` in tile 5. Neither level's sign-off sees them so
-close. The tile's gives these inputs +12.0 ps at FF, and the top's, through
-the tile's models, +9.8 ps. Flat, the input budget counts from a crosspoint
-register of tile 2, whose early arrival (228.1 ps) launches the data, and the
-ingress register captures on its late arrival (263.9 ps). The two clock
-arrivals lie about as far apart as on the worst such path of release 1.0
-(35.8 against 37.0 ps), but the data path has 51.3 ps of delay against
-66.2 ps, and the tile's hold buffer on it gives 12.9 ps against 21.9 ps.
-In release 1.1 the tile's tree reaches its ingress registers 91 to 102 ps
-after its clock pin at FF, before the tile's mean of 104 ps, and the tile's
-own constraints count the stream inputs' budget from its mean arrival.
+Release 1.1's flat timing read +1.6 ps of hold at FF (run 018), on the
+stream inputs into the tiles' ingress registers, where the top's sign-off
+read +10.3 ps through the tile's model. The model was not what lost the
+difference. The project's flat timing read the constraints before the
+parasitics and let the reference register of the port budgets be picked
+among every register of the block, and it picked a crosspoint register of
+tile 2 that is clocked 9.5 ps earlier at FF than the top's own pick
+(228.1 against 237.6 ps). Through the model the same path needs 0.5 ps
+more hold than flat, so the model was the pessimistic side. Flat timing now
+reads the parasitics first and picks the reference register among the top's
+own registers, as the top's sign-off and the hand-off constraints do, and
+reads +10.2 ps of hold at FF in release 1.2, on the top's stream and
+AXI4-Lite inputs.
+
+The project's tile model check times the top through the tile's Liberty
+models and compares the worst setup and hold slack at every port group of
+the tile, in both modes at SS and FF, with flat timing at the same pins of
+all eight tiles. At FF the model is at most 0.49 ps looser than flat
+timing, and at SS at most 0.64 ps, on setup at the tile's inputs and hold
+at its outputs. The check allows 0.5 ps and fails at SS. The model lumps
+the tile's clock pin and its wire up to the tile's first clock buffer,
+which stands 33 um from the pin, into one capacitance, which the top's
+buffer drives more slowly than the same wire behind its resistance, so the
+model clocks the tile about 0.6 ps late. Where the model is tighter than
+flat timing, it is so by up to 2.4 ps (setup of the status outputs at SS).
+The top's own hand-off Liberty is written the same way, one corner a
+session, from constraints without driving cells. It was not compared with
+flat timing, since that needs a chip around the block.
 
 A chip flow that derates more than 5% or adds clock uncertainty inside the
 block must therefore time the block flat, from the netlists and SPEF of
@@ -1369,7 +1376,7 @@ Cell make-up of the top
 -----------------------
 
 The logic of the top synthesizes to 9,332 cells, against about 11,000
-planned. In layout it grows to 17,489 placed cells (run 018), with 5,713 taps
+planned. In layout it grows to 17,663 placed cells (run 021), with 5,713 taps
 and endcaps and the eight tiles beside them. The growth is the placement
 and port buffers, the setup and hold repair, the clock tree and the
 ``scan_en`` tree.
@@ -1380,7 +1387,7 @@ Cell account by class
 The cell account of the final database sorts every placed cell of the top
 into one class, and it stops on any cell that drives no load.
 
-.. list-table:: Cells of ``xbar_top`` by class, final layout of run 018
+.. list-table:: Cells of ``xbar_top`` by class, final layout of run 021
    :header-rows: 1
 
    * - class
@@ -1388,74 +1395,64 @@ into one class, and it stops on any cell that drives no load.
      - SLVT
    * - synthesized flops and logic, root clock gates
      - 9,190
-     - 9.2%
+     - 3.8%
    * - scan lockup latches and ``scan_en`` tree
-     - 72
-     - 1.4%
+     - 77
+     - 0%
    * - placement buffers
-     - 4,612
-     - 5.6%
+     - 4,339
+     - 2.8%
    * - port buffers
-     - 1,337
-     - 1.7%
+     - 1,335
+     - 0.2%
    * - slew and load buffers
-     - 203
-     - 14.3%
+     - 73
+     - 12.3%
    * - tie copies
      - 23
      - 0%
    * - setup buffers and rebuilt logic
-     - 1,565
-     - 25.8%
+     - 1,992
+     - 23.6%
    * - hold buffers
-     - 241
+     - 375
      - 0%
    * - ready gate delay cells
-     - 2
+     - 3
      - 0%
    * - clock tree, ``clk`` trunk, ``axil_clk`` delay and enable clocks
-     - 244
+     - 256
      - 0%
    * - all cells
-     - 17,489
-     - 8.9%
+     - 17,663
+     - 5.4%
    * - taps and endcaps (not counted as cells)
      - 5,713
      - 0%
 
-Against run 012 (24,826 cells, 17.6% SLVT), repair no longer buffers nets
-into and over the tiles for coupling noise, which took the slew and load
-buffers from 7,841 to 56 in run 013, and hold repair now mends only the ends
-that miss its margin (189 hold buffers in run 013 instead of 971), as the
-run record "Top rows, repair cells and global-route overflow" describes.
-
-Release 1.1 changed the account as the run record "Top grid by region"
-describes. The scan stitch removes every cell that it leaves without a load.
-In run 018 these were 260 placement buffers of the top, which the placer had
-put on the nets from the tiles' scan outputs to the ``scan_out`` pins and
-from the ``scan_in`` pins to the tiles before the chains were stitched, and
-five cells of each tile. Even so the placement
-buffers number 4,612 against 4,649 in release 1.0 (run 015), because the
-placement of release 1.1 put in about 220 more. The ready gate delay cells
-stand on the enable inputs of the gates that hold ``s_axis_tready`` low,
-where the clock tree stage puts them until that path holds 20 ps beyond the
-hold margin at FF, and two of the eight gates needed one. Setup repair at
-global route mends only failing paths, and behind the clock tree it aims
-70 ps beyond zero.
-The slew and load buffers grew from 66 to 203, the hold buffers from 190 to
-241, and 332 input port buffers (29 in release 1.0) were resized to hold
-delay cells. The SLVT share rose from 6.5% to 8.9%, mostly in the setup
-buffers and the synthesized gates.
+Repair does not buffer nets into and over the tiles for coupling noise, and
+hold repair mends only the ends that miss its margin, as the run record "Top
+rows, repair cells and global-route overflow" describes. The scan stitch
+removes every cell that it leaves without a load, 244 placement buffers of
+the top in run 021 (260 in run 018). Against release 1.1 (run 018, 17,489
+cells, 8.9% SLVT) the setup buffers and rebuilt logic rose from 1,565 to
+1,992 and the hold buffers from 241 to 375, of which 169 stand on the stream
+inputs into the tiles. The placement buffers fell from 4,612 to 4,339 and
+the slew and load buffers from 203 to 73. The setup repair behind the clock
+tree now runs twice, because on the tile of release 1.2 the first call
+stopped short (run record "Row buses in the reserved bands"), and the
+SLVT share fell from 8.9% to 5.4%.
 
 Open items and known weaknesses
 -------------------------------
 
 Both levels are signed off, and the sign-off's pending list is empty.
-Release 1.1 is commit ``9d2a284``. Its release run (run 018, run record
-"Release 1.1"), from a fresh clone with ``build/`` on an empty folder, ran
-four steps, and each ended without error:
+Release 1.2 is commit ``a31e7b1``. Its release run (run 021, run record
+"Release 1.2"), from a fresh clone with ``build/`` on an empty folder, ran
+four steps, and each ended without error but ``make signoff``, whose last
+step, the tile model check, failed:
 
-.. list-table:: Release run of release 1.1 (run 018)
+.. list-table:: Release run of release 1.2 (run 021)
    :header-rows: 1
 
    * - step
@@ -1467,11 +1464,14 @@ four steps, and each ended without error:
      - ``SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna,
        rebuilt, faults, record``
    * - ``make signoff``, own checks
-     - every check passed: scan shift at both levels, the four-state reset
-       check at RTL, on the synthesized and on the layout netlists, SLVT
-       share, power ratios, IR drop at both levels, flat timing in both
-       modes at SS and FF, and no load-free cell in the tile or in the
-       top's cell account
+     - every check passed but the tile model check: scan shift at both
+       levels, the four-state reset check at RTL, on the synthesized and on
+       the layout netlists, SLVT share, power ratios, IR drop at both
+       levels, flat timing in both modes at SS and FF, and no load-free
+       cell in the tile or in the top's cell account. The tile model check
+       failed at SS by 0.06 to 0.14 ps beyond its 0.5 ps (section Hold
+       inside the tile), so ``make signoff`` ended with an error after every
+       other step.
    * - ``signoff run --release``, tile
      - ``SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros,
        antenna, rebuilt, levels, faults``
@@ -1479,63 +1479,58 @@ four steps, and each ended without error:
      - ``SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna,
        rebuilt, faults``
    * - ``make handoff``
-     - 36 files of stage ``9_eco`` and commit ``9d2a284``, twelve read-back
+     - 36 files of stage ``9_eco`` and commit ``a31e7b1``, twelve read-back
        sessions passed, and the port-group comparison passed (140 rows
        tighter, 4 with no path, none equal or looser)
 
-Release 1.0 is commit ``74eb42a``, and its release run (run 015) gave
-``SIGNOFF PASS`` at both levels in both steps and passed the project's own
-checks and the hand-off read-back (run record "Release 1.0").
+Release 1.1 is commit ``9d2a284`` (run 018) and release 1.0 commit
+``74eb42a`` (run 015). Each release run gave ``SIGNOFF PASS`` at both levels
+in both steps and passed the project's own checks and the hand-off
+read-back (run records "Release 1.1" and "Release 1.0").
 
 Known weaknesses:
 
+- The tile model is up to 0.64 ps looser than flat timing at SS, on setup
+  at the tile's inputs and hold at its outputs, because it lumps the wire
+  from the tile's clock pin to its first clock buffer (section Hold inside
+  the tile). A chip flow that times the block through the models should
+  allow 1 ps there.
+- The top's setup at sign-off is +77.0 ps and flat setup +73.4 ps, against
+  +86.6 and +80.2 ps in release 1.1. The worst paths run from
+  ``s_axis_tvalid`` into the idle controllers' enable registers and from
+  ``m_axis_tready`` into the tiles, and the tile's longer clock tree of
+  release 1.2 moved their reference register.
+- The row buses keep to the specification's split in part. Near a source's
+  own repeaters part of its tree stays in the spine, and the router chooses
+  a band source's band itself (run record "Row buses in the reserved
+  bands"). The least R-to-E0 slack is +110.6 ps, against +127.3 ps.
+- No global route of either level overflows in this layout. The router's
+  overflow swings widely with small changes, so a change to the netlist or
+  the placement of either level must check it again.
+- The IR margin is smaller than in release 1.0. Both levels drop 2.25% on
+  VDD at 1.25 times full load against 3% (1.75% in release 1.0, 2.35% in
+  release 1.1), and the top alone 1.668% against its 2.25% (run 021).
 - The hand-off's margin of 1 ps for differences between timers is a fixed
-  figure. It is checked only between our timer and the sign-off's, where
-  the tightest row of the port-group comparison has 1.16 ps to spare (run
-  018, section Hand-off against sign-off). The chip's own timer was not run
-  on the views.
-- Flat timing keeps only +1.6 ps of hold at FF (run 018), against the
-  10 ps that hold repair aims for at each level, on the stream inputs into
-  the tiles' ingress registers (section Hold inside the tile). The sign-off
-  of each level passes with +8.4 ps (tile) and +9.5 ps (top).
+  figure. It is checked only between our timer and the sign-off's. The
+  chip's own timer was not run on the views.
 - The block is smaller than planned. By the sign-off's count, buffers and
   ties aside, it holds 100,023 cells (9,327 in the top and 11,337 in each
-  tile, run 018) against about 195,000 planned (eight tiles of 23,000 and
+  tile, run 021) against about 195,000 planned (eight tiles of 23,000 and
   11,000 in the top). The crosspoint depth is 8, the largest allowed, and
-  still leaves each tile at 16,154 placed cells (run 018).
+  still leaves each tile at 16,413 placed cells (run 021).
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
   RTL there, would see that state before the reset reaches them.
 - Three mutants that the sign-off's mutant runs leave alive cannot be told
   apart from the design by any test, because the four-cycle minimum idle
-  threshold or the reset length hides them. Run 018 left the same three.
-  The README lists them under Open items and known weaknesses.
-- The top's global route still overflows, by 14 gcells at the first route
-  and 34 after the repair at global route and in the ECO stage (run 018,
-  the same as run 017), against 644, 763 and 763 in release 1.0 (run 015).
-  Each overflowed gcell is one marker of the router's congestion reports.
-  Detailed routing ends clean. The overflow lies in the spine, about half
-  of it at x = 131 to 145 um. The spine's east-west wires limit it. The
-  routing guides of trial 017c carry about 750 of them across x = 125 to
-  145 um against 1,040 tracks, because the router takes every row bus
-  along the spine rather than over the tiles' reserved bands. Three grid
-  designs were tried (the specification, section Top grid by region, and
-  the run record "Top grid by region"), and none reached zero.
-- The tile's own global route overflows 29 gcells at the first route and 18
-  after the repair at global route and in the ECO stage (run 018), in its
-  E0 band along the spine edge. Its detailed routing ends clean.
-- The IR margin is smaller than in release 1.0. Both levels drop 2.35% on
-  VDD at 1.25 times full load against 3% (1.75% in release 1.0), and the
-  top alone 1.734% against its 2.25% (run 018).
-- 8.9% of the top's cells are SLVT (run 018), 845 of them synthesized gates
-  and inverters, 258 placement buffers and 404 setup buffers and rebuilt
-  logic. The share is within the specification's limit, and the whole block
-  holds 1.21%. A swap of every cell to the highest threshold that its slack
-  allows was tried in the run 013 layouts and not kept, because setup fell
-  to +27.0 ps. The idle power carries their leakage.
+  threshold or the reset length hides them. The README lists them under
+  Open items and known weaknesses.
+- 5.4% of the top's cells are SLVT (run 021), and the whole block holds
+  1.26%, within the specification's limit. The idle power carries their
+  leakage.
 - The sign-off's DRC checks a sample of windows, 125 of the top's 624 and 36
-  of the tile's 70, in run 018 as in every run before. Further draws with
-  other seeds on earlier layouts, release 1.0's among them, found no
-  violation either. None was made on the layouts of run 018. Together
-  they cover an unknown part of each die, and the markers of the deck's
-  stock rule classes are not judged. Chip DRC must cover the whole block.
+  of the tile's 70, in run 021 as in every run before. Further draws with
+  other seeds on earlier layouts found no violation either. None was made
+  on the layouts of run 021. Together they cover an unknown part of each
+  die, and the markers of the deck's stock rule classes are not judged.
+  Chip DRC must cover the whole block.

@@ -13,24 +13,26 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 
 ## Targets
 
-Measured by the release run of release 1.1 (run 018): `make signoff` from
-a fresh clone of commit `9d2a284` with `build/` on an empty folder (run
-record "Release 1.1"). The RTL is frozen at commit `59f02f7`, with the
-outline below. Release 1.0's figures (run 015) stand beside them.
+Measured by the release run of release 1.2 (run 021): `make signoff` from
+a fresh clone of commit `a31e7b1` with `build/` on an empty folder (run
+record "Release 1.2"). The RTL is frozen at commit `59f02f7`, with the
+outline below. Release 1.1's figures (run 018) stand beside them.
 
-| target | limit | measured (release 1.1) | release 1.0 | where | state |
+| target | limit | measured (release 1.2) | release 1.1 | where | state |
 |---|---|---|---|---|---|
-| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +61.2 ps, hold +8.4 ps; top: setup +86.6 ps, hold +9.5 ps; flat across the hierarchy: setup +80.2 ps, hold +1.6 ps | tile: +41.9 / +8.9 ps; top: +72.9 / +10.0 ps; flat: +39.7 / +10.0 ps | sign-off of each level; flat timing | met (flat hold below release 1.0) |
+| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +64.9 ps, hold +10.0 ps; top: setup +77.0 ps, hold +10.1 ps; flat across the hierarchy: setup +73.4 ps, hold +10.2 ps | tile: +61.2 / +8.4 ps; top: +86.6 / +9.5 ps; flat: +80.2 / +1.6 ps | sign-off of each level; flat timing | met (top and flat setup below release 1.1) |
+| tile model against flat timing | no looser than flat timing (0.5 ps allowed) | at most 0.64 ps looser at SS, 0.49 ps at FF | not compared | tile model check, every port group, both modes | not met at SS |
 | bypass latency | at most 7 cycles | 6 cycles | 6 cycles | testbench `latency` run, RTL and netlists | met |
 | throughput, distinct outputs | 512 Gb/s | 512 Gb/s, also at depth 4 | 512 Gb/s | testbench `permutation` run | met |
-| SLVT share | at most 32% | tile 0.17%, top 8.92%, whole block 1.21% | tile 0.41%, top 6.49%, block 1.12% | SLVT check, final layouts | met |
-| idle power | at most 18% of full load | 7.1% (2.80 of 39.22 mW) | 7.1% | power check, TT, routed netlists | met |
-| partial-load power | at most 35% of full load | 29.0% (11.39 of 39.22 mW) | 28.9% | power check | met |
-| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.616% + 1.734% = 2.35%, VSS 0.581% + 1.457% = 2.04% | VDD 1.75%, VSS 1.80% | IR-drop check; sign-off at full load: tile 0.39%, top 1.28% | met |
-| top global route | no overflowed gcell | 14, 34 and 34 gcells | 644, 763 and 763 | congestion reports of the first route, after repair and in the ECO stage | not met |
+| SLVT share | at most 32% | tile 0.70%, top 5.38%, whole block 1.26% | tile 0.17%, top 8.92%, block 1.21% | SLVT check, final layouts | met |
+| idle power | at most 18% of full load | 7.1% (2.81 of 39.67 mW) | 7.1% | power check, TT, routed netlists | met |
+| partial-load power | at most 35% of full load | 28.9% (11.45 of 39.67 mW) | 29.0% | power check | met |
+| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.585% + 1.668% = 2.25%, VSS 0.561% + 1.628% = 2.19% | VDD 2.35%, VSS 2.04% | IR-drop check; sign-off at full load: tile 0.38%, top 1.36% | met |
+| global route | no overflowed gcell | top 0, 0 and 0; tile 0, 0 and 0 | top 14, 34 and 34; tile 29, 18 and 18 | congestion reports of the first route, after repair and in the ECO stage | met |
+| row buses | three sources over each band, two in the spine | in part: at x = 125 to 145 um the spine holds 556 long east-west wires against 808 | all eight along the spine | run record "Row buses in the reserved bands" | in part |
 | die area | at most 5,536 um2 tile, 60,198 um2 top | 5,536 um2 (90.72 x 61.02 um), 60,197 um2 (387.072 x 155.52 um) | the same | sign-off goals | met |
-| tile size | about 23,000 placed instances | 16,154 placed (11,342 cells synthesized), depth 8 | 16,628 | final tile | below plan; depth 8 is the nearest |
-| top size | about 11,000 own cells | 9,332 synthesized, 17,489 placed with port, repair and hold buffers, besides 5,713 taps | 17,429 | cell account | |
+| tile size | about 23,000 placed instances | 16,413 placed (11,342 cells synthesized), depth 8 | 16,154 | final tile | below plan; depth 8 is the nearest |
+| top size | about 11,000 own cells | 9,332 synthesized, 17,663 placed with port, repair and hold buffers, besides 5,713 taps | 17,489 | cell account | |
 
 The crosspoint depth is 8, the largest allowed, because every depth from 4 to
 8 synthesizes well below the planned tile size (run record "First synthesis
@@ -42,13 +44,13 @@ cell counts").
 | `xbar_top` | 387.072 x 155.52 um | 385.992 x 154.44 um |
 
 Power at TT on the routed netlists, with each tile's own activity from the
-testbench runs, in mW (run 018; `build/power/block_9_eco/report/summary.txt`):
+testbench runs, in mW (run 021; `build/power/block_9_eco/report/summary.txt`):
 
 | run | tiles | top | block | internal | switching | leakage | clock tree | registers | logic | of full load |
 |---|---|---|---|---|---|---|---|---|---|---|
-| full load | 31.53 | 7.68 | 39.22 | 24.93 | 14.22 | 0.06 | 9.12 | 21.08 | 9.02 | 100% |
-| partial (two ports at 25%) | 7.78 | 3.61 | 11.39 | 8.16 | 3.16 | 0.07 | 3.79 | 6.72 | 0.88 | 29.0% (limit 35%) |
-| idle | 0.07 | 2.73 | 2.80 | 2.08 | 0.66 | 0.07 | 0.96 | 1.77 | 0.08 | 7.1% (limit 18%) |
+| full load | 31.75 | 7.92 | 39.67 | 25.29 | 14.31 | 0.07 | 9.37 | 21.14 | 9.16 | 100% |
+| partial (two ports at 25%) | 7.85 | 3.60 | 11.45 | 8.24 | 3.13 | 0.08 | 3.86 | 6.73 | 0.86 | 28.9% (limit 35%) |
+| idle | 0.09 | 2.72 | 2.81 | 2.08 | 0.66 | 0.08 | 0.96 | 1.77 | 0.08 | 7.1% (limit 18%) |
 
 ## Hand-off views
 
@@ -111,36 +113,55 @@ signoff`, then `signoff run --release` at each level, then `make handoff`.
 |---|---|---|---|---|
 | 1.0 | `74eb42a` | "Release 1.0" (run 015) | `SIGNOFF PASS` at both levels, also with `--release`; own checks and hand-off read-back pass | first release |
 | 1.1 | `9d2a284` | "Release 1.1" (run 018) | `SIGNOFF PASS` at both levels, also with `--release`; own checks pass; hand-off read-back and its comparison with the sign-off pass | top grid by region, no load-free cells, hand-off budgets no looser than the sign-off's (run record "Top grid by region") |
+| 1.2 | `a31e7b1` | "Release 1.2" (run 021) | `SIGNOFF PASS` at both levels, also with `--release`; own checks pass but the tile model check; hand-off read-back and its comparison with the sign-off pass | row buses over the reserved bands, no global-route overflow at either level, flat timing's reference register mended, the tile model compared with flat timing (run records "Tile band overflow" and "Row buses in the reserved bands") |
 
-Release 1.1 keeps the RTL of release 1.0 (frozen at `59f02f7`). The tile
-was laid out again, because the scan stitch now removes the cells that it
-leaves without a load, and the top was laid out on the new tile's views.
-Release 1.0 still builds from its own commit: its layouts were rebuilt from
-`74eb42a` during this work and gave run 015's routes and slack again.
+Release 1.2 keeps the RTL of release 1.0 (frozen at `59f02f7`). The tile
+was laid out again with two keep-outs of placement in its E0 band, and the
+top was laid out on its new views with the row buses steered into the
+bands. Release 1.0 was rebuilt from its own commit during the work for
+release 1.1, and release 1.1's release run built it from its commit;
+neither was built again for release 1.2.
 
 ## Open items and known weaknesses
 
-No item is open: the pending list (`signoff/pending`) is empty. Known
-weaknesses:
+The pending list (`signoff/pending`) is empty. One own check fails, and
+some of the release's aims were met only in part:
 
-- Global-route overflow. The top's global routes still overflow a few tens
-  of gcells: 14, 34 and 34 at the first route, after the repair at global
-  route and in the ECO stage (run 018), against 644, 763 and 763 in release
-  1.0. Detailed routing ends clean. They lie in the spine, half of them
-  at x = 130 to 145 um, where about 750 east-west wires cross it against
-  1,040 tracks,
-  because the router takes every row bus along the spine and not over the
-  tiles' bands. Three grid designs and a lower placement density did not
-  reach zero (run record "Top grid by region").
-- The spine's sparse supply stacks cost IR margin: the top drops 1.73% on
-  VDD at 1.25 times full load by the project's check (1.17% in release
-  1.0, limit 2.25%), and both levels together 2.35% (limit 3%).
-- The tile's own global route overflowed 29 gcells in its E0 band in
-  release 1.1, and 18 after repair (run 018). Two soft keep-outs of global
-  placement in the band and a wider setup aim of the tile's ECO repair clear
-  every route of the tile (trial 019tf, run record "Tile band overflow").
-  That layout has passed only the sign-off's slack and electrical checks
-  (setup +64.9 ps, hold +10.0 ps), and the top has not been laid out on it.
+- The tile model check fails at SS. Timed through the tile's Liberty
+  models, the top reads setup at the tiles' inputs and hold at their outputs
+  0.56 to 0.64 ps looser than flat timing at SS (16 of the 88 comparisons;
+  at FF at most 0.49 ps), against the check's 0.5 ps. The model lumps the
+  tile's clock pin and its wire up to the tile's first clock buffer, which
+  stands 33 um from the pin, into one capacitance, so it clocks the tile
+  about 0.6 ps late. Everywhere else the model is the tighter side. The
+  check runs last in `make signoff` (integration notes, section Hold inside
+  the tile).
+- The top's setup at sign-off is +77.0 ps and flat setup +73.4 ps, against
+  +86.6 and +80.2 ps in release 1.1. The worst paths run from
+  `s_axis_tvalid` into the idle controllers' enable registers and from
+  `m_axis_tready` into the tiles. The tile laid out with its band keep-outs
+  has a clock tree about 25 ps longer at SS, which moves the stream
+  inputs' reference register later.
+- The row buses follow the specification's split in part (run record "Row
+  buses in the reserved bands"). The spine sources stay in the spine, and
+  the band sources' long wires in the spine fell to between a tenth and
+  three fifths of release 1.1's, but near a source's own repeaters part of
+  its tree stays in the spine, because its buffers stand there and the
+  router takes the layer range as a preference. The router also chooses
+  the band itself.
+- The least R-to-E0 slack fell from +127.3 to +110.6 ps, because every
+  stretch of a band source's tree rises from a buffer in the spine to the
+  band and back.
+- The spine's supply stacks stay at 5.4 um. Stacks every 2.7 um, which
+  the freed tracks pay for on paper, did not route after repair (trial
+  020g), so the top's IR drop stays at release 1.1's level (1.73% on VDD
+  at 1.25 times full load by the project's check in run 018, against 1.17%
+  in release 1.0).
+- The router's overflow swings widely with small changes upstream (run
+  record "Row buses in the reserved bands", trials 020e and 020g), and so
+  does the setup repair behind the top's tree. The zero overflow holds for
+  this layout, which the release run rebuilt exactly, and a change to
+  either level's netlist or placement must check it again.
 - The sign-off's DRC checks a sample of windows: 125 of the top's 624 and 36
   of the tile's 70. Further draws on earlier layouts found nothing, but chip
   DRC must cover the whole block.
@@ -159,15 +180,6 @@ weaknesses:
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
   RTL there, would see that state before the reset reaches them.
-- Flat timing across the hierarchy holds +1.6 ps of hold at FF (run 018),
-  against +10.0 ps in release 1.0. The worst path runs from a stream input
-  (`s_axis_tdata[343]`) into tile 5's ingress skid. The top's hold repair
-  and sign-off see the tile through its Liberty model, where the same path
-  holds +10.3 ps, and the tile laid out again reaches its registers about
-  10 ps earlier at FF than release 1.0's did. Hold is met at both levels'
-  sign-off (+8.4 and +9.5 ps) and in flat timing, but with less margin than
-  release 1.0 had. A hold margin at the tiles' inputs that covers the
-  model's 8.7 ps would mend it.
 - The flow times the output ports on the tighter side of their reference
   register's clock arrival, as the hand-off constraints do, and the
   sign-off on the looser one, so the flow's output slack is about 30 to 60
@@ -177,6 +189,7 @@ weaknesses:
 - The block is smaller than planned: 100,023 cells by the sign-off's count
   (buffers and ties aside) against about 195,000, because every crosspoint
   depth from 4 to 8 synthesizes well below the planned tile size.
+- The die and core outline is not in the locked limits files.
 
 ## Building and testing
 
@@ -199,14 +212,15 @@ sign-off of the placed tile and of the synthesized top.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 whole sign-off of the tile and then of the top with their figures recorded
-in `runs/signoff.csv`, and runs the project's own checks. It took 53
-minutes on the build machine (run 018) and runs outside CI. `make handoff`
-comes after it.
+in `runs/signoff.csv`, and runs the project's own checks, the tile model
+check last. It took 56 minutes on the build machine (run 021) and runs
+outside CI. `make handoff` comes after it.
 
 Other targets: `make bench` (the testbench in Verilator and in the
 simulator), `make model` (protocol models), `make synth`, `make layout-tile`,
 `make layout-top`, `make layout-pictures`, `make checks`, `make power`,
-`make ir-drop`, `make ir-maps`, `make flat-timing`, `make handoff`.
+`make ir-drop`, `make ir-maps`, `make flat-timing`, `make tile-model`,
+`make handoff`.
 
 ## Repository
 
