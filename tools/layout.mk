@@ -48,8 +48,8 @@ $(TILE_DIR)/7_route.odb: $(TILE_DIR)/6_cts.odb $(call hashed,flow/tile/7_route.t
 	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/7_route.tcl)
 $(TILE_DIR)/8_finish.odb: $(TILE_DIR)/7_route.odb $(call hashed,flow/tile/8_finish.tcl $(BACKEND))
 	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/8_finish.tcl)
-$(TILE_DIR)/9_eco.odb: $(TILE_DIR)/8_finish.odb $(call hashed,flow/tile/9_eco.tcl $(BACKEND))
-	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/9_eco.tcl)
+$(TILE_DIR)/9_eco.odb: $(TILE_DIR)/8_finish.odb $(call hashed,flow/tile/9_eco.tcl tools/eco_effort.tcl $(BACKEND))
+	$(call run_stage,$(TILE_DIR),xbar_tile,$(TILE_NETLIST),$(TILE_SDC),flow/tile/9_eco.tcl,ECO_HOOK=tools/eco_effort.tcl)
 
 .PHONY: layout-tile layout-top layout-ci-tile layout-ci-top layout-pictures layout-abstract
 .PHONY: layout-tile-placed layout-tile-routed signoff-xbar-tile
@@ -171,14 +171,16 @@ $(TOP_DIR)/5_scan_stitch.odb: $(TOP_DIR)/4_place.odb $(call hashed,flow/top/5_sc
 TOP_BACK_BLOCKS = $(TOP_BLOCKS) BLOCK_LIBS_FF=$(ABSTRACT_DIR)/xbar_tile_FF.lib \
   BLOCK_GDS=$(TILE_DIR)/9_eco.gds TRUNK_HOOK=tools/trunk_layer.tcl REPAIR_HOOK=tools/repair_parts.tcl \
   ROW_BUS_HOOK=tools/row_bus_layers.tcl
-$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_scan_stitch.odb $(call hashed,flow/top/6_cts.tcl tools/trunk_layer.tcl tools/repair_parts.tcl $(BACKEND))
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_scan_stitch.odb $(call hashed,flow/top/6_cts.tcl tools/trunk_layer.tcl tools/repair_parts.tcl $(BACKEND) \
+    $(ABSTRACT_DIR)/xbar_tile_SS.lib $(ABSTRACT_DIR)/xbar_tile_FF.lib)
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/6_cts.tcl,$(TOP_BACK_BLOCKS))
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call hashed,flow/top/7_route.tcl tools/row_bus_layers.tcl flow/row_bus.tcl $(BACKEND))
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/7_route.tcl,$(TOP_BACK_BLOCKS))
 $(TOP_DIR)/8_finish.odb: $(TOP_DIR)/7_route.odb $(TILE_DIR)/9_eco.odb $(call hashed,flow/top/8_finish.tcl $(BACKEND))
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/8_finish.tcl,$(TOP_BACK_BLOCKS))
-$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/8_finish.odb $(call hashed,flow/top/9_eco.tcl tools/row_bus_layers.tcl flow/row_bus.tcl $(BACKEND))
-	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/9_eco.tcl,$(TOP_BACK_BLOCKS))
+$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/8_finish.odb $(call hashed,flow/top/9_eco.tcl tools/row_bus_layers.tcl tools/eco_effort.tcl \
+    flow/row_bus.tcl $(BACKEND))
+	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/9_eco.tcl,$(TOP_BACK_BLOCKS) ECO_HOOK=tools/eco_effort.tcl)
 
 .PHONY: layout-top-placed signoff-xbar-top
 layout-top-placed: $(TOP_DIR)/5_scan_stitch.odb

@@ -160,11 +160,16 @@ FLAT_DIR = $(POWER_DIR)/flat_$(POWER_TOP_STAGE)
 FLAT_TOP_TREE = $(if $(filter 5_% 4_% 3_%,$(POWER_TOP_STAGE)),0,1)
 FLAT_RESULTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner).figures))
 
-$(FLAT_DIR)/%.figures: $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST) $(call hashed,checks/flat_timing.tcl flow/common.tcl \
+# Once the top's tree is built, each session takes its reference registers
+# from the session of the top through the tile models.
+flat_references = $(if $(filter 1,$(FLAT_TOP_TREE)),FLAT_REFERENCES=$(FLAT_DIR)/$(1).model)
+$(FLAT_DIR)/%.figures: $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST) $(if $(filter 1,$(FLAT_TOP_TREE)),$(FLAT_DIR)/%.model) \
+    $(call hashed,checks/flat_timing.tcl flow/common.tcl \
     constraints/xbar_top_func.sdc constraints/xbar_top_shift.sdc constraints/xbar_top_ports.sdc)
 	@mkdir -p $(@D)/logs
 	rm -f $@
 	set -o pipefail; DESIGN=xbar_top RESULTS_DIR=$(@D) THREADS=$(POWER_THREADS) FLAT_STEP=time FLAT_OUT=$(@D) \
+	  $(call flat_references,$*) \
 	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_TOP_TREE=$(FLAT_TOP_TREE) \
 	  FLAT_TILE_NETLIST=$(POWER_TILE_NETLIST) FLAT_TOP_NETLIST=$(POWER_TOP_NETLIST) \
 	  FLAT_TILE_SPEF=$(POWER_TILE_NETLIST:.v=.spef) FLAT_TOP_SPEF=$(POWER_TOP_NETLIST:.v=.spef) \
