@@ -60,6 +60,14 @@ if {$design eq "xbar_tile"} {
   set eco_setup_margin [flow_setting TILE_ECO_SETUP_MARGIN 65]
 }
 
+# The top's tree stage may end well short of its aim, as in trial 022d,
+# where the counters' carry chains stood at +33 ps after routing with most
+# of their cells at the smallest size. Its ECO repair on extracted wires
+# then aims for the tree stage's margin (+68.7 ps at 70 in trial 022e).
+if {$design eq "xbar_top"} {
+  set eco_setup_margin [flow_setting TOP_ECO_SETUP_MARGIN $tree_setup_margin]
+}
+
 # routing
 set route_adjustment 0.25
 
@@ -71,6 +79,52 @@ foreach tag $vt_tags {
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
 set merge_script [file join [file dirname [info script]] merge_gds.py]
+
+# Port budgets by corner. The SDC counts them from the register nearest the
+# mean clock arrival, which sign-off, one corner a session, picks at each
+# corner. With SS and FF in one session, at_mean_arrival picks one register
+# for both, and the flow then read port paths up to 15 ps away from the
+# sign-off's slack (run 022). So in a session of both corners, a -max
+# budget counts from the register nearest the mean at SS, and a -min budget
+# from the one nearest the mean at FF, each picked as at_mean_arrival picks.
+set budget_corners {max SS min FF}
+array set corner_references {}
+proc corner_reference {clock corner} {
+  global corner_references
+  if {![info exists corner_references($clock,$corner)]} {
+    set sinks [::clock_arrival::sinks $clock]
+    if {![dict exists $sinks $corner]} {
+      error "no clock arrival of $clock at $corner for the port budgets"
+    }
+    set pins [dict get $sinks $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+    set corner_references($clock,$corner) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    puts "port budgets of $clock at $corner count from [get_full_name $corner_references($clock,$corner)]"
+  }
+  return $corner_references($clock,$corner)
+}
+proc budget_by_corner {command arguments} {
+  global budget_corners
+  set reference [lsearch -exact $arguments -reference_pin]
+  set clock [lsearch -exact $arguments -clock]
+  set sides [lmap side {max min} {expr {"-$side" in $arguments ? $side : [continue]}}]
+  if {$reference >= 0 && $clock >= 0 && [llength $sides] == 1 && [llength [sta::scenes]] > 1} {
+    set corner [dict get $budget_corners [lindex $sides 0]]
+    lset arguments [expr {$reference + 1}] [corner_reference [lindex $arguments [expr {$clock + 1}]] $corner]
+  }
+  uplevel 2 [list sdc_$command {*}$arguments]
+}
+foreach command {set_input_delay set_output_delay} {
+  rename $command sdc_$command
+  proc $command {args} "budget_by_corner $command \$args"
+}
+rename read_sdc sdc_read_sdc
+proc read_sdc {args} {
+  global corner_references
+  array unset corner_references
+  uplevel 1 [list sdc_read_sdc {*}$args]
+}
 
 # The libraries of every corner in timing_corners, the stage's database and
 # the SDC. Once the tree is built, the SDC's port budgets follow it.
@@ -98,9 +152,18 @@ proc load_corners {stage {tree_built 1}} {
     }
   }
   read_db $results_dir/$stage.odb
-  read_sdc $::env(SDC)
   set_wire_values
+  set ::clock_tree_built 0
+  read_sdc $::env(SDC)
+
+  # Behind the tree, at_mean_arrival picks the budgets' registers by their
+  # clock arrival, which counts the wires only once they are estimated, so
+  # the SDC is read again then. Sign-off reads its parasitics first as well.
   if {$tree_built} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
   }
 }

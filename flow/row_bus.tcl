@@ -17,10 +17,14 @@ set row_bus_local 10.0
 set row_bus_trunk [flow_setting ROW_BUS_TRUNK 40.0]
 
 # Capacity of M6 and M7. A band is 317 tracks for three sources' 252
-# wires, so the reserve that other layers keep would leave too few. Half of
-# the spine's M6 is kept from trunks: closed whole, the spine's M2 and M4
-# overflowed (trial 019c). M7 carries only drops, risers and straps, and
-# with the usual reserve the gcells at the tiles' pin edges overflowed.
+# wires, so the reserve that other layers keep would leave too few. Three
+# quarters of the spine's M6 are kept from trunks: closed whole, the spine's
+# M2 and M4 overflowed (trials 019c and 022a-s10). How many gcells overflow
+# swings with small changes elsewhere. On the layout of trial 022a a quarter
+# open overflowed 3,136 gcells of the spine's M6 by a track, all with free
+# tracks, 30% open none and 35% open 2,759. M7 carries only drops, risers
+# and straps, and with the usual reserve the gcells at the tiles' pin edges
+# overflowed.
 set band_m6_adjustment [flow_setting BAND_M6_ADJUSTMENT 0.1]
 set spine_m6_adjustment [flow_setting SPINE_M6_ADJUSTMENT 0.75]
 set m7_adjustment [flow_setting M7_ADJUSTMENT 0.05]

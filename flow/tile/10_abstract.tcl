@@ -35,8 +35,43 @@ if {[lindex [split $source_stage _] 0] >= 7} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $abstract_dir/${design}_$corner.lib
+set model_file $abstract_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model_file
+
+# Output load limit, in fF (TILE_OUTPUT_LOAD_LIMIT, 0 for none). The model's arcs
+# drive the top's whole net as one capacitance. Up to about 10 fF the top
+# then read each output no more than 0.33 ps looser than flat timing, and
+# beyond 15 fF up to 4 ps looser (run 022). Each output's max_capacitance
+# is lowered to the limit, so that the top's repair buffers the longer nets
+# at the tile's pins.
+set output_load_limit [flow_setting TILE_OUTPUT_LOAD_LIMIT 8]
+if {$output_load_limit > 0} {
+  set in [open $model_file]
+  set lines [split [read $in] \n]
+  close $in
+  set output_pin 0
+  set limited 0
+  set out [open $model_file w]
+  foreach line $lines {
+    if {[regexp {^\s*pin\(} $line]} {
+      set output_pin 0
+    }
+    if {[regexp {^\s*direction : output;} $line]} {
+      set output_pin 1
+    }
+    if {$output_pin && [regexp {^(\s*max_capacitance : )([0-9.]+);} $line -> head value]
+        && $value > $output_load_limit} {
+      set line "$head[format %.4f $output_load_limit];"
+      incr limited
+    }
+    puts $out $line
+  }
+  close $out
+  if {$limited == 0} {
+    error "no output load limit set in $model_file"
+  }
+  puts "abstract: $limited outputs limited to $output_load_limit fF"
+}
 
 # The M6 band blockage keeps the tile's own wires out of the band. The top
 # routes there, so it stays out of the abstract. The tile's shapes are kept

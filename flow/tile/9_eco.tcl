@@ -2,6 +2,9 @@
 source [file join [file dirname [info script]] .. backend.tcl]
 
 load_corners 8_finish
+if {[info exists ::env(ECO_HOOK)]} {
+  source $::env(ECO_HOOK)
+}
 remove_fillers
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 set figures [report_corners 9_eco_before]

@@ -126,19 +126,32 @@ puts "cts: $moved_enables enable registers on their gates' clock"
 # A leaf net of the tree feeds four root gates across half the spine, and
 # the enable registers at its far ends broke the clock slew limit at TT
 # (72 ps against 60). A buffer beside each register drives its clock pin.
+# A second buffer in series clocks the register later (ENABLE_CLOCK_DELAY=0
+# leaves it out). The input from s_axis_tvalid into it was the top's worst path at
+# sign-off (+77.0 ps at SS in release 1.2, +140.1 ps in trial 022e), while
+# every path that the register launches had more than 100 ps to spare at SS
+# and only gains hold at FF.
+set enable_clock_delay [flow_setting ENABLE_CLOCK_DELAY 1]
 foreach register $enable_registers {
   set box [$register getBBox]
+  set location [list [microns [$box xMin]] [microns [$box yMin]]]
   set buffer [insert_buffer -load_pins [get_pins [$register getName]/CLK] -buffer_cell [lindex $clock_buffers 0] \
-    -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-    -buffer_name enable_clock -net_name enable_clock]
+    -location $location -buffer_name enable_clock -net_name enable_clock]
   puts "cts: [get_full_name $buffer] clocks [$register getName]"
+  if {$enable_clock_delay} {
+    set delay [insert_buffer -load_pins [get_pins [$register getName]/CLK] -buffer_cell [lindex $clock_buffers 0] \
+      -location $location -buffer_name enable_clock_delay -net_name enable_clock_delay]
+    puts "cts: [get_full_name $delay] delays the clock of [$register getName]"
+  }
 }
 
-# Port budgets now count from the mean arrival at the registers.
+# Port budgets now count from the mean arrival at the registers, picked
+# with the wires estimated.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # axil_clk reaches its registers long before clk, which waits for the tiles'
 # own trees. A chain of buffers at its port closes the gap, taken over the

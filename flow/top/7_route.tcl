@@ -35,10 +35,18 @@ repair_hold
 puts "port buffers put back: [buffer_bare_ports]"
 detailed_placement
 
-# The repaired nets are routed again with all others, since the incremental
-# route of the repaired nets alone left many more gcells over capacity.
-if {[flow_setting REPAIRED_FULL_ROUTE 0]} {
+# The repaired nets are routed again with all others (REPAIRED_FULL_ROUTE=0
+# routes them alone, incrementally). On the tree of trial 022c, the incremental route of the repaired
+# nets alone left the spine's M6 over capacity in 4,947 gcells, and the full
+# route in none. A route that overflows nothing keeps the markers of the
+# route before it and writes them into its own report, so these are deleted
+# first.
+if {[flow_setting REPAIRED_FULL_ROUTE 1]} {
   global_route -end_incremental -congestion_report_file $reports_dir/7_incremental_congestion.rpt
+  set markers [[block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
   global_route -congestion_iterations $route_iterations -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt
 } else {
   global_route -end_incremental -congestion_iterations $route_iterations -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt

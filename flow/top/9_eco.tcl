@@ -6,6 +6,9 @@ load_corners 8_finish
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
+if {[info exists ::env(ECO_HOOK)]} {
+  source $::env(ECO_HOOK)
+}
 remove_fillers
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 set figures [report_corners 9_eco_before]
@@ -28,9 +31,16 @@ if {[info exists ::env(ROW_BUS_HOOK)]} {
   source $::env(ROW_BUS_HOOK)
 }
 file delete $reports_dir/9_eco_congestion.rpt
+
+# Markers of the earlier routes stay in the database, and a route that
+# overflows nothing would write them into its own report.
+set markers [[block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -start_incremental
 repair_limits
-repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
+repair_timing -setup -setup_margin $eco_setup_margin {*}$route_setup_options
 repair_hold
 puts "port buffers put back: [buffer_bare_ports]"
 detailed_placement
