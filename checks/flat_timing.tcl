@@ -134,11 +134,16 @@ foreach tile $tiles {
 # after the parasitics, from copies that pick among the top's registers,
 # as the top's sign-off and its hand-off constraints do.
 proc top_mean_arrival {clock} {
-  global tiles references
+  global tiles references model_references
   if {!$::clock_tree_built} {
     return [list -clock $clock]
   }
   set_propagated_clock [all_clocks]
+  if {[dict exists $model_references $clock]} {
+    set name [dict get $model_references $clock]
+    dict set references $clock $name
+    return [list -clock $clock -reference_pin [get_pins $name]]
+  }
   set arrivals {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
@@ -159,6 +164,24 @@ proc top_mean_arrival {clock} {
   set name [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
   dict set references $clock $name
   return [list -clock $clock -reference_pin [get_pins $name]]
+}
+# The mean of the top's registers moves a little with the tiles' trees, so
+# that two registers close to it can trade places (func at FF in run 022).
+# Where the session of the top through the tile models is given, its
+# registers, which the top's sign-off picks, are taken as they are.
+set model_references {}
+if {[info exists ::env(FLAT_REFERENCES)]} {
+  set in [open $::env(FLAT_REFERENCES)]
+  foreach line [split [read $in] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "reference"} {
+      dict set model_references [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+  close $in
+  if {![dict size $model_references]} {
+    error "no reference register in $::env(FLAT_REFERENCES)"
+  }
 }
 set references {}
 set sdc_dir $out_dir/sdc_${mode}_$corner

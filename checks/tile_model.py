@@ -9,13 +9,11 @@ MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
 SIDES = [("setup", 0), ("hold", 1)]
 
-# The model lumps the tile's clock pin and the tile's wire up to its first
-# clock buffer into one capacitance (5.0 fF), which the top's buffer drives
-# more slowly than the same wire behind its resistance in flat timing (19.4
-# against 18.9 ps into tile 5 at FF). The model thus clocks the tile a
-# little late, and reads setup at the tile's inputs and hold at its outputs
-# 0.16 to 0.44 ps looser than flat timing on the release 1.1 layouts (run
-# 018). More than this tolerance is a fault of the model.
+# The model drives the top's net from each output as one capacitance, and
+# an input or the clock pin loads the top as one. Below the load limit that
+# the model gives its outputs, the top read each pin within 0.33 ps of flat
+# timing in run 022, looser or tighter. More than this tolerance is a fault
+# of the model.
 TOLERANCE_PS = 0.5
 
 
