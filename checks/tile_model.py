@@ -11,9 +11,9 @@ SIDES = [("setup", 0), ("hold", 1)]
 
 # The model drives the top's net from each output as one capacitance, and
 # an input or the clock pin loads the top as one. Below the load limit that
-# the model gives its outputs, the top read each pin within 0.33 ps of flat
-# timing in run 022, looser or tighter. More than this tolerance is a fault
-# of the model.
+# the model gives its outputs, the top read no pin more than 0.33 ps looser
+# than flat timing in run 022. More than this tolerance is a fault of the
+# model.
 TOLERANCE_PS = 0.5
 
 

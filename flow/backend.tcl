@@ -83,8 +83,8 @@ set merge_script [file join [file dirname [info script]] merge_gds.py]
 # Port budgets by corner. The SDC counts them from the register nearest the
 # mean clock arrival, which sign-off, one corner a session, picks at each
 # corner. With SS and FF in one session, at_mean_arrival picks one register
-# for both, and the flow then read port paths up to 15 ps away from the
-# sign-off's slack (run 022). So in a session of both corners, a -max
+# for both, and the flow then read port paths 8 to 20 ps away from the
+# sign-off's slack (runs 021 and 022). So in a session of both corners, a -max
 # budget counts from the register nearest the mean at SS, and a -min budget
 # from the one nearest the mean at FF, each picked as at_mean_arrival picks.
 set budget_corners {max SS min FF}
