@@ -27,6 +27,7 @@ set classes {
   {output port buffers}          ports     {^output\d+$}                             .            {6_cts 7_route 9_eco}
   {slew and load buffers}        design    {^load_slew\d+$}                          .            {6_cts 7_route 9_eco}
   {long-wire buffers}            design    {^max_length\d+$}                         .            {6_cts 7_route 9_eco}
+  {capacitance buffers}          design    {^max_cap\d+$}                            .            {6_cts 7_route 9_eco}
   {tie copies}                   design    {^g_tile\\?\[\d\\?\]\.u_tile_\d+$}        {^TIE}       {6_cts 7_route 9_eco}
   {setup buffers}                setup     {^rebuffer\d+$}                           .            {6_cts 7_route 9_eco}
   {rebuilt logic}                setup     {^remap\d+$}                              .            {6_cts 7_route 9_eco}
@@ -36,6 +37,7 @@ set classes {
   {axil_clk delay buffers}       clock     {^axil_clk_delay\d+$}                     {^BUF}       6_cts
   {ready gate delay cells}       hold      {^ready_delay\d+$}                        {^HB}        6_cts
   {enable register clocks}       clock     {^enable_clock\d+$}                       {^BUF}       6_cts
+  {enable register clock delays} clock     {^enable_clock_delay\d+$}                 {^BUF}       6_cts
   {tiles}                        block     {^g_tile\\?\[\d\\?\]\.u_tile$}            {^xbar_tile$} 1_floorplan
   {taps and endcaps}             physical  {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_}        {^TAPCELL}   1_floorplan
   {fillers}                      physical  {^FILLER_}                                {^FILLER}    {8_finish 9_eco}
@@ -197,7 +199,7 @@ if {[file exists $metrics_file]} {
 
 # Hold buffers by path. A chain of hold buffers is followed back through
 # added buffers to the first other driver, and on through them to the loads.
-set added_buffers {{placement buffers} {slew and load buffers} {long-wire buffers} {setup buffers} {hold buffers}}
+set added_buffers {{placement buffers} {slew and load buffers} {long-wire buffers} {capacitance buffers} {setup buffers} {hold buffers}}
 
 proc class_label {inst} {
   global class_of
