@@ -84,3 +84,19 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 020f,2026-12-21,xbar_top,9_eco,4965b3f,74.2,0.0,10.1,0,0,2016.6,17663,design of 4965b3f on the tile of trial 019tf; no overflow after repair or in the ECO stage; sign-off slack +77.0 ps and +10.1 ps
 021t,2026-12-21,xbar_tile,9_eco,a31e7b1,45.0,0.0,10.2,0,0,3168.9,16413,release 1.2 run from a fresh clone: no overflow after repair or in the ECO stage; no load-free cell; sign-off PASS (setup +64.9 ps and hold +10.0 ps extracted) and PASS with --release
 021,2026-12-21,xbar_top,9_eco,a31e7b1,74.2,0.0,10.1,0,0,2016.6,17663,release 1.2 run from a fresh clone: no overflow after repair or in the ECO stage; sign-off PASS (setup +77.0 ps and hold +10.1 ps extracted) and PASS with --release; hand-off read-back and comparison PASS; own checks PASS but the tile model check (0.64 ps looser than flat timing at SS against 0.5 ps)
+022t1,2026-12-22,xbar_tile,9_eco,65ff086,48.0,0.0,10.0,0,0,3197.6,16925,"root clock buffer at the clock pin, from release 1.2's placed tile; sign-off slack +49.5 ps and +8.9 ps"
+022a,2026-12-22,xbar_top,9_eco,65ff086,67.8,0.0,10.5,3136,0,2009.5,17365,"on tile 022t1 with the enable registers' clock delayed; 3,921 gcells after repair; tile model 1.55 ps looser than flat timing at the tile's outputs"
+022a-s10,2026-12-22,xbar_top,7_route,65ff086,,,,41,,,,"SPINE_M6_ADJUSTMENT=1.0 from 022a's tree; 57 gcells after repair; global route only"
+022a-s70,2026-12-22,xbar_top,7_route,65ff086,,,,0,,,,"SPINE_M6_ADJUSTMENT=0.7 from 022a's tree; none after repair; global route only"
+022a-s65,2026-12-22,xbar_top,7_route,65ff086,,,,2759,,,,"SPINE_M6_ADJUSTMENT=0.65 from 022a's tree; 3,654 gcells after repair; global route only"
+022c,2026-12-22,xbar_top,7_route,65ff086,21.0,0.0,10.0,0,,,,"tile model with an 8 fF output load limit; 4,947 gcells after the incremental route of the repair; tree-stage slack; stopped in detailed routing"
+022c-full,2026-12-22,xbar_top,7_route,65ff086,29.2,0.0,6.4,0,,,,"REPAIRED_FULL_ROUTE=1 from 022c's tree; none after repair; global route only"
+022d,2026-12-22,xbar_top,9_eco,65ff086,33.2,0.0,10.2,0,0,2136.9,18276,"as 022c-full through the ECO stage; no overflow at any route; tile model check PASS"
+022e,2026-12-22,xbar_top,9_eco,65ff086,68.7,0.0,10.2,0,0,2136.9,18276,"ECO stage of 022d aiming 70 ps; sign-off slack +75.6 ps and +3.8 ps (hold 8 ps looser in the flow); tile model check PASS"
+022f,2026-12-22,xbar_top,9_eco,65ff086,72.5,0.0,10.2,0,0,2136.9,18276,"ECO stage of 022d aiming 90 ps; not signed off"
+023t1,2026-12-22,xbar_tile,9_eco,128ab89,49.4,0.0,9.5,0,0,3198.4,16956,"port budgets per corner in the flow; sign-off slack +49.8 ps and +8.1 ps"
+023t2,2026-12-22,xbar_tile,9_eco,128ab89,48.5,0.0,9.7,0,0,3219.2,17120,"ECO stage of 023t1 at an area-per-period trade of 20; sign-off slack +77.5 ps and +8.8 ps; chosen"
+023t3,2026-12-22,xbar_tile,9_eco,128ab89,43.9,0.0,10.7,0,0,3203.4,16860,"hold budget of -30 ps on m_axis_tready, from the floorplan; sign-off slack +59.4 ps and +9.9 ps; not kept"
+023a,2026-12-22,xbar_top,9_eco,128ab89,63.2,0.0,10.8,0,0,2089.0,18636,"on tile 023t1; no overflow at any route; sign-off slack +63.0 ps and +9.2 ps"
+023b,2026-12-22,xbar_top,9_eco,128ab89,63.1,0.0,10.2,0,0,2124.6,17991,"on tile 023t2 with the ECO trade of 20; no overflow at any route; sign-off slack +61.2 ps and +8.0 ps; tile model check PASS; chosen"
+023c,2026-12-22,xbar_top,9_eco,128ab89,46.0,0.0,10.2,2661,0,2044.1,17964,"on tile 023t3; 2,889 gcells after repair; not kept"
