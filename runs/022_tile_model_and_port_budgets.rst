@@ -7,7 +7,7 @@ and fixed it where the model is made. On the way they found that the
 layout flow counted the port budgets from other registers than the
 sign-off does, which explains why the flow's slack at the ports and the
 sign-off's differed by 8 to 20 ps from layout to layout. The fixes are in
-the flow of commit ``ff34539`` (release 1.2.1).
+the flow of commit ``8b1d41c`` (release 1.2.1).
 
 The trials are layouts in folders of their own. Runs 022 (trials 022*)
 start from commit ``65ff086`` with the changes that each row names, run

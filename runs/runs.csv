@@ -100,3 +100,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 023a,2026-12-22,xbar_top,9_eco,128ab89,63.2,0.0,10.8,0,0,2089.0,18636,"on tile 023t1; no overflow at any route; sign-off slack +63.0 ps and +9.2 ps"
 023b,2026-12-22,xbar_top,9_eco,128ab89,63.1,0.0,10.2,0,0,2124.6,17991,"on tile 023t2 with the ECO trade of 20; no overflow at any route; sign-off slack +61.2 ps and +8.0 ps; tile model check PASS; chosen"
 023c,2026-12-22,xbar_top,9_eco,128ab89,46.0,0.0,10.2,2661,0,2044.1,17964,"on tile 023t3; 2,889 gcells after repair; not kept"
+024t,2026-12-22,xbar_tile,9_eco,8b1d41c,48.5,0.0,9.7,0,0,3219.2,17120,"release 1.2.1 run from a fresh clone: the layout of trial 023t2 exactly; no overflow after repair or in the ECO stage; no load-free cell; sign-off PASS (setup +77.5 ps and hold +8.8 ps extracted) and PASS with --release"
+024,2026-12-22,xbar_top,9_eco,8b1d41c,63.1,0.0,10.2,0,0,2124.6,17991,"release 1.2.1 run from a fresh clone: the layout of trial 023b exactly; no overflow at any route; sign-off PASS (setup +61.2 ps and hold +8.0 ps extracted) and PASS with --release; hand-off read-back and comparison PASS; own checks PASS, the tile model check at most 0.04 ps looser than flat timing"
