@@ -74,7 +74,7 @@ column names the test or run that covers each finding, and whether it passes.
        row (72% of its tracks); the rest runs in a taller spine.
      - floorplan check of the band blockage and the spine height (passes);
        top global route with the row buses steered into the bands by plan,
-       no overflowed gcell, and a clean detailed route (runs 020 and 021);
+       no overflowed gcell, and a clean detailed route (runs 020, 021 and 024);
        the bands carry six sources' trunks, in part as planned (run record
        "Row buses in the reserved bands")
    * - DR-8

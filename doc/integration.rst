@@ -8,57 +8,49 @@ work as its interface document says, and the figures needed to place, supply,
 clock, test and time it. Chip integration checks each condition. What the
 ports carry is given in the interface document and is not repeated here.
 
-Figures come from the release run of release 1.2 (run 021), which built and
-signed off both levels from a fresh clone of commit ``a31e7b1``. A figure
+Figures come from the release run of release 1.2.1 (run 024), which built
+and signed off both levels from a fresh clone of commit ``8b1d41c``. A figure
 that this run did not measure again names the run it comes from, and each
-table names the run behind it. Tables that name run 018 describe release
-1.1's layouts and were not measured again on release 1.2's, which differ in
-the tile's placement and the top's routing. The state of the block's sign-off is given
+table names the run behind it. Tables that name run 018 or run 021
+describe the layouts of release 1.1 or 1.2 and were not measured again on
+release 1.2.1's, which differ in the tile's clock tree and repairs and in
+the top's placement and routing. The state of the block's sign-off is given
 under Open items and known weaknesses.
 
-Changes since release 1.1
+Changes since release 1.2
 -------------------------
 
-Release 1.2 keeps the RTL, the outline, the stream and supply pins, the
-tile's pins and the port budgets of release 1.1. What chip integration sees
-change is below, from the release run of release 1.2 against the release
-1.1 layouts.
+Release 1.2.1 keeps the RTL, the outline, the stream and supply pins, the
+tile's pins and the port budgets of release 1.2. What chip integration sees
+change is below, from the release run of release 1.2.1 (run 024) against
+release 1.2's (run 021).
 
-.. list-table:: Release 1.2 against release 1.1
+.. list-table:: Release 1.2.1 against release 1.2
    :header-rows: 1
 
    * - item
-     - release 1.2
-   * - row buses
-     - six of the eight sources' row buses run over the tiles' reserved M6
-       bands, three over each row, with M7 drops to both rows, and two
-       stay in the spine (specification, section Row-bus tracks). Nothing
-       changes at the block's pins.
-   * - global routes
-     - no gcell overflows at any global route of either level, against
-       14, 34 and 34 at the top and 29, 18 and 18 at the tile in release
-       1.1 (run records "Row buses in the reserved bands" and "Tile band
-       overflow")
+     - release 1.2.1
+   * - tile's clock pin
+     - the tile's root clock buffer stands next to its ``clk`` pin, whose
+       load in the Liberty models fell from 5.56 to 1.33 fF at SS. The
+       models' clock tree paths grew by about 11 ps at SS, since the buffer
+       now drives the wire into the tile (see Hold inside the tile).
+   * - tile's outputs
+     - each output of the tile's Liberty models carries a load limit of
+       8 fF, and the top buffers longer nets next to the tile's pins
    * - top's west and east pins
-     - the pin placer placed them differently again. 96 of the 110 west
-       pins and 64 of the 65 east pins moved along their edge, by up to
-       6.2 um, and 91 of them changed layer between M4 and M6. ``clk`` and
-       ``rst_n`` are now on M4. They stay within the spine's height (see
-       Outline and pins).
-   * - tile views
-     - the tile was laid out again with two keep-outs of global placement
-       in its E0 band, so its LEF and Liberty models were written again.
-       Its pins lie where they did, on the same layers. Its clock tree is
-       about 25 ps longer at SS (the model's shortest clock tree path, at
-       the smallest slew, is 180.3 ps against 147.8 ps).
+     - the pin placer placed them again. 135 of the 175 pins moved along
+       their edge, by up to 1.6 um, and 77 of them changed layer between M4
+       and M6. ``clk`` and ``rst_n`` are now on M6 (see Outline and pins).
    * - timing
-     - the top's setup at sign-off fell from +86.6 to +77.0 ps, on the
-       stream inputs, whose reference register the tiles' longer tree
-       moved. Flat hold at FF is back to about +10 ps; the model was not
-       what lost it (see Hold inside the tile).
+     - the tile signs off at +77.5 ps of setup (+64.9 ps in release 1.2)
+       and the top at +61.2 ps (+77.0 ps), because the layout flow now
+       counts the port budgets from the registers that the sign-off picks
+       at each corner and sees the top's stream inputs as the sign-off
+       does. Hold is +8.8 ps in the tile and +8.0 ps in the top.
    * - tile model against flat timing
-     - compared at every port group of the tile in both modes at SS and
-       FF (see Hold inside the tile)
+     - no port group more than 0.04 ps looser through the models than
+       flat, against 0.64 ps in release 1.2
 
 Outline and pins
 ----------------
@@ -69,7 +61,7 @@ at y = 90.18 um, and the lower row (ports 4 to 7) at y = 4.32 um, mirrored
 about the x axis. The spine runs between them, from y = 65.34 to 90.18 um.
 The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
 
-.. list-table:: Pins of ``xbar_top``, from the final layout of run 021
+.. list-table:: Pins of ``xbar_top``, from the final layout of run 024
    :header-rows: 1
 
    * - ports
@@ -81,7 +73,7 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``clk``
      - in
      - west
-     - M4
+     - M6
      - 1
      - clock, 1.000 ns in ``func``, 10 ns in ``shift``
    * - ``axil_clk``
@@ -93,7 +85,7 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``rst_n``
      - in
      - west
-     - M4
+     - M6
      - 1
      - asynchronous, at most 1000 ps inside to its synchronizer
    * - ``axil_rst_n``
@@ -105,13 +97,13 @@ The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
    * - ``s_axil_*`` inputs
      - in
      - west
-     - 41 on M4, 24 on M6
+     - 36 on M4, 29 on M6
      - 65
      - 1000 ps against ``axil_clk``
    * - ``s_axil_*`` outputs
      - out
      - west
-     - 19 on M4, 22 on M6
+     - 25 on M4, 16 on M6
      - 41
      - 1000 ps against ``axil_clk``, 10 fF load
    * - ``s_axis_*`` except ``tready``
@@ -493,10 +485,10 @@ through a stack every 5.4 um. The specification derives the pitch (section
 Top grid by region). The spine's cells are kept from under its M3 straps
 and the channels' M3 pairs, which cover the M3 above them.
 
-At full load the block draws 39.667 mW at TT (run 021), which is 56.7 mA at
+At full load the block draws 40.065 mW at TT (run 024), which is 57.2 mA at
 0.70 V. The eight tiles take 31.75 mW of it (3.93 to 4.02 mW each) and the
-top's cells 7.92 mW. At 1.25 times full load, the load at which the IR
-budget is set, the block draws 49.6 mW or 70.8 mA.
+top's cells 8.32 mW. At 1.25 times full load, the load at which the IR
+budget is set, the block draws 50.1 mW or 71.5 mA.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -507,7 +499,7 @@ package and the bumps is therefore the chip's. At full load the 3% becomes
 2.4%, and the specification splits it between the levels, because their
 drops add. Each level's sign-off limit holds it to its share at full load.
 
-.. list-table:: Static IR drop, percent of 0.70 V, run 021
+.. list-table:: Static IR drop, percent of 0.70 V, run 024
    :header-rows: 1
 
    * - level
@@ -518,34 +510,36 @@ drops add. Each level's sign-off limit holds it to its share at full load.
    * - ``xbar_tile``, inside the tile
      - 0.6
      - 0.75
-     - 0.585
-     - 0.561
+     - 0.651
+     - 0.645
    * - ``xbar_top``, bumps to the tile pins
      - 1.8
      - 2.25
-     - 1.668
-     - 1.628
+     - 1.965
+     - 1.597
    * - both
      - 2.4
      - 3
-     - 2.25
-     - 2.19
+     - 2.62
+     - 2.24
 
-These figures come from the project's IR-drop check on run 021. At full
-load the top drops 9.34 mV on VDD and 9.12 mV on VSS, and the tile 3.27 and
-3.14 mV. The worst VDD spot of the top lies at the lower edge of the spine
-beside tile 6, and the worst VSS spot at its upper edge beside tile 1. In
-release 1.1 (run 018) the top dropped 9.71 and 8.16 mV,
-and in release 1.0 (run 015) 6.53 and 6.85 mV. The spine's stacks stand
+These figures come from the project's IR-drop check on run 024. At full
+load the top drops 11.00 mV on VDD and 8.94 mV on VSS, and the tile 3.65 and
+3.61 mV. The worst VDD spot of the top lies at the lower edge of the spine
+beside tile 5, under an inverter of setup repair. The tile's worst spot is
+its root clock buffer, which now stands at the clock pin inside the
+reserved band, 19.5 um from the nearest M6 strap. In release 1.2 (run 021)
+the top dropped 9.34 and 9.12 mV and the tile 3.27 and 3.14 mV, in release
+1.1 (run 018) the top 9.71 and 8.16 mV, and in release 1.0 (run 015) 6.53
+and 6.85 mV. The spine's stacks stand
 every 5.4 um, as in release 1.1, because stacks every 2.7 um did not route
 (specification, section Top grid by region). The IR check of the sign-off
-at full load read 1.06% on VDD and 1.36% on VSS for the top, and 0.38% for
-the tile, in run 021.
+at full load read 1.31% for the top and 0.42% for the tile, in run 024.
 
 Power by workload
 -----------------
 
-.. list-table:: Block power at TT, routed netlists, run 021
+.. list-table:: Block power at TT, routed netlists, run 024
    :header-rows: 1
 
    * - testbench run
@@ -553,16 +547,16 @@ Power by workload
      - share of full load
      - specification's limit
    * - ``workload`` (full load)
-     - 39.667 mW
+     - 40.065 mW
      - 100%
      -
    * - ``partial``
-     - 11.448 mW
+     - 11.582 mW
      - 28.9%
      - 35%
    * - ``idle``
-     - 2.812 mW
-     - 7.1%
+     - 2.887 mW
+     - 7.2%
      - 18%
 
 The power check takes the activity of each testbench run on the routed
@@ -570,7 +564,7 @@ netlists of both levels, with extracted wires. At full load the power
 splits as below. The clock tree is every cell that drives a clock net, clock
 gates included, and registers are the other flops and latches.
 
-.. list-table:: Full-load power at TT in mW, by level and part, run 021
+.. list-table:: Full-load power at TT in mW, by level and part, run 024
    :header-rows: 1
 
    * - level
@@ -582,38 +576,39 @@ gates included, and registers are the other flops and latches.
      - logic
      - total
    * - top
-     - 3.962
-     - 3.944
-     - 0.013
-     - 1.710
-     - 2.716
-     - 3.492
-     - 7.918
+     - 4.181
+     - 4.111
+     - 0.026
+     - 1.811
+     - 2.727
+     - 3.781
+     - 8.319
    * - eight tiles
-     - 21.324
-     - 10.368
-     - 0.056
-     - 7.662
-     - 18.420
-     - 5.666
-     - 31.749
+     - 21.314
+     - 10.365
+     - 0.067
+     - 7.703
+     - 18.404
+     - 5.638
+     - 31.746
    * - block
-     - 25.286
-     - 14.312
-     - 0.069
-     - 9.372
-     - 21.136
-     - 9.159
-     - 39.667
+     - 25.495
+     - 14.477
+     - 0.093
+     - 9.514
+     - 21.131
+     - 9.420
+     - 40.065
 
 The tiles' registers take 18.4 mW, almost half of the full load. In
-``idle`` the root clock gates stop the tiles, which draw 0.091 mW together,
-while the top's clock tree and registers keep running and draw 2.67 of the
-top's 2.721 mW. In ``partial`` tiles 2 and 5 draw 2.30 and 2.22 mW and the
-other six 0.45 to 0.66 mW each. Leakage stays below 0.1 mW in every run.
-Against release 1.1 (run 018, 39.215 mW) the full load rose by 1.2%: the
-tiles' clock trees draw 0.24 mW more (7.66 against 7.42 mW), and the top's
-logic 0.23 mW more, on the longer row-bus wires over the bands.
+``idle`` the root clock gates stop the tiles, which draw 0.104 mW together,
+while the top's clock tree and registers keep running and draw 2.72 of the
+top's 2.783 mW. In ``partial`` tiles 2 and 5 draw 2.31 and 2.23 mW and the
+other six 0.46 to 0.66 mW each. Leakage stays below 0.12 mW in every run.
+Against release 1.2 (run 021, 39.667 mW) the full load rose by 1.0%, almost
+all of it in the top (8.32 against 7.92 mW), whose logic and clock tree
+grew with the buffers at the tiles' outputs and the enable registers' clock
+buffers.
 
 Test
 ----
@@ -705,7 +700,7 @@ Every corner carries 5% on-chip variation, early and late, on cells and
 nets. The kit has one set of extraction rules, and one extraction serves all
 three corners. Sign-off checks setup and hold at all three, in both modes.
 
-.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check, run 021
+.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check, run 024
    :header-rows: 1
 
    * - view
@@ -716,43 +711,45 @@ three corners. Sign-off checks setup and hold at all three, in both modes.
      - hold TT
      - hold FF
    * - ``xbar_tile`` alone (sign-off)
-     - +64.9
-     - +146.6
-     - +183.0
-     - +35.4
-     - +21.1
-     - +10.0
+     - +77.5
+     - +123.8
+     - +148.4
+     - +26.1
+     - +17.0
+     - +8.8
    * - ``xbar_top`` with tile models (sign-off)
-     - +77.0
-     - +213.0
-     - +291.8
-     - +34.5
-     - +21.9
-     - +10.1
+     - +61.2
+     - +207.6
+     - +285.3
+     - +38.6
+     - +19.6
+     - +8.0
    * - ``xbar_top`` with tile models (layout flow)
-     - +74.2
+     - +63.1
      -
-     - +294.2
-     - +31.8
-     -
-     - +10.1
-   * - flat across the hierarchy
-     - +73.4
-     -
-     - +290.8
-     - +31.8
+     - +283.8
+     - +32.5
      -
      - +10.2
+   * - flat across the hierarchy
+     - +61.9
+     -
+     - +286.7
+     - +32.5
+     -
+     - +8.9
 
 For the top the table gives both the sign-off and the layout flow's own
-timing after the ECO stage, which checks SS and FF only.
-The flow times the output ports on the tighter side of their reference
-register's clock arrival, as the hand-off constraints do (section Port
-budgets in the hand-off constraints), and the sign-off on the looser one.
-Flat timing of run 021 in ``shift`` keeps +705.0 ps of setup at SS and
-+10.2 ps of hold at FF. Against release 1.1 (run 018) setup rose in the
-tile (+61.2 ps) and fell at the top (+86.6 ps) and flat (+80.2 ps), and
-flat hold at FF rose from +1.6 to +10.2 ps (section Hold inside the tile).
+timing after the ECO stage, which checks SS and FF only. The flow counts
+each port budget from the register that the sign-off picks at that corner
+(specification, section Partition budgets), so at the inputs the two agree
+within about 2 ps. It times the output ports on the tighter side of their
+reference register's clock arrival, as the hand-off constraints do (section
+Port budgets in the hand-off constraints), and the sign-off on the looser
+one. Flat timing of run 024 in ``shift`` keeps +711.5 ps of setup at SS and
++8.9 ps of hold at FF. Against release 1.2 (run 021) setup rose in the tile
+(+64.9 ps) and fell at the top (+77.0 ps) and flat (+73.4 ps); the cause
+is under Open items and known weaknesses.
 
 Which view to use
 ~~~~~~~~~~~~~~~~~
@@ -1334,7 +1331,7 @@ Hold inside the tile
 
 The tile's models hide its internal paths, and timing the block through them
 relies on the tile's sign-off for those. The tile's sign-off meets hold by
-+10.0 ps at FF (run 021; +8.4 ps in run 018). Hold repair in both levels works to
++8.8 ps at FF (run 024; +10.0 ps in run 021). Hold repair in both levels works to
 a 10 ps margin at FF on top of the 5% derates, so that sign-off extraction
 and the few picoseconds that flat timing loses inside a block leave hold
 met.
@@ -1349,21 +1346,23 @@ tile 2 that is clocked 9.5 ps earlier at FF than the top's own pick
 (228.1 against 237.6 ps). Through the model the same path needs 0.5 ps
 more hold than flat, so the model was the pessimistic side. Flat timing now
 reads the parasitics first and picks the reference register among the top's
-own registers, as the top's sign-off and the hand-off constraints do, and
-reads +10.2 ps of hold at FF in release 1.2, on the top's stream and
-AXI4-Lite inputs.
+own registers, as the top's sign-off and the hand-off constraints do. It
+read +10.2 ps of hold at FF in release 1.2, and reads +8.9 ps in release
+1.2.1. Where the session of the top through the tile models is at hand,
+flat timing now takes that session's registers, which are the sign-off's,
+since the two picks had differed at FF on one trial (run 022).
 
 The project's tile model check times the top through the tile's Liberty
 models and compares the worst setup and hold slack at every port group of
 the tile, in both modes at SS and FF, with flat timing at the same pins of
-all eight tiles. At FF the model is at most 0.49 ps looser than flat
-timing, and at SS at most 0.64 ps, on setup at the tile's inputs and hold
-at its outputs. The check allows 0.5 ps and fails at SS. The model lumps
-the tile's clock pin and its wire up to the tile's first clock buffer,
-which stands 33 um from the pin, into one capacitance, which the top's
-buffer drives more slowly than the same wire behind its resistance, so the
-model clocks the tile about 0.6 ps late. Where the model is tighter than
-flat timing, it is so by up to 2.4 ps (setup of the status outputs at SS).
+all eight tiles. In release 1.2 the model was up to 0.64 ps looser at SS,
+because it lumped the wire from the tile's clock pin to its first clock
+buffer, 33 um inside, into the pin's capacitance. The tile's root clock
+buffer now stands at the pin, and every output of the model carries a load
+limit of 8 fF, since beyond about 10 fF of the top's wire the top read an
+output up to 4 ps looser through the model than flat timing did (run 022).
+In release 1.2.1 (run 024) no port group is more than 0.04 ps looser
+through the model than flat, and no tile output drives more than 6 fF.
 The top's own hand-off Liberty is written the same way, one corner a
 session, from constraints without driving cells. It was not compared with
 flat timing, since that needs a chip around the block.
@@ -1376,7 +1375,7 @@ Cell make-up of the top
 -----------------------
 
 The logic of the top synthesizes to 9,332 cells, against about 11,000
-planned. In layout it grows to 17,663 placed cells (run 021), with 5,713 taps
+planned. In layout it grows to 17,991 placed cells (run 024), with 5,713 taps
 and endcaps and the eight tiles beside them. The growth is the placement
 and port buffers, the setup and hold repair, the clock tree and the
 ``scan_en`` tree.
@@ -1387,45 +1386,48 @@ Cell account by class
 The cell account of the final database sorts every placed cell of the top
 into one class, and it stops on any cell that drives no load.
 
-.. list-table:: Cells of ``xbar_top`` by class, final layout of run 021
+.. list-table:: Cells of ``xbar_top`` by class, final layout of run 024
    :header-rows: 1
 
    * - class
      - cells
      - SLVT
    * - synthesized flops and logic, root clock gates
-     - 9,190
-     - 3.8%
+     - 9,012
+     - 8.4%
    * - scan lockup latches and ``scan_en`` tree
-     - 77
+     - 66
      - 0%
    * - placement buffers
-     - 4,339
-     - 2.8%
+     - 4,395
+     - 9.7%
    * - port buffers
      - 1,335
-     - 0.2%
+     - 1.6%
    * - slew and load buffers
-     - 73
-     - 12.3%
+     - 148
+     - 25.7%
+   * - capacitance buffers behind the tiles' outputs
+     - 10
+     - 30.0%
    * - tie copies
      - 23
      - 0%
    * - setup buffers and rebuilt logic
-     - 1,992
-     - 23.6%
+     - 2,236
+     - 21.7%
    * - hold buffers
-     - 375
+     - 494
      - 0%
    * - ready gate delay cells
-     - 3
+     - 2
      - 0%
    * - clock tree, ``clk`` trunk, ``axil_clk`` delay and enable clocks
-     - 256
+     - 270
      - 0%
    * - all cells
-     - 17,663
-     - 5.4%
+     - 17,991
+     - 9.6%
    * - taps and endcaps (not counted as cells)
      - 5,713
      - 0%
@@ -1433,26 +1435,26 @@ into one class, and it stops on any cell that drives no load.
 Repair does not buffer nets into and over the tiles for coupling noise, and
 hold repair mends only the ends that miss its margin, as the run record "Top
 rows, repair cells and global-route overflow" describes. The scan stitch
-removes every cell that it leaves without a load, 244 placement buffers of
-the top in run 021 (260 in run 018). Against release 1.1 (run 018, 17,489
-cells, 8.9% SLVT) the setup buffers and rebuilt logic rose from 1,565 to
-1,992 and the hold buffers from 241 to 375, of which 169 stand on the stream
-inputs into the tiles. The placement buffers fell from 4,612 to 4,339 and
-the slew and load buffers from 203 to 73. The setup repair behind the clock
-tree now runs twice, because on the tile of release 1.2 the first call
-stopped short (run record "Row buses in the reserved bands"), and the
-SLVT share fell from 8.9% to 5.4%.
+removes every cell that it leaves without a load, 275 cells of the top in
+run 024 (244 in run 021). Against release 1.2 (run 021, 17,663 cells, 5.4%
+SLVT) the setup buffers and rebuilt logic rose from 1,992 to 2,236 and the
+hold buffers from 375 to 494, of which 253 stand on the stream inputs into
+the tiles. The flow now sees the stream inputs' hold as the sign-off does,
+so its hold repair works on them to its 10 ps margin. The clock cells rose
+by the enable registers' eight delay buffers, and the capacitance buffers
+are new, for the tile model's output load limit. The SLVT share rose from
+5.4% to 9.6%, mostly on synthesized gates and placement buffers that the
+repairs resized.
 
 Open items and known weaknesses
 -------------------------------
 
 Both levels are signed off, and the sign-off's pending list is empty.
-Release 1.2 is commit ``a31e7b1``. Its release run (run 021, run record
-"Release 1.2"), from a fresh clone with ``build/`` on an empty folder, ran
-four steps, and each ended without error but ``make signoff``, whose last
-step, the tile model check, failed:
+Release 1.2.1 is commit ``8b1d41c``. Its release run (run 024, run record
+"Release 1.2.1"), from a fresh clone with ``build/`` on an empty folder, ran
+four steps, and each ended without error:
 
-.. list-table:: Release run of release 1.2 (run 021)
+.. list-table:: Release run of release 1.2.1 (run 024)
    :header-rows: 1
 
    * - step
@@ -1464,14 +1466,12 @@ step, the tile model check, failed:
      - ``SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna,
        rebuilt, faults, record``
    * - ``make signoff``, own checks
-     - every check passed but the tile model check: scan shift at both
-       levels, the four-state reset check at RTL, on the synthesized and on
-       the layout netlists, SLVT share, power ratios, IR drop at both
-       levels, flat timing in both modes at SS and FF, and no load-free
-       cell in the tile or in the top's cell account. The tile model check
-       failed at SS by 0.06 to 0.14 ps beyond its 0.5 ps (section Hold
-       inside the tile), so ``make signoff`` ended with an error after every
-       other step.
+     - every check passed: scan shift at both levels, the four-state reset
+       check at RTL, on the synthesized and on the layout netlists, SLVT
+       share, power ratios, IR drop at both levels, flat timing in both
+       modes at SS and FF, no load-free cell in the tile or in the top's
+       cell account, and the tile model check (at most 0.04 ps looser than
+       flat timing at any port group)
    * - ``signoff run --release``, tile
      - ``SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros,
        antenna, rebuilt, levels, faults``
@@ -1479,45 +1479,51 @@ step, the tile model check, failed:
      - ``SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna,
        rebuilt, faults``
    * - ``make handoff``
-     - 36 files of stage ``9_eco`` and commit ``a31e7b1``, twelve read-back
+     - 36 files of stage ``9_eco`` and commit ``8b1d41c``, twelve read-back
        sessions passed, and the port-group comparison passed (140 rows
        tighter, 4 with no path, none equal or looser)
 
-Release 1.1 is commit ``9d2a284`` (run 018) and release 1.0 commit
-``74eb42a`` (run 015). Each release run gave ``SIGNOFF PASS`` at both levels
-in both steps and passed the project's own checks and the hand-off
-read-back (run records "Release 1.1" and "Release 1.0").
+Release 1.2 is commit ``a31e7b1`` (run 021), release 1.1 commit
+``9d2a284`` (run 018) and release 1.0 commit ``74eb42a`` (run 015). Each
+release run gave ``SIGNOFF PASS`` at both levels in both steps and passed
+the hand-off read-back; release 1.2's own tile model check failed at SS by
+0.14 ps beyond its tolerance (run records "Release 1.2", "Release 1.1" and
+"Release 1.0").
 
 Known weaknesses:
 
-- The tile model is up to 0.64 ps looser than flat timing at SS, on setup
-  at the tile's inputs and hold at its outputs, because it lumps the wire
-  from the tile's clock pin to its first clock buffer (section Hold inside
-  the tile). A chip flow that times the block through the models should
-  allow 1 ps there.
-- The top's setup at sign-off is +77.0 ps and flat setup +73.4 ps, against
-  +86.6 and +80.2 ps in release 1.1. The worst paths run from
-  ``s_axis_tvalid`` into the idle controllers' enable registers and from
-  ``m_axis_tready`` into the tiles, and the tile's longer clock tree of
-  release 1.2 moved their reference register.
+- The top's setup at sign-off is +61.2 ps and flat setup +61.9 ps, against
+  +77.0 and +73.4 ps in release 1.2. The worst path runs from
+  ``m_axis_tready`` into the tiles, behind a 68 ps hold cell in front of
+  each tile's pin, since the tile's registers behind that pin need that
+  hold at FF and the same registers end its longest paths. The layout flow
+  now counts the port budgets from the registers that the sign-off picks at
+  each corner, so it repairs the stream inputs' hold to its margin where it
+  had read them looser before. Hold is +8.0 ps in the top and +8.8 ps in
+  the tile.
 - The row buses keep to the specification's split in part. Near a source's
   own repeaters part of its tree stays in the spine, and the router chooses
   a band source's band itself (run record "Row buses in the reserved
-  bands"). The least R-to-E0 slack is +110.6 ps, against +127.3 ps.
+  bands").
 - No global route of either level overflows in this layout. The router's
   overflow swings widely with small changes, so a change to the netlist or
   the placement of either level must check it again.
-- The IR margin is smaller than in release 1.0. Both levels drop 2.25% on
-  VDD at 1.25 times full load against 3% (1.75% in release 1.0, 2.35% in
-  release 1.1), and the top alone 1.668% against its 2.25% (run 021).
+- The IR margin is smaller than in release 1.2. Both levels drop 2.62% on
+  VDD at 1.25 times full load against 3% (2.25% in release 1.2, 1.75% in
+  release 1.0), and the top alone 1.965% against its 2.25% (run 024). The
+  tile's worst spot is its root clock buffer, which stands in the reserved
+  band far from the tile's M6 straps.
+- A chip flow that times the block through the tile models should keep the
+  tile's outputs within the models' 8 fF load limit, as the top does;
+  beyond it the models read up to 4 ps looser than flat timing.
 - The hand-off's margin of 1 ps for differences between timers is a fixed
   figure. It is checked only between our timer and the sign-off's. The
   chip's own timer was not run on the views.
 - The block is smaller than planned. By the sign-off's count, buffers and
   ties aside, it holds 100,023 cells (9,327 in the top and 11,337 in each
-  tile, run 021) against about 195,000 planned (eight tiles of 23,000 and
+  tile, run 024) against about 195,000 planned (eight tiles of 23,000 and
   11,000 in the top). The crosspoint depth is 8, the largest allowed, and
-  still leaves each tile at 16,413 placed cells (run 021).
+  still leaves each tile at 17,120 placed cells (run 024).
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
   RTL there, would see that state before the reset reaches them.
@@ -1525,12 +1531,12 @@ Known weaknesses:
   apart from the design by any test, because the four-cycle minimum idle
   threshold or the reset length hides them. The README lists them under
   Open items and known weaknesses.
-- 5.4% of the top's cells are SLVT (run 021), and the whole block holds
-  1.26%, within the specification's limit. The idle power carries their
+- 9.6% of the top's cells are SLVT (run 024), and the whole block holds
+  2.30%, within the specification's limit. The idle power carries their
   leakage.
 - The sign-off's DRC checks a sample of windows, 125 of the top's 624 and 36
-  of the tile's 70, in run 021 as in every run before. Further draws with
+  of the tile's 70, in run 024 as in every run before. Further draws with
   other seeds on earlier layouts found no violation either. None was made
-  on the layouts of run 021. Together they cover an unknown part of each
+  on the layouts of run 024. Together they cover an unknown part of each
   die, and the markers of the deck's stock rule classes are not judged.
   Chip DRC must cover the whole block.

@@ -431,6 +431,14 @@ balanced from there. The trunk is drawn at the layer's minimum width,
 because the kit's M6 width table allows 0.032 um and then 0.16 um, and at
 0.16 um the trunk broke spacing to the supply straps.
 
+Inside each tile the clock tree starts at a root buffer next to the tile's
+``clk`` pin, which drives the 33 um of wire to the tree's first branch. The
+top and the tile's timing model then see the pin as that buffer's input
+alone (1.3 fF). Where the tree builder had left the root buffer, in the
+middle of the tile, the model lumped the wire into the pin's capacitance,
+and through the model the top read the tile's clock about 0.6 ps later than
+flat timing did (run 022).
+
 Row-bus tracks
 ~~~~~~~~~~~~~~
 
@@ -1029,6 +1037,10 @@ outside the tile. The tile's constraints give that part as an input or output
 delay, and the top has to fit its own wires and logic into the same figure.
 Every budget counts from the mean clock arrival at the tile's registers, as
 sign-off measures it, so the tile's own clock tree is not part of any budget.
+Sign-off picks the register nearest that mean at each corner. The layout
+flow times SS and FF in one session, so it counts each latest arrival from
+the register that sign-off picks at SS and each earliest arrival from the
+one at FF, with the wires estimated (run 022).
 
 The figures below are estimates made before the first placement. They should
 be checked against the placed tile's clock latency and the top's first global
@@ -1081,7 +1093,9 @@ trunk, so it sees the clock before the registers behind the gate. The gap is
 the root gate and its wire to the tile (about 40 ps) plus the tile's own clock
 tree, which we estimate at 200 ps for some 5,400 flops and 48 entry clock
 gates on 100 x 67 um. Every path from a tile register into an enable register
-loses that time. Two boundaries carry such paths: ``tile_idle``, and
+loses that time. In the layout a second clock buffer in front of each enable
+register takes back a little of it, since the register's own input from
+``s_axis_tvalid`` became the top's worst path (run 022). Two boundaries carry such paths: ``tile_idle``, and
 ``rb_out_valid`` with ``rb_out_dest``, which wake the destination tile's gate
 through ``source_flit`` in the top.
 
@@ -1244,6 +1258,11 @@ Every tile input, the clock included, is driven by a ``BUFx4`` of the LVT
 library, which stands for the repeaters, registers and tie cells of the top
 (all of drive 4 or less). Every tile output is loaded with 4 fF: about 15 um
 of top wire and the input of the top's first repeater.
+
+The tile's timing model limits every output to 8 fF, and the top's design
+repair buffers a longer net next to the tile's pin. The model drives the
+top's net as one capacitance, and beyond about 10 fF the top read an
+output up to 4 ps looser through the model than flat timing did (run 022).
 
 Tile sign-off entries
 ~~~~~~~~~~~~~~~~~~~~~

@@ -13,26 +13,26 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 
 ## Targets
 
-Measured by the release run of release 1.2 (run 021): `make signoff` from
-a fresh clone of commit `a31e7b1` with `build/` on an empty folder (run
-record "Release 1.2"). The RTL is frozen at commit `59f02f7`, with the
-outline below. Release 1.1's figures (run 018) stand beside them.
+Measured by the release run of release 1.2.1 (run 024): `make signoff`
+from a fresh clone of commit `8b1d41c` with `build/` on an empty folder
+(run record "Release 1.2.1"). The RTL is frozen at commit `59f02f7`, with
+the outline below. Release 1.2's figures (run 021) stand beside them.
 
-| target | limit | measured (release 1.2) | release 1.1 | where | state |
+| target | limit | measured (release 1.2.1) | release 1.2 | where | state |
 |---|---|---|---|---|---|
-| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +64.9 ps, hold +10.0 ps; top: setup +77.0 ps, hold +10.1 ps; flat across the hierarchy: setup +73.4 ps, hold +10.2 ps | tile: +61.2 / +8.4 ps; top: +86.6 / +9.5 ps; flat: +80.2 / +1.6 ps | sign-off of each level; flat timing | met (top and flat setup below release 1.1) |
-| tile model against flat timing | no looser than flat timing (0.5 ps allowed) | at most 0.64 ps looser at SS, 0.49 ps at FF | not compared | tile model check, every port group, both modes | not met at SS |
+| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +77.5 ps, hold +8.8 ps; top: setup +61.2 ps, hold +8.0 ps; flat across the hierarchy: setup +61.9 ps, hold +8.9 ps | tile: +64.9 / +10.0 ps; top: +77.0 / +10.1 ps; flat: +73.4 / +10.2 ps | sign-off of each level; flat timing | met (top and flat setup below release 1.2) |
+| tile model against flat timing | no looser than flat timing (0.5 ps allowed) | at most 0.04 ps looser, at every port group | 0.64 ps looser at SS | tile model check, every port group, both modes, SS and FF | met |
 | bypass latency | at most 7 cycles | 6 cycles | 6 cycles | testbench `latency` run, RTL and netlists | met |
 | throughput, distinct outputs | 512 Gb/s | 512 Gb/s, also at depth 4 | 512 Gb/s | testbench `permutation` run | met |
-| SLVT share | at most 32% | tile 0.70%, top 5.38%, whole block 1.26% | tile 0.17%, top 8.92%, block 1.21% | SLVT check, final layouts | met |
-| idle power | at most 18% of full load | 7.1% (2.81 of 39.67 mW) | 7.1% | power check, TT, routed netlists | met |
-| partial-load power | at most 35% of full load | 28.9% (11.45 of 39.67 mW) | 29.0% | power check | met |
-| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.585% + 1.668% = 2.25%, VSS 0.561% + 1.628% = 2.19% | VDD 2.35%, VSS 2.04% | IR-drop check; sign-off at full load: tile 0.38%, top 1.36% | met |
-| global route | no overflowed gcell | top 0, 0 and 0; tile 0, 0 and 0 | top 14, 34 and 34; tile 29, 18 and 18 | congestion reports of the first route, after repair and in the ECO stage | met |
-| row buses | three sources over each band, two in the spine | in part: at x = 125 to 145 um the spine holds 556 long east-west wires against 808 | all eight along the spine | run record "Row buses in the reserved bands" | in part |
+| SLVT share | at most 32% | tile 1.34%, top 9.62%, whole block 2.30% | tile 0.70%, top 5.38%, block 1.26% | SLVT check, final layouts | met |
+| idle power | at most 18% of full load | 7.2% (2.89 of 40.07 mW) | 7.1% | power check, TT, routed netlists | met |
+| partial-load power | at most 35% of full load | 28.9% (11.58 of 40.07 mW) | 28.9% | power check | met |
+| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.651% + 1.965% = 2.62%, VSS 0.645% + 1.597% = 2.24% | VDD 2.25%, VSS 2.19% | IR-drop check; sign-off at full load: tile 0.42%, top 1.31% | met |
+| global route | no overflowed gcell | top 0, 0 and 0; tile 0, 0 and 0 | the same | congestion reports of the first route, after repair and in the ECO stage | met |
+| row buses | three sources over each band, two in the spine | in part: at x = 125 to 145 um the spine holds 601 long east-west routed wires, against 828 in release 1.1 | 584 | run records "Row buses in the reserved bands" and "Tile model, port budgets in the flow, and both levels laid out again" | in part |
 | die area | at most 5,536 um2 tile, 60,198 um2 top | 5,536 um2 (90.72 x 61.02 um), 60,197 um2 (387.072 x 155.52 um) | the same | sign-off goals | met |
-| tile size | about 23,000 placed instances | 16,413 placed (11,342 cells synthesized), depth 8 | 16,154 | final tile | below plan; depth 8 is the nearest |
-| top size | about 11,000 own cells | 9,332 synthesized, 17,663 placed with port, repair and hold buffers, besides 5,713 taps | 17,489 | cell account | |
+| tile size | about 23,000 placed instances | 17,120 placed (11,342 cells synthesized), depth 8 | 16,413 | final tile | below plan; depth 8 is the nearest |
+| top size | about 11,000 own cells | 9,332 synthesized, 17,991 placed with port, repair and hold buffers, besides 5,713 taps | 17,663 | cell account | |
 
 The crosspoint depth is 8, the largest allowed, because every depth from 4 to
 8 synthesizes well below the planned tile size (run record "First synthesis
@@ -44,13 +44,13 @@ cell counts").
 | `xbar_top` | 387.072 x 155.52 um | 385.992 x 154.44 um |
 
 Power at TT on the routed netlists, with each tile's own activity from the
-testbench runs, in mW (run 021; `build/power/block_9_eco/report/summary.txt`):
+testbench runs, in mW (run 024; `build/power/block_9_eco/report/summary.txt`):
 
 | run | tiles | top | block | internal | switching | leakage | clock tree | registers | logic | of full load |
 |---|---|---|---|---|---|---|---|---|---|---|
-| full load | 31.75 | 7.92 | 39.67 | 25.29 | 14.31 | 0.07 | 9.37 | 21.14 | 9.16 | 100% |
-| partial (two ports at 25%) | 7.85 | 3.60 | 11.45 | 8.24 | 3.13 | 0.08 | 3.86 | 6.73 | 0.86 | 28.9% (limit 35%) |
-| idle | 0.09 | 2.72 | 2.81 | 2.08 | 0.66 | 0.08 | 0.96 | 1.77 | 0.08 | 7.1% (limit 18%) |
+| full load | 31.75 | 8.32 | 40.07 | 25.50 | 14.48 | 0.09 | 9.51 | 21.13 | 9.42 | 100% |
+| partial (two ports at 25%) | 7.88 | 3.71 | 11.58 | 8.32 | 3.16 | 0.11 | 3.96 | 6.73 | 0.90 | 28.9% (limit 35%) |
+| idle | 0.10 | 2.78 | 2.89 | 2.11 | 0.67 | 0.11 | 1.01 | 1.77 | 0.11 | 7.2% (limit 18%) |
 
 ## Hand-off views
 
@@ -114,54 +114,53 @@ signoff`, then `signoff run --release` at each level, then `make handoff`.
 | 1.0 | `74eb42a` | "Release 1.0" (run 015) | `SIGNOFF PASS` at both levels, also with `--release`; own checks and hand-off read-back pass | first release |
 | 1.1 | `9d2a284` | "Release 1.1" (run 018) | `SIGNOFF PASS` at both levels, also with `--release`; own checks pass; hand-off read-back and its comparison with the sign-off pass | top grid by region, no load-free cells, hand-off budgets no looser than the sign-off's (run record "Top grid by region") |
 | 1.2 | `a31e7b1` | "Release 1.2" (run 021) | `SIGNOFF PASS` at both levels, also with `--release`; own checks pass but the tile model check; hand-off read-back and its comparison with the sign-off pass | row buses over the reserved bands, no global-route overflow at either level, flat timing's reference register mended, the tile model compared with flat timing (run records "Tile band overflow" and "Row buses in the reserved bands") |
+| 1.2.1 | `8b1d41c` | "Release 1.2.1" (run 024) | `SIGNOFF PASS` at both levels, also with `--release`; every own check passes, the tile model check too; hand-off read-back and its comparison with the sign-off pass | the tile's root clock buffer at its pin and an output load limit in its model, the flow's port budgets counted from the registers that the sign-off picks, higher ECO aims (run record "Tile model, port budgets in the flow, and both levels laid out again") |
 
-Release 1.2 keeps the RTL of release 1.0 (frozen at `59f02f7`). The tile
-was laid out again with two keep-outs of placement in its E0 band, and the
-top was laid out on its new views with the row buses steered into the
-bands. Release 1.0 was rebuilt from its own commit during the work for
-release 1.1, and release 1.1's release run built it from its commit;
-neither was built again for release 1.2.
+Release 1.2.1 keeps the RTL of release 1.0 (frozen at `59f02f7`). Both
+levels were laid out again from their tree stage on: the tile with its
+root clock buffer at its pin and the top on the tile's new views. Releases
+1.0 and 1.1 were built from their own commits in earlier release runs;
+neither they nor release 1.2 were built again for release 1.2.1.
 
 ## Open items and known weaknesses
 
-The pending list (`signoff/pending`) is empty. One own check fails, and
-some of the release's aims were met only in part:
+The pending list (`signoff/pending`) is empty and every own check passes
+(release run of release 1.2.1, run 024).
+Some of the release's aims are met only in part:
 
-- The tile model check fails at SS. Timed through the tile's Liberty
-  models, the top reads setup at the tiles' inputs and hold at their outputs
-  0.56 to 0.64 ps looser than flat timing at SS (16 of the 88 comparisons;
-  at FF at most 0.49 ps), against the check's 0.5 ps. The model lumps the
-  tile's clock pin and its wire up to the tile's first clock buffer, which
-  stands 33 um from the pin, into one capacitance, so it clocks the tile
-  about 0.6 ps late. Everywhere else the model is the tighter side. The
-  check runs last in `make signoff` (integration notes, section Hold inside
-  the tile).
-- The top's setup at sign-off is +77.0 ps and flat setup +73.4 ps, against
-  +86.6 and +80.2 ps in release 1.1. The worst paths run from
-  `s_axis_tvalid` into the idle controllers' enable registers and from
-  `m_axis_tready` into the tiles. The tile laid out with its band keep-outs
-  has a clock tree about 25 ps longer at SS, which moves the stream
-  inputs' reference register later.
+- The top's setup at sign-off is +61.2 ps and flat setup +61.9 ps, against
+  +77.0 and +73.4 ps in release 1.2 and about +85 ps aimed at. The worst
+  path runs from `m_axis_tready` into the tiles, behind a 68 ps hold cell
+  that the top's hold repair put in front of each tile's pin: the tile's
+  registers behind that pin need the hold at FF, and the same registers end
+  its longest paths. The flow now sees the port budgets as the sign-off
+  does, so the margins of release 1.2, which the flow had reached against
+  other reference registers, are not comparable one for one (run record
+  "Tile model, port budgets in the flow, and both levels laid out again").
+  A hold budget on the tile's side of that pin cost the tile more than the
+  top gained (trial 023t3). Hold is +8.0 ps in the top and +8.8 ps in the
+  tile, against the 10 ps that repair aims at.
 - The row buses follow the specification's split in part (run record "Row
   buses in the reserved bands"). The spine sources stay in the spine, and
-  the band sources' long wires in the spine fell to between a tenth and
-  three fifths of release 1.1's, but near a source's own repeaters part of
-  its tree stays in the spine, because its buffers stand there and the
-  router takes the layer range as a preference. The router also chooses
-  the band itself.
-- The least R-to-E0 slack fell from +127.3 to +110.6 ps, because every
-  stretch of a band source's tree rises from a buffer in the spine to the
-  band and back.
-- The spine's supply stacks stay at 5.4 um. Stacks every 2.7 um, which
-  the freed tracks pay for on paper, did not route after repair (trial
-  020g), so the top's IR drop stays at release 1.1's level (1.73% on VDD
-  at 1.25 times full load by the project's check in run 018, against 1.17%
-  in release 1.0).
-- The router's overflow swings widely with small changes upstream (run
-  record "Row buses in the reserved bands", trials 020e and 020g), and so
-  does the setup repair behind the top's tree. The zero overflow holds for
-  this layout, which the release run rebuilt exactly, and a change to
-  either level's netlist or placement must check it again.
+  most of the band sources' long wires run over their bands, but near a
+  source's own repeaters part of its tree stays in the spine, because its
+  buffers stand there and the router takes the layer range as a
+  preference. At x = 125 to 145 um the spine holds 601 long east-west
+  routed wires (584 in release 1.2, 828 in release 1.1).
+- The spine's supply stacks stay at 5.4 um. Stacks every 2.7 um did not
+  route after repair (trial 020g), so the top's IR drop at 1.25 times full
+  load is 1.965% on VDD by the project's check (1.17% in release 1.0).
+- The router's overflow swings widely with small changes upstream (trials
+  020e, 020g, 022a-s65 and 023c), and so does the setup repair behind the
+  top's tree. The zero overflow holds for this layout, which the release
+  run rebuilt exactly, and a change to either level's netlist or placement
+  must check it again.
+- The layout flow reads output ports on the tighter side of their reference
+  register's clock arrival and the sign-off on the looser one, so the
+  flow's output slack is up to 30 ps below the sign-off's; at inputs the two
+  agree within 2 ps. The hand-off's margin of 1 ps for differences between
+  timers is a fixed figure, checked only between our timer and the
+  sign-off's. The chip's own timer was not run on the views.
 - The sign-off's DRC checks a sample of windows: 125 of the top's 624 and 36
   of the tile's 70. Further draws on earlier layouts found nothing, but chip
   DRC must cover the whole block.
@@ -180,12 +179,6 @@ some of the release's aims were met only in part:
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
   RTL there, would see that state before the reset reaches them.
-- The flow times the output ports on the tighter side of their reference
-  register's clock arrival, as the hand-off constraints do, and the
-  sign-off on the looser one, so the flow's output slack is about 30 to 60
-  ps below the sign-off's. The hand-off's margin of 1 ps for differences
-  between timers is a fixed figure, checked only between our timer and the
-  sign-off's. The chip's own timer was not run on the views.
 - The block is smaller than planned: 100,023 cells by the sign-off's count
   (buffers and ties aside) against about 195,000, because every crosspoint
   depth from 4 to 8 synthesizes well below the planned tile size.
@@ -213,8 +206,8 @@ sign-off of the placed tile and of the synthesized top.
 `make signoff` builds every level from a clean checkout to GDS, runs the
 whole sign-off of the tile and then of the top with their figures recorded
 in `runs/signoff.csv`, and runs the project's own checks, the tile model
-check last. It took 56 minutes on the build machine (run 021) and runs
-outside CI. `make handoff` comes after it.
+check last. It took 64 minutes on the build machine (run 024) and
+runs outside CI. `make handoff` comes after it.
 
 Other targets: `make bench` (the testbench in Verilator and in the
 simulator), `make model` (protocol models), `make synth`, `make layout-tile`,
