@@ -148,8 +148,13 @@ Some of the release's aims are met only in part:
   preference. At x = 125 to 145 um the spine holds 601 long east-west
   routed wires (584 in release 1.2, 828 in release 1.1).
 - The spine's supply stacks stay at 5.4 um. Stacks every 2.7 um did not
-  route after repair (trial 020g), so the top's IR drop at 1.25 times full
-  load is 1.965% on VDD by the project's check (1.17% in release 1.0).
+  route after repair (trial 020g), and the spine's long east-west wires did
+  not fall enough to derive the pitch again. The top's IR drop at 1.25
+  times full load is 1.965% on VDD by the project's check (1.668% in
+  release 1.2, 1.17% in release 1.0), with the top drawing 5% more at full
+  load. The tile's worst spot is now its root clock buffer, at the clock
+  pin in the reserved band, 19.5 um from the nearest M6 strap (0.651%
+  against 0.585%).
 - The router's overflow swings widely with small changes upstream (trials
   020e, 020g, 022a-s65 and 023c), and so does the setup repair behind the
   top's tree. The zero overflow holds for this layout, which the release
