@@ -174,7 +174,7 @@ TOP_BACK_BLOCKS = $(TOP_BLOCKS) BLOCK_LIBS_FF=$(ABSTRACT_DIR)/xbar_tile_FF.lib \
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_scan_stitch.odb $(call hashed,flow/top/6_cts.tcl tools/trunk_layer.tcl tools/repair_parts.tcl $(BACKEND) \
     $(ABSTRACT_DIR)/xbar_tile_SS.lib $(ABSTRACT_DIR)/xbar_tile_FF.lib)
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/6_cts.tcl,$(TOP_BACK_BLOCKS))
-$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call hashed,flow/top/7_route.tcl tools/row_bus_layers.tcl flow/row_bus.tcl $(BACKEND))
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call hashed,flow/top/7_route.tcl tools/row_bus_layers.tcl flow/row_bus.tcl flow/row_bus_guides.py $(BACKEND))
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/7_route.tcl,$(TOP_BACK_BLOCKS))
 $(TOP_DIR)/8_finish.odb: $(TOP_DIR)/7_route.odb $(TILE_DIR)/9_eco.odb $(call hashed,flow/top/8_finish.tcl $(BACKEND))
 	$(call run_stage,$(TOP_DIR),xbar_top,$(TOP_NETLIST),$(TOP_SDC),flow/top/8_finish.tcl,$(TOP_BACK_BLOCKS))

@@ -10,3 +10,8 @@ set hold_options {-hold_missed_only}
 # moved others, and the incremental route of their nets overflowed about
 # twenty times as many gcells as the route before it (run 017).
 set route_setup_options [flow_setting ROUTE_SETUP_OPTIONS {-few_cells -skip_cell_moves}]
+# The ECO's setup repair may size any cell on a failing path. With
+# -few_cells it left a band source's drops to the far tiles at +48.7 ps,
+# and sized freely the same nine cells brought them to +150 ps (trials
+# 025i and 025j).
+set eco_setup_options [flow_setting ECO_SETUP_OPTIONS {-skip_cell_moves}]
