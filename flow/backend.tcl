@@ -39,6 +39,7 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # from a level's repair hook
 set hold_options {}
 set route_setup_options {}
+set eco_setup_options {}
 set setup_margin 10
 
 # The top's worst paths are the counters' carry chains, which are logic with

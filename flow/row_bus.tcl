@@ -169,3 +169,86 @@ proc plan_row_bus_routes {table} {
   }
   return $plan
 }
+
+# Pins of the band sources' nets, for their guides: each pin's centre and
+# its lowest layer
+proc write_row_bus_pins {plan file} {
+  set tech [[block] getTech]
+  set out [open $file w]
+  foreach part {upper lower} {
+    foreach net [dict get $plan $part] {
+      foreach iterm [$net getITerms] {
+        set lowest 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach shape [$mpin getGeometry] {
+            set level [[$shape getTechLayer] getRoutingLevel]
+            if {$level > 0 && ($lowest == 0 || $level < $lowest)} {
+              set lowest $level
+            }
+          }
+        }
+        if {$lowest == 0} {
+          error "row bus: no pin shape on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set box [$iterm getBBox]
+        puts $out [format "%s %s %d %d %s" [$net getName] $part \
+          [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+          [[$tech findRoutingLayer $lowest] getName]]
+      }
+    }
+  }
+  close $out
+}
+
+# Guides of the band sources' nets drawn from the plan, in place of the
+# global route's (ROW_BUS_GUIDES=0 keeps the global route's). The global
+# route takes their layers only as a preference: with the spine's M6 closed
+# whole, their spine stretches went to M2 and M4 (trial 025e).
+set row_bus_guide_script [file join [file dirname [info script]] row_bus_guides.py]
+proc plan_row_bus_guides {plan guides} {
+  global row_bus_guide_script spine_m6_adjustment
+  set regions [row_bus_regions]
+  set pins [file rootname $guides]_pins.txt
+  set planned [file rootname $guides]_planned.guide
+  write_row_bus_pins $plan $pins
+
+  # M7 straps, whose tracks the risers can't take
+  set straps [file rootname $guides]_straps.txt
+  set out [open $straps w]
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7"} {
+          puts $out "[$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        }
+      }
+    }
+  }
+  close $out
+
+  # gcells, tracks and bands in database units
+  set grid [[block] getGCellGrid]
+  set columns [$grid getGridX]
+  set gcell [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set tracks {}
+  foreach layer {M5 M6 M7} {
+    set grid [[block] findTrackGrid [[[block] getTech] findLayer $layer]]
+    if {$layer eq "M6"} {
+      lassign [$grid getGridPatternY 0] origin count pitch
+    } else {
+      lassign [$grid getGridPatternX 0] origin count pitch
+    }
+    lappend tracks $layer $origin $pitch
+  }
+  set bands {}
+  foreach part {upper lower} {
+    lappend bands $part [lindex [dict get $regions $part] 1] [lindex [dict get $regions $part] 3]
+  }
+  puts [exec python3 $row_bus_guide_script --guides $guides --pins $pins --straps $straps \
+    --bands $bands --gcell $gcell --tracks $tracks \
+    --spine-m6-share [expr {1 - $spine_m6_adjustment}] --out $planned]
+  read_guides $planned
+}

@@ -52,13 +52,18 @@ if {[flow_setting REPAIRED_FULL_ROUTE 1]} {
   global_route -end_incremental -congestion_iterations $route_iterations -verbose -congestion_report_file $reports_dir/7_repaired_congestion.rpt
 }
 write_guides $reports_dir/7_repaired.guide
-row_bus_parts $reports_dir/7_repaired_row_bus.tsv
+set row_bus_routes [row_bus_parts $reports_dir/7_repaired_row_bus.tsv]
 estimate_parasitics -global_routing
 set figures [report_corners 7_repaired]
 puts "repaired: $figures"
 
 # ASAP7's LEF has no antenna rules, so this is expected to find nothing.
 check_antennas -report_file $reports_dir/7_route_antennas.rpt
+
+# The detailed route follows the plan's guides for the band sources' nets.
+if {[flow_setting ROW_BUS_GUIDES 1]} {
+  plan_row_bus_guides $row_bus_routes $reports_dir/7_repaired.guide
+}
 
 # Trials are judged here, before detailed routing.
 if {[flow_setting GLOBAL_ROUTE_ONLY 0]} {
@@ -67,6 +72,14 @@ if {[flow_setting GLOBAL_ROUTE_ONLY 0]} {
 
 detailed_route -output_drc $reports_dir/7_route_drc_last.rpt -droute_end_iter 64 -verbose 1
 set violations [routing_violations 7_route]
+
+# The band sources' risers and drops crowd M7 at the bands' edges, and the
+# first call stopped with 1,479 violations that no longer fell (trial 025i).
+# A second call goes on from its wires.
+if {$violations > 0} {
+  detailed_route -output_drc $reports_dir/7_route_drc_last.rpt -droute_end_iter 64 -verbose 1
+  set violations [routing_violations 7_route]
+}
 puts "detailed route: $violations violations"
 
 # Extraction drops the router's patches, so the database is saved first.

@@ -40,7 +40,7 @@ if {$markers ne "NULL"} {
 }
 global_route -start_incremental
 repair_limits
-repair_timing -setup -setup_margin $eco_setup_margin {*}$route_setup_options
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 repair_hold
 puts "port buffers put back: [buffer_bare_ports]"
 detailed_placement
