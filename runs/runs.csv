@@ -102,3 +102,17 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 023c,2026-12-22,xbar_top,9_eco,128ab89,46.0,0.0,10.2,2661,0,2044.1,17964,"on tile 023t3; 2,889 gcells after repair; not kept"
 024t,2026-12-22,xbar_tile,9_eco,8b1d41c,48.5,0.0,9.7,0,0,3219.2,17120,"release 1.2.1 run from a fresh clone: the layout of trial 023t2 exactly; no overflow after repair or in the ECO stage; no load-free cell; sign-off PASS (setup +77.5 ps and hold +8.8 ps extracted) and PASS with --release"
 024,2026-12-22,xbar_top,9_eco,8b1d41c,63.1,0.0,10.2,0,0,2124.6,17991,"release 1.2.1 run from a fresh clone: the layout of trial 023b exactly; no overflow at any route; sign-off PASS (setup +61.2 ps and hold +8.0 ps extracted) and PASS with --release; hand-off read-back and comparison PASS; own checks PASS, the tile model check at most 0.04 ps looser than flat timing"
+025a,2026-12-22,xbar_top,7_route,c44a1fc,,,,598,,,,"SPINE_EDGE_WIDTH=5 (trial code): the spine's M6 closed 5 um from each edge; 690 gcells after repair; 121 band-source wires in the spine at x = 125 to 145 um; global route only; not kept"
+025b,2026-12-22,xbar_top,7_route,c44a1fc,,,,58,,,,"as 025a with SPINE_M6_ADJUSTMENT=0.6; 95 gcells after repair; 134 band-source wires in the spine; global route only; not kept"
+025c,2026-12-22,xbar_top,6_cts,c44a1fc,,,,,,,,"ROW_BUS_STRIP=3.24 (trial code); stopped when two trials wrote the same build hash file"
+025d,2026-12-22,xbar_top,7_route,c44a1fc,,,,3192,,,,"ROW_BUS_STRIP=4.32 (trial code): band sources' cells moved to the spine's edge rows before the tree; 3,074 gcells after repair; 108 band-source wires in the spine; not kept"
+025e,2026-12-22,xbar_top,7_route,c44a1fc,,,,28,,,,"SPINE_M6_ADJUSTMENT=1.0; none after repair; 123 band-source wires in the spine, now on M2 and M4; global route only; not kept"
+025f,2026-12-22,xbar_top,7_route,c44a1fc,,,,7316,,,,"SPINE_M6_ADJUSTMENT=0.9; none after repair; 99 band-source wires in the spine; global route only; not kept"
+025g,2026-12-22,xbar_top,7_route,c44a1fc,62.0,0.0,-4.9,0,545001,,,"guides from the plan with each trunk over the whole band (trial code); split as planned; the router read the boxes as many routes; not kept"
+025h,2026-12-22,xbar_top,7_route,c44a1fc,,,,0,,,,"probe: the global route's guides written, read back and written again came out the same, also those of 025g"
+025i,2026-12-22,xbar_top,9_eco,c44a1fc,48.7,0.0,9.9,0,0,2124.7,17993,"guides drawn as the global router draws them (trial code); 1,479 violations left by the route stage, cleared in the ECO stage; ECO with -few_cells"
+025j,2026-12-22,xbar_top,9_eco,c44a1fc,64.2,0.0,10.0,0,0,2124.7,17993,"ECO stage of 025i without -few_cells; source 6 to tile 0 from +48.7 to +150.2 ps"
+025k,2026-12-22,xbar_top,9_eco,c44a1fc,40.7,0.0,10.3,0,0,2124.7,17993,"as 025i with other guides (hash order); route stage clean; the ECO stage drew guides again for its repaired nets; not kept"
+025l,2026-12-22,xbar_top,9_eco,c44a1fc,62.6,0.0,9.9,0,0,2124.7,17993,"ECO stage of 025k with the global router's guides for its repaired nets"
+025m,2026-12-22,xbar_top,9_eco,c44a1fc,62.0,0.0,10.2,0,0,2124.9,17995,"guides in name order; 7 gcells of the spine's M6 overflowed at the ECO stage's route; not kept"
+025n,2026-12-22,xbar_top,9_eco,f38efbd,61.3,0.0,10.6,0,0,2124.8,17994,"flow of release 1.2.2: jogs within the spine's open M6; no overflow at any route; route clean; sign-off slack +61.1 ps and +7.9 ps; band-source wires in the spine 135 to 42 and 161 to 35 at the two cuts"
