@@ -116,3 +116,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 025l,2026-12-22,xbar_top,9_eco,c44a1fc,62.6,0.0,9.9,0,0,2124.7,17993,"ECO stage of 025k with the global router's guides for its repaired nets"
 025m,2026-12-22,xbar_top,9_eco,c44a1fc,62.0,0.0,10.2,0,0,2124.9,17995,"guides in name order; 7 gcells of the spine's M6 overflowed at the ECO stage's route; not kept"
 025n,2026-12-22,xbar_top,9_eco,f38efbd,61.3,0.0,10.6,0,0,2124.8,17994,"flow of release 1.2.2: jogs within the spine's open M6; no overflow at any route; route clean; sign-off slack +61.1 ps and +7.9 ps; band-source wires in the spine 135 to 42 and 161 to 35 at the two cuts"
+026t,2026-12-22,xbar_tile,9_eco,33f5e24,48.5,0.0,9.7,0,0,3219.2,17120,"release 1.2.2 run from a fresh clone, made twice with the same figures: the tile of release 1.2.1 exactly; no overflow after repair or in the ECO stage; no load-free cell; sign-off PASS (setup +77.5 ps and hold +8.8 ps extracted) and PASS with --release"
+026,2026-12-22,xbar_top,9_eco,33f5e24,61.3,0.0,10.6,0,0,2124.8,17994,"release 1.2.2 run from a fresh clone, made twice with the same figures: the layout of trial 025n; no overflow at any route; sign-off PASS (setup +61.1 ps and hold +7.9 ps extracted) and PASS with --release; own checks PASS, the tile model check at most 0.03 ps looser than flat timing"
