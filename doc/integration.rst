@@ -8,49 +8,41 @@ work as its interface document says, and the figures needed to place, supply,
 clock, test and time it. Chip integration checks each condition. What the
 ports carry is given in the interface document and is not repeated here.
 
-Figures come from the release run of release 1.2.1 (run 024), which built
-and signed off both levels from a fresh clone of commit ``8b1d41c``. A figure
+Figures come from the release run of release 1.2.2 (run 026), which built
+and signed off both levels from a fresh clone of commit ``33f5e24``. A figure
 that this run did not measure again names the run it comes from, and each
 table names the run behind it. Tables that name run 018 or run 021
 describe the layouts of release 1.1 or 1.2 and were not measured again on
-release 1.2.1's, which differ in the tile's clock tree and repairs and in
-the top's placement and routing. The state of the block's sign-off is given
-under Open items and known weaknesses.
+release 1.2.2's. The tile of release 1.2.2 is release 1.2.1's (run 024),
+rebuilt exactly, and the top differs from release 1.2.1's in its routing
+alone. The state of the block's sign-off is given under Open items and
+known weaknesses.
 
-Changes since release 1.2
--------------------------
+Changes since release 1.2.1
+---------------------------
 
-Release 1.2.1 keeps the RTL, the outline, the stream and supply pins, the
-tile's pins and the port budgets of release 1.2. What chip integration sees
-change is below, from the release run of release 1.2.1 (run 024) against
-release 1.2's (run 021).
+Release 1.2.2 keeps the RTL, the outline, every pin, the tile and the port
+budgets of release 1.2.1. What chip integration sees change is below, from
+the release run of release 1.2.2 (run 026) against release 1.2.1's (run
+024). Release 1.2.1's own changes against release 1.2 are in run record
+"Release 1.2.1".
 
-.. list-table:: Release 1.2.1 against release 1.2
+.. list-table:: Release 1.2.2 against release 1.2.1
    :header-rows: 1
 
    * - item
-     - release 1.2.1
-   * - tile's clock pin
-     - the tile's root clock buffer stands next to its ``clk`` pin, whose
-       load in the Liberty models fell from 5.56 to 1.33 fF at SS. The
-       models' clock tree paths grew by about 11 ps at SS, since the buffer
-       now drives the wire into the tile (see Hold inside the tile).
-   * - tile's outputs
-     - each output of the tile's Liberty models carries a load limit of
-       8 fF, and the top buffers longer nets next to the tile's pins
-   * - top's west and east pins
-     - the pin placer placed them again. 135 of the 175 pins moved along
-       their edge, by up to 1.6 um, and 77 of them changed layer between M4
-       and M6. ``clk`` and ``rst_n`` are now on M6 (see Outline and pins).
+     - release 1.2.2
+   * - the top's wires over the tiles
+     - the six band sources' row buses run on M6 over the southern third of
+       their own row of tiles, with M7 risers and drops there, as the
+       specification plans. At x = 125 to 145 um about 217 long wires run
+       over each band, against 159 to 161 before.
    * - timing
-     - the tile signs off at +77.5 ps of setup (+64.9 ps in release 1.2)
-       and the top at +61.2 ps (+77.0 ps), because the layout flow now
-       counts the port budgets from the registers that the sign-off picks
-       at each corner and sees the top's stream inputs as the sign-off
-       does. Hold is +8.8 ps in the tile and +8.0 ps in the top.
-   * - tile model against flat timing
-     - no port group more than 0.04 ps looser through the models than
-       flat, against 0.64 ps in release 1.2
+     - the top signs off at +61.1 ps of setup and +7.9 ps of hold (+61.2 and
+       +8.0 ps). Flat hold at FF rose from +8.9 to +9.5 ps.
+   * - power and IR drop
+     - the top draws 8.52 mW at full load (8.32 mW), and its IR drop at 1.25
+       times full load is 2.055% on VDD (1.965%)
 
 Outline and pins
 ----------------
@@ -61,7 +53,7 @@ at y = 90.18 um, and the lower row (ports 4 to 7) at y = 4.32 um, mirrored
 about the x axis. The spine runs between them, from y = 65.34 to 90.18 um.
 The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
 
-.. list-table:: Pins of ``xbar_top``, from the final layout of run 024
+.. list-table:: Pins of ``xbar_top``, from the final layouts of runs 024 and 026
    :header-rows: 1
 
    * - ports
@@ -485,10 +477,10 @@ through a stack every 5.4 um. The specification derives the pitch (section
 Top grid by region). The spine's cells are kept from under its M3 straps
 and the channels' M3 pairs, which cover the M3 above them.
 
-At full load the block draws 40.065 mW at TT (run 024), which is 57.2 mA at
+At full load the block draws 40.262 mW at TT (run 026), which is 57.5 mA at
 0.70 V. The eight tiles take 31.75 mW of it (3.93 to 4.02 mW each) and the
-top's cells 8.32 mW. At 1.25 times full load, the load at which the IR
-budget is set, the block draws 50.1 mW or 71.5 mA.
+top's cells 8.52 mW. At 1.25 times full load, the load at which the IR
+budget is set, the block draws 50.3 mW or 71.9 mA.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -499,7 +491,7 @@ package and the bumps is therefore the chip's. At full load the 3% becomes
 2.4%, and the specification splits it between the levels, because their
 drops add. Each level's sign-off limit holds it to its share at full load.
 
-.. list-table:: Static IR drop, percent of 0.70 V, run 024
+.. list-table:: Static IR drop, percent of 0.70 V, run 026
    :header-rows: 1
 
    * - level
@@ -515,18 +507,19 @@ drops add. Each level's sign-off limit holds it to its share at full load.
    * - ``xbar_top``, bumps to the tile pins
      - 1.8
      - 2.25
-     - 1.965
-     - 1.597
+     - 2.055
+     - 1.654
    * - both
      - 2.4
      - 3
-     - 2.62
-     - 2.24
+     - 2.71
+     - 2.30
 
-These figures come from the project's IR-drop check on run 024. At full
-load the top drops 11.00 mV on VDD and 8.94 mV on VSS, and the tile 3.65 and
+These figures come from the project's IR-drop check on run 026. At full
+load the top drops 11.51 mV on VDD and 9.26 mV on VSS, and the tile 3.65 and
 3.61 mV. The worst VDD spot of the top lies at the lower edge of the spine
-beside tile 5, under an inverter of setup repair. The tile's worst spot is
+beside tile 5, under an inverter of setup repair. In release 1.2.1 (run 024)
+the top dropped 11.00 and 8.94 mV. The tile's worst spot is
 its root clock buffer, which now stands at the clock pin inside the
 reserved band, 19.5 um from the nearest M6 strap. In release 1.2 (run 021)
 the top dropped 9.34 and 9.12 mV and the tile 3.27 and 3.14 mV, in release
@@ -534,12 +527,12 @@ the top dropped 9.34 and 9.12 mV and the tile 3.27 and 3.14 mV, in release
 and 6.85 mV. The spine's stacks stand
 every 5.4 um, as in release 1.1, because stacks every 2.7 um did not route
 (specification, section Top grid by region). The IR check of the sign-off
-at full load read 1.31% for the top and 0.42% for the tile, in run 024.
+at full load read 1.36% for the top and 0.42% for the tile, in run 026.
 
 Power by workload
 -----------------
 
-.. list-table:: Block power at TT, routed netlists, run 024
+.. list-table:: Block power at TT, routed netlists, run 026
    :header-rows: 1
 
    * - testbench run
@@ -547,16 +540,16 @@ Power by workload
      - share of full load
      - specification's limit
    * - ``workload`` (full load)
-     - 40.065 mW
+     - 40.262 mW
      - 100%
      -
    * - ``partial``
-     - 11.582 mW
-     - 28.9%
+     - 11.581 mW
+     - 28.8%
      - 35%
    * - ``idle``
-     - 2.887 mW
-     - 7.2%
+     - 2.878 mW
+     - 7.1%
      - 18%
 
 The power check takes the activity of each testbench run on the routed
@@ -564,7 +557,7 @@ netlists of both levels, with extracted wires. At full load the power
 splits as below. The clock tree is every cell that drives a clock net, clock
 gates included, and registers are the other flops and latches.
 
-.. list-table:: Full-load power at TT in mW, by level and part, run 024
+.. list-table:: Full-load power at TT in mW, by level and part, run 026
    :header-rows: 1
 
    * - level
@@ -576,13 +569,13 @@ gates included, and registers are the other flops and latches.
      - logic
      - total
    * - top
-     - 4.181
-     - 4.111
+     - 4.183
+     - 4.307
      - 0.026
-     - 1.811
-     - 2.727
-     - 3.781
-     - 8.319
+     - 1.799
+     - 2.725
+     - 3.992
+     - 8.516
    * - eight tiles
      - 21.314
      - 10.365
@@ -592,23 +585,24 @@ gates included, and registers are the other flops and latches.
      - 5.638
      - 31.746
    * - block
-     - 25.495
-     - 14.477
+     - 25.497
+     - 14.672
      - 0.093
-     - 9.514
-     - 21.131
-     - 9.420
-     - 40.065
+     - 9.502
+     - 21.130
+     - 9.631
+     - 40.262
 
 The tiles' registers take 18.4 mW, almost half of the full load. In
 ``idle`` the root clock gates stop the tiles, which draw 0.104 mW together,
-while the top's clock tree and registers keep running and draw 2.72 of the
-top's 2.783 mW. In ``partial`` tiles 2 and 5 draw 2.31 and 2.23 mW and the
+while the top's clock tree and registers keep running and draw 2.71 of the
+top's 2.774 mW. In ``partial`` tiles 2 and 5 draw 2.31 and 2.23 mW and the
 other six 0.46 to 0.66 mW each. Leakage stays below 0.12 mW in every run.
-Against release 1.2 (run 021, 39.667 mW) the full load rose by 1.0%, almost
-all of it in the top (8.32 against 7.92 mW), whose logic and clock tree
-grew with the buffers at the tiles' outputs and the enable registers' clock
-buffers.
+Against release 1.2.1 (run 024, 40.065 mW) the full load rose by 0.5%, all
+of it in the top (8.52 against 8.32 mW), whose band sources' wires grew
+longer over the bands. Against release 1.2 (run 021, 39.667 mW) the top
+had also grown with the buffers at the tiles' outputs and the enable
+registers' clock buffers of release 1.2.1.
 
 Test
 ----
@@ -700,7 +694,7 @@ Every corner carries 5% on-chip variation, early and late, on cells and
 nets. The kit has one set of extraction rules, and one extraction serves all
 three corners. Sign-off checks setup and hold at all three, in both modes.
 
-.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check, run 024
+.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check, run 026
    :header-rows: 1
 
    * - view
@@ -718,26 +712,26 @@ three corners. Sign-off checks setup and hold at all three, in both modes.
      - +17.0
      - +8.8
    * - ``xbar_top`` with tile models (sign-off)
-     - +61.2
-     - +207.6
-     - +285.3
-     - +38.6
-     - +19.6
-     - +8.0
+     - +61.1
+     - +206.9
+     - +284.4
+     - +27.9
+     - +21.8
+     - +7.9
    * - ``xbar_top`` with tile models (layout flow)
-     - +63.1
+     - +61.3
      -
-     - +283.8
-     - +32.5
+     - +282.1
+     - +27.3
      -
-     - +10.2
+     - +10.6
    * - flat across the hierarchy
      - +61.9
      -
-     - +286.7
-     - +32.5
+     - +285.5
+     - +22.1
      -
-     - +8.9
+     - +9.5
 
 For the top the table gives both the sign-off and the layout flow's own
 timing after the ECO stage, which checks SS and FF only. The flow counts
@@ -746,8 +740,11 @@ each port budget from the register that the sign-off picks at that corner
 within about 2 ps. It times the output ports on the tighter side of their
 reference register's clock arrival, as the hand-off constraints do (section
 Port budgets in the hand-off constraints), and the sign-off on the looser
-one. Flat timing of run 024 in ``shift`` keeps +711.5 ps of setup at SS and
-+8.9 ps of hold at FF. Against release 1.2 (run 021) setup rose in the tile
+one. Flat timing of run 026 in ``shift`` keeps +725.5 ps of setup at SS and
++9.5 ps of hold at FF. The tile is release 1.2.1's. Against release 1.2.1
+(run 024) the top's setup is 0.1 ps lower and its hold at SS 10.7 ps lower,
+since the band sources' wires are longer, and flat hold at FF rose from
++8.9 to +9.5 ps. Against release 1.2 (run 021) setup rose in the tile
 (+64.9 ps) and fell at the top (+77.0 ps) and flat (+73.4 ps); the cause
 is under Open items and known weaknesses.
 
@@ -1331,7 +1328,7 @@ Hold inside the tile
 
 The tile's models hide its internal paths, and timing the block through them
 relies on the tile's sign-off for those. The tile's sign-off meets hold by
-+8.8 ps at FF (run 024; +10.0 ps in run 021). Hold repair in both levels works to
++8.8 ps at FF (runs 024 and 026; +10.0 ps in run 021). Hold repair in both levels works to
 a 10 ps margin at FF on top of the 5% derates, so that sign-off extraction
 and the few picoseconds that flat timing loses inside a block leave hold
 met.
@@ -1347,8 +1344,8 @@ tile 2 that is clocked 9.5 ps earlier at FF than the top's own pick
 more hold than flat, so the model was the pessimistic side. Flat timing now
 reads the parasitics first and picks the reference register among the top's
 own registers, as the top's sign-off and the hand-off constraints do. It
-read +10.2 ps of hold at FF in release 1.2, and reads +8.9 ps in release
-1.2.1. Where the session of the top through the tile models is at hand,
+read +10.2 ps of hold at FF in release 1.2, +8.9 ps in release 1.2.1 and
++9.5 ps in release 1.2.2. Where the session of the top through the tile models is at hand,
 flat timing now takes that session's registers, which are the sign-off's,
 since the two picks had differed at FF on one trial (run 022).
 
@@ -1361,8 +1358,9 @@ buffer, 33 um inside, into the pin's capacitance. The tile's root clock
 buffer now stands at the pin, and every output of the model carries a load
 limit of 8 fF, since beyond about 10 fF of the top's wire the top read an
 output up to 4 ps looser through the model than flat timing did (run 022).
-In release 1.2.1 (run 024) no port group is more than 0.04 ps looser
-through the model than flat, and no tile output drives more than 6 fF.
+In release 1.2.2 (run 026) no port group is more than 0.03 ps looser
+through the model than flat (0.04 ps in release 1.2.1), and no tile output
+drives more than 6 fF.
 The top's own hand-off Liberty is written the same way, one corner a
 session, from constraints without driving cells. It was not compared with
 flat timing, since that needs a chip around the block.
@@ -1375,7 +1373,7 @@ Cell make-up of the top
 -----------------------
 
 The logic of the top synthesizes to 9,332 cells, against about 11,000
-planned. In layout it grows to 17,991 placed cells (run 024), with 5,713 taps
+planned. In layout it grows to 17,994 placed cells (run 026), with 5,713 taps
 and endcaps and the eight tiles beside them. The growth is the placement
 and port buffers, the setup and hold repair, the clock tree and the
 ``scan_en`` tree.
@@ -1386,7 +1384,7 @@ Cell account by class
 The cell account of the final database sorts every placed cell of the top
 into one class, and it stops on any cell that drives no load.
 
-.. list-table:: Cells of ``xbar_top`` by class, final layout of run 024
+.. list-table:: Cells of ``xbar_top`` by class, final layout of run 026
    :header-rows: 1
 
    * - class
@@ -1417,7 +1415,7 @@ into one class, and it stops on any cell that drives no load.
      - 2,236
      - 21.7%
    * - hold buffers
-     - 494
+     - 497
      - 0%
    * - ready gate delay cells
      - 2
@@ -1426,7 +1424,7 @@ into one class, and it stops on any cell that drives no load.
      - 270
      - 0%
    * - all cells
-     - 17,991
+     - 17,994
      - 9.6%
    * - taps and endcaps (not counted as cells)
      - 5,713
@@ -1436,7 +1434,9 @@ Repair does not buffer nets into and over the tiles for coupling noise, and
 hold repair mends only the ends that miss its margin, as the run record "Top
 rows, repair cells and global-route overflow" describes. The scan stitch
 removes every cell that it leaves without a load, 275 cells of the top in
-run 024 (244 in run 021). Against release 1.2 (run 021, 17,663 cells, 5.4%
+runs 024 and 026 (244 in run 021). Release 1.2.2's ECO stage added three
+hold buffers more than release 1.2.1's, and the other classes are the same.
+Against release 1.2 (run 021, 17,663 cells, 5.4%
 SLVT) the setup buffers and rebuilt logic rose from 1,992 to 2,236 and the
 hold buffers from 375 to 494, of which 253 stand on the stream inputs into
 the tiles. The flow now sees the stream inputs' hold as the sign-off does,
@@ -1450,11 +1450,11 @@ Open items and known weaknesses
 -------------------------------
 
 Both levels are signed off, and the sign-off's pending list is empty.
-Release 1.2.1 is commit ``8b1d41c``. Its release run (run 024, run record
-"Release 1.2.1"), from a fresh clone with ``build/`` on an empty folder, ran
+Release 1.2.2 is commit ``33f5e24``. Its release run (run 026, run record
+"Release 1.2.2"), from a fresh clone with ``build/`` on an empty folder, ran
 four steps, and each ended without error:
 
-.. list-table:: Release run of release 1.2.1 (run 024)
+.. list-table:: Release run of release 1.2.2 (run 026)
    :header-rows: 1
 
    * - step
@@ -1470,7 +1470,7 @@ four steps, and each ended without error:
        check at RTL, on the synthesized and on the layout netlists, SLVT
        share, power ratios, IR drop at both levels, flat timing in both
        modes at SS and FF, no load-free cell in the tile or in the top's
-       cell account, and the tile model check (at most 0.04 ps looser than
+       cell account, and the tile model check (at most 0.03 ps looser than
        flat timing at any port group)
    * - ``signoff run --release``, tile
      - ``SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros,
@@ -1479,40 +1479,41 @@ four steps, and each ended without error:
      - ``SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna,
        rebuilt, faults``
    * - ``make handoff``
-     - 36 files of stage ``9_eco`` and commit ``8b1d41c``, twelve read-back
+     - 36 files of stage ``9_eco`` and commit ``33f5e24``, twelve read-back
        sessions passed, and the port-group comparison passed (140 rows
        tighter, 4 with no path, none equal or looser)
 
-Release 1.2 is commit ``a31e7b1`` (run 021), release 1.1 commit
-``9d2a284`` (run 018) and release 1.0 commit ``74eb42a`` (run 015). Each
-release run gave ``SIGNOFF PASS`` at both levels in both steps and passed
-the hand-off read-back; release 1.2's own tile model check failed at SS by
-0.14 ps beyond its tolerance (run records "Release 1.2", "Release 1.1" and
-"Release 1.0").
+Release 1.2.1 is commit ``8b1d41c`` (run 024), release 1.2 commit
+``a31e7b1`` (run 021), release 1.1 commit ``9d2a284`` (run 018) and release
+1.0 commit ``74eb42a`` (run 015). Each release run gave ``SIGNOFF PASS`` at
+both levels in both steps and passed the hand-off read-back; release 1.2's
+own tile model check failed at SS by 0.14 ps beyond its tolerance (run
+records "Release 1.2.1", "Release 1.2", "Release 1.1" and "Release 1.0").
 
 Known weaknesses:
 
-- The top's setup at sign-off is +61.2 ps and flat setup +61.9 ps, against
+- The top's setup at sign-off is +61.1 ps and flat setup +61.9 ps, against
   +77.0 and +73.4 ps in release 1.2. The worst path runs from
   ``m_axis_tready`` into the tiles, behind a 68 ps hold cell in front of
   each tile's pin, since the tile's registers behind that pin need that
   hold at FF and the same registers end its longest paths. The layout flow
-  now counts the port budgets from the registers that the sign-off picks at
-  each corner, so it repairs the stream inputs' hold to its margin where it
-  had read them looser before. Hold is +8.0 ps in the top and +8.8 ps in
-  the tile.
-- The row buses keep to the specification's split in part. Near a source's
-  own repeaters part of its tree stays in the spine, and the router chooses
-  a band source's band itself (run record "Row buses in the reserved
-  bands").
+  counts the port budgets from the registers that the sign-off picks at
+  each corner since release 1.2.1, so it repairs the stream inputs' hold to
+  its margin where it had read them looser before. Hold is +7.9 ps in the
+  top, +8.8 ps in the tile and +9.5 ps flat.
+- The row buses keep to the specification's split in the detailed route,
+  but for 7 to 8% of the band sources' wires, which still run along the
+  spine. The global route keeps about a quarter of them there, and the
+  detailed route follows guides drawn from the plan for these nets instead
+  of the global route's (run record "Row-bus guides drawn from the plan").
 - No global route of either level overflows in this layout. The router's
-  overflow swings widely with small changes, so a change to the netlist or
-  the placement of either level must check it again.
-- The IR margin is smaller than in release 1.2. Both levels drop 2.62% on
-  VDD at 1.25 times full load against 3% (2.25% in release 1.2, 1.75% in
-  release 1.0), and the top alone 1.965% against its 2.25% (run 024). The
-  tile's worst spot is its root clock buffer, which stands in the reserved
-  band far from the tile's M6 straps.
+  overflow swings widely with small changes, so a change to the netlist,
+  the placement or the row-bus guides of either level must check it again.
+- The IR margin is smaller than in earlier releases. Both levels drop 2.71%
+  on VDD at 1.25 times full load against 3% (2.62% in release 1.2.1, 2.25%
+  in release 1.2, 1.75% in release 1.0), and the top alone 2.055% against
+  its 2.25% (run 026). The tile's worst spot is its root clock buffer,
+  which stands in the reserved band far from the tile's M6 straps.
 - A chip flow that times the block through the tile models should keep the
   tile's outputs within the models' 8 fF load limit, as the top does;
   beyond it the models read up to 4 ps looser than flat timing.
@@ -1521,9 +1522,10 @@ Known weaknesses:
   chip's own timer was not run on the views.
 - The block is smaller than planned. By the sign-off's count, buffers and
   ties aside, it holds 100,023 cells (9,327 in the top and 11,337 in each
-  tile, run 024) against about 195,000 planned (eight tiles of 23,000 and
-  11,000 in the top). The crosspoint depth is 8, the largest allowed, and
-  still leaves each tile at 17,120 placed cells (run 024).
+  tile, runs 024 and 026) against about 195,000 planned (eight tiles of
+  23,000 and 11,000 in the top). The crosspoint depth is 8, the largest
+  allowed, and still leaves each tile at 17,120 placed cells (runs 024 and
+  026).
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
   RTL there, would see that state before the reset reaches them.
@@ -1531,12 +1533,12 @@ Known weaknesses:
   apart from the design by any test, because the four-cycle minimum idle
   threshold or the reset length hides them. The README lists them under
   Open items and known weaknesses.
-- 9.6% of the top's cells are SLVT (run 024), and the whole block holds
+- 9.6% of the top's cells are SLVT (run 026), and the whole block holds
   2.30%, within the specification's limit. The idle power carries their
   leakage.
 - The sign-off's DRC checks a sample of windows, 125 of the top's 624 and 36
-  of the tile's 70, in run 024 as in every run before. Further draws with
+  of the tile's 70, in run 026 as in every run before. Further draws with
   other seeds on earlier layouts found no violation either. None was made
-  on the layouts of run 024. Together they cover an unknown part of each
+  on the layouts of runs 024 and 026. Together they cover an unknown part of each
   die, and the markers of the deck's stock rule classes are not judged.
   Chip DRC must cover the whole block.

@@ -487,27 +487,30 @@ paths with the least margin keep the shortest route.
 Far-row drops
 ^^^^^^^^^^^^^
 
-A band trunk reaches the near row's pins by short M7 drops and the far
-row's by M7 drops across the spine. The tiles' row-bus pins are on M3 at
-their spine edges, and the upper and lower tiles of a column have them at
-the same x, so one M7 wire from the trunk serves both pins of a column. From
-the middle of the band (about 10 um into it) across the spine (24.84 um) it
-is about 35 um long, 0.44 kOhm and 5.1 fF at the kit's M7 values (12.5
-ohm/um, 0.147 fF/um). On its own it adds under 2 ps to the far pin, and it
-loads the trunk with 5.1 fF where a spine trunk's stub to the same pin
-loads it with about 2 fF. The trunk itself runs on M6 at 11.9 ohm/um, where
-a spine trunk runs mostly on M4 at 20.3 ohm/um. A 100 um stretch between two
-repeater buffers, with two near and two far drops, thus costs about as much
-delay over a band as along the spine (25 against 27 ps of wire delay, each
-with its buffer's own). The risers from the buffers in the spine to the band
-add about 20 um of M7 to each stretch. We expected the band sources' R-to-E0
-paths within about 10 ps of their release 1.1 figures, whose least is
-139.1 ps, so the plan keeps every R-to-E0 path with a wide margin. In run
-020 they lost more, up to 54 ps on the longest (source 0 to tile 7, from
-+164.7 to +110.6 ps at SS), because every buffer of their trees stands in
-the spine and each stretch between two buffers rises to the band and comes
-back down. The least R-to-E0 slack is +110.6 ps, against +127.3 ps in
-release 1.1.
+A band trunk reaches the near row's pins by short M7 drops and the far row's
+by M7 drops across the spine. The tiles' row-bus pins are on M3 at their
+spine edges, and the upper and lower tiles of a column have them at the same
+x, so one M7 wire from the trunk serves both pins of a column. From the
+middle of the band (about 10 um into it) across the spine (24.84 um) it is
+about 35 um long, 0.44 kOhm and 5.1 fF at the kit's M7 values (12.5 ohm/um,
+0.147 fF/um). On its own it adds under 2 ps to the far pin, and it loads the
+trunk with 5.1 fF where a spine trunk's stub to the same pin loads it with
+about 2 fF. The trunk itself runs on M6 at 11.9 ohm/um, where a spine trunk
+runs mostly on M4 at 20.3 ohm/um. A 100 um stretch between two repeater
+buffers, with two near and two far drops, thus costs about as much delay
+over a band as along the spine (25 against 27 ps of wire delay, each with
+its buffer's own). The risers from the buffers in the spine to the band add
+about 20 um of M7 to each stretch. We expected the band sources' R-to-E0
+paths within about 10 ps of their release 1.1 figures, whose least is 139.1
+ps, so the plan keeps every R-to-E0 path with a wide margin. In run 020 they
+lost more, up to 54 ps on the longest (source 0 to tile 7, from +164.7 to
++110.6 ps at SS), because every buffer of their trees stands in the spine
+and each stretch between two buffers rises to the band and comes back down.
+The least R-to-E0 slack is +110.6 ps, against +127.3 ps in release 1.1. With
+every band source's trunk over its band (release 1.2.2, run 026) the far
+paths lost up to 58 ps against release 1.2.1, and the least R-to-E0 slack is
++73.7 ps, from source 6 to tile 0, whose drop crosses the spine about 150 um
+west of its repeaters.
 
 Keeping the router to the plan
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -558,14 +561,53 @@ net to its first inverters, or a buffer's to the two tiles beside it).
        the gcells at the tiles' pin edges overflowed (trial 020b)
 
 A net's layers hold for the buffers that repair puts on it later. The
-router takes the layers as a strong preference, not a rule, so near a
-source's own repeaters, where the buffers of its tree lie in the spine
-tens of micrometres apart, some of its nets still run along the spine. It
-also chooses between the two bands itself, since both are M6; a band
-source's buffers lie in its own half of the spine, so its own band is the
-nearer one. The detailed router routes each net inside the guides that the
-global router wrote for it, so the split of the global route is the split
-of the detailed one, and the run records count both.
+global router takes them only as a preference. Near a source's own
+repeaters, where the buffers of its tree lie in the spine tens of
+micrometres apart, it kept part of each band source's nets along the spine
+(about 20 of each source's 84 wires at x = 125 to 145 um in release
+1.2.1), and with the spine's M6 closed whole it moved them to M2 and M4
+rather than into the band (trial 025e). Moving the band sources' cells
+into the spine's edge rows next to their band did not help either (trial
+025d).
+
+Guides drawn from the plan
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The detailed router routes each net inside its guides, so the route stage
+replaces the global router's guides of the band sources' nets with guides
+drawn from the plan before the detailed route. Every band source's net
+whose pins span more than 20 um east to west gets
+
+- a trunk of one gcell row on M6 over its own band, from its westmost to its
+  eastmost pin,
+- at each pin, its gcell on every layer from the pin's own up to M7,
+- from each pin in the spine or in the far row of tiles, a riser or drop
+  through the spine on M5 or M7, in the pin's column or up to three gcells
+  beside it, whichever has the most free tracks along it (a jog to another
+  column runs on M6 in the spine, in the quarter that the global route
+  leaves open there),
+- and in each of these columns an M7 wire from the spine's edge up to the
+  trunk, which also takes the near row's pin.
+
+The trunks are placed net by net, the widest first, in the band's row with
+the most free M6 tracks over the net's span, counting the other nets'
+guides, and nearer the spine on a tie. The script that draws them
+(``flow/row_bus_guides.py``) reports the gcells that the guides fill beyond
+their tracks. The global route itself, and its overflow count, are as
+before, and the ECO stage routes the few nets that its repair changes with
+the global router's guides.
+
+The plan costs M7. Every buffer of a band source's tree stands in the
+spine, so each of its nets rises to the band at one buffer and comes down
+at the next, and each far-row pin takes a drop across the spine. About
+3,400 of these wires cross each band's edge, against about 5,300 M7 tracks
+along it between the straps. By the script's count the guides fill about
+3,500 gcells of M7 beyond their tracks, near the bands' edges and the
+tiles' pins, where the global router's own guides fill 27. The detailed
+router spreads them, and its first call closes in ten rounds (trial 025n).
+A second call follows if the first leaves violations, as one did on other
+guides (trial 025i). Run record "Row-bus guides drawn from the plan" counts
+the wires of each source and region before and after.
 
 Power grid
 ----------
@@ -714,7 +756,12 @@ In trial 020g, the layout with stacks every 2.7 um, the first global route
 had no overflowed gcell, but the route after repair overflowed 1,872 gcells,
 and 2,950 when the repaired design was routed again in full. The spine at
 that pitch no longer converges once repair has added its buffers, so 5.4 um
-is kept, and the top's IR drop stays at release 1.1's level.
+is kept, and the top's IR drop stays at release 1.1's level. The guides
+drawn from the plan took a further 95 long wires out of the spine's
+detailed route at that cut (trial 025n), but the global route still sees
+the band sources' nets where it put them, since the guides replace its own
+only afterwards, so the spine offers it no more tracks than before and the
+pitch was not derived again.
 
 The spine's placement density comes from the same track budget. Of the 26
 tracks of a gcell edge the east-west wires take 15 to 17, and the local
