@@ -140,9 +140,13 @@ Some of the release's aims are met only in part:
   reached against other reference registers, are not comparable one for
   one (run record "Tile model, port budgets in the flow, and both levels
   laid out again"). A hold budget on the tile's side of that pin cost the
-  tile more than the top gained (trial 023t3). Hold is +7.9 ps in the top,
-  +8.8 ps in the tile and +9.5 ps flat, against the 10 ps that repair aims
-  at.
+  tile more than the top gained (trial 023t3). Release 1.1's +86.6 ps came
+  with a tile model that read hold at these pins about 9 ps looser than
+  flat timing did (+10.3 against +1.6 ps, run 018), so its hold repair put
+  less delay on them. We read the aim of about +85 ps as set from that
+  model. No release has had that setup together with flat hold near
+  +10 ps. Hold is +7.9 ps in the top, +8.8 ps in the tile and +9.5 ps
+  flat, against the 10 ps that repair aims at.
 - The band sources' row buses run over their bands in the detailed route,
   but 7 to 8% of their wires at the two cuts of the run records still run
   along the spine (run record "Row-bus guides drawn from the plan"). These
