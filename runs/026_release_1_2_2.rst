@@ -220,5 +220,10 @@ Not run
 
 The spine's stack pitch was not derived again: the global route sees the
 spine as before, since the guides replace its own only after it
-(specification, section Top grid by region). The DRC check drew no windows
-beyond its own sample.
+(specification, section Top grid by region).
+
+After the release run, the sign-off's DRC check alone drew other windows of
+the same layouts (``--only drc``, in folders of their own): seed 3 on 125
+of the top's 624 windows and seed 4 on 36 of the tile's 70. Both passed, 3
+of 3 items each, with no marker outside the rules that stock blocks break
+too. The whole die of either level has not been checked.
