@@ -118,3 +118,9 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 025n,2026-12-22,xbar_top,9_eco,f38efbd,61.3,0.0,10.6,0,0,2124.8,17994,"flow of release 1.2.2: jogs within the spine's open M6; no overflow at any route; route clean; sign-off slack +61.1 ps and +7.9 ps; band-source wires in the spine 135 to 42 and 161 to 35 at the two cuts"
 026t,2026-12-22,xbar_tile,9_eco,33f5e24,48.5,0.0,9.7,0,0,3219.2,17120,"release 1.2.2 run from a fresh clone, made twice with the same figures: the tile of release 1.2.1 exactly; no overflow after repair or in the ECO stage; no load-free cell; sign-off PASS (setup +77.5 ps and hold +8.8 ps extracted) and PASS with --release"
 026,2026-12-22,xbar_top,9_eco,33f5e24,61.3,0.0,10.6,0,0,2124.8,17994,"release 1.2.2 run from a fresh clone, made twice with the same figures: the layout of trial 025n; no overflow at any route; sign-off PASS (setup +61.1 ps and hold +7.9 ps extracted) and PASS with --release; own checks PASS, the tile model check at most 0.03 ps looser than flat timing"
+027base,2026-12-22,xbar_top,9_eco,6d6c277,61.2,0.0,10.6,0,0,2124.8,17993,"release 1.2.2 rebuilt on this build machine, the tile to run 026's checksum; the ECO's repaired band nets on plan guides; sign-off PASS (setup +61.0 ps and hold +7.8 ps extracted)"
+027a,2026-12-22,xbar_top,9_eco,6d6c277,61.7,0.0,10.1,0,0,2124.7,17993,"risers' columns chosen with their stretch across the band, up to six gcells from the pin, ties to M7; the spine's M7 3,054 gcells beyond its tracks in the guides; band-source wires in the spine 48.4 and 34.8; not kept"
+027b,2026-12-22,xbar_top,9_eco,6d6c277,76.6,0.0,11.9,7,0,2125.9,18016,"as 027a with ties broken by the spine's free tracks; first round 8,794 violations; band-source wires in the spine 50.9 and 50.2; ECO stage as 027c; not kept"
+027c,2026-12-22,xbar_top,9_eco,6d6c277,73.1,0.0,12.1,0,0,2126.1,18020,"ECO stage of 027base: budgets read again on extracted wires, hold repaired to 12 ps, seven cells in front of m_axis_tready traded; sign-off slack +77.8 ps and +10.0 ps"
+027d,2026-12-22,xbar_top,9_eco,6d6c277,73.4,0.0,12.1,0,0,2126.2,18020,"as 027c with a setup aim of 85 ps; twelve cells traded; sign-off slack +78.5 ps and +9.9 ps; not kept"
+027e,2026-12-22,xbar_top,9_eco,4d80b38,73.4,0.0,12.1,0,0,2126.1,18020,"make signoff on the build of 027base: sign-off PASS (setup +77.8 ps and hold +9.9 ps extracted); flat timing +73.3 ps and +9.9 ps; own checks PASS"
