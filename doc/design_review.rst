@@ -74,11 +74,12 @@ column names the test or run that covers each finding, and whether it passes.
        row (72% of its tracks); the rest runs in a taller spine.
      - floorplan check of the band blockage and the spine height (passes);
        top global route with the row buses steered into the bands by plan,
-       no overflowed gcell, and a clean detailed route (runs 020, 021, 024
-       and 026); the bands carry six sources' trunks, and in the detailed
-       route of release 1.2.2 all but 7 to 8% of their wires run over their
-       own band (run records "Row buses in the reserved bands" and "Row-bus
-       guides drawn from the plan")
+       no overflowed gcell, and a clean detailed route (runs 020, 021, 024,
+       026 and 028); the bands carry six sources' trunks, and in the
+       detailed route of release 1.2.3 all but 6 to 8% of their wires run
+       over their own band (run records "Row buses in the reserved bands",
+       "Row-bus guides drawn from the plan" and "Hold surplus traded for
+       setup in the top's ECO")
    * - DR-8
      - serious
      - The clock trunk and east-west credit wires were planned on M7, which

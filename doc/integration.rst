@@ -8,41 +8,45 @@ work as its interface document says, and the figures needed to place, supply,
 clock, test and time it. Chip integration checks each condition. What the
 ports carry is given in the interface document and is not repeated here.
 
-Figures come from the release run of release 1.2.2 (run 026), which built
-and signed off both levels from a fresh clone of commit ``33f5e24``. A figure
+Figures come from the release run of release 1.2.3 (run 028), which built
+and signed off both levels from a fresh clone of commit ``0da0004``. A figure
 that this run did not measure again names the run it comes from, and each
 table names the run behind it. Tables that name run 018 or run 021
 describe the layouts of release 1.1 or 1.2 and were not measured again on
-release 1.2.2's. The tile of release 1.2.2 is release 1.2.1's (run 024),
-rebuilt exactly, and the top differs from release 1.2.1's in its routing
-alone. The state of the block's sign-off is given under Open items and
-known weaknesses.
+release 1.2.3's. The tile of release 1.2.3 is release 1.2.1's (run 024),
+rebuilt exactly, and the top differs from release 1.2.2's (run 026) in its
+ECO stage alone. The state of the block's sign-off is given under Open
+items and known weaknesses.
 
-Changes since release 1.2.1
+Changes since release 1.2.2
 ---------------------------
 
-Release 1.2.2 keeps the RTL, the outline, every pin, the tile and the port
-budgets of release 1.2.1. What chip integration sees change is below, from
-the release run of release 1.2.2 (run 026) against release 1.2.1's (run
-024). Release 1.2.1's own changes against release 1.2 are in run record
-"Release 1.2.1".
+Release 1.2.3 keeps the RTL, the outline, every pin, the tile, the port
+budgets and the top's placement, tree and routes of release 1.2.2. What
+chip integration sees change is below, from the release run of release
+1.2.3 (run 028) against release 1.2.2's (run 026). Release 1.2.2's own
+changes against release 1.2.1 are in run record "Release 1.2.2".
 
-.. list-table:: Release 1.2.2 against release 1.2.1
+.. list-table:: Release 1.2.3 against release 1.2.2
    :header-rows: 1
 
    * - item
-     - release 1.2.2
-   * - the top's wires over the tiles
-     - the six band sources' row buses run on M6 over the southern third of
-       their own row of tiles, with M7 risers and drops there, as the
-       specification plans. At x = 125 to 145 um about 217 long wires run
-       over each band, against 159 to 161 before.
+     - release 1.2.3
    * - timing
-     - the top signs off at +61.1 ps of setup and +7.9 ps of hold (+61.2 and
-       +8.0 ps). Flat hold at FF rose from +8.9 to +9.5 ps.
+     - the top signs off at +77.8 ps of setup and +9.9 ps of hold (+61.1 and
+       +7.9 ps), and flat timing reads +73.3 and +9.9 ps (+61.9 and
+       +9.5 ps)
+   * - the top's cells
+     - the ECO stage repairs hold to 12 ps, which added 36 hold buffers and
+       resized 67 cells, and it gave seven cells in front of the tiles'
+       ``m_axis_tready`` pins another size or threshold voltage; 18,020
+       placed cells (17,994)
+   * - the top's wires over the tiles
+     - the band sources' wires in the spine at x = 125 to 145 um fell from
+       42 to 40, and at x = 240 to 260 um from 35 to 33
    * - power and IR drop
-     - the top draws 8.52 mW at full load (8.32 mW), and its IR drop at 1.25
-       times full load is 2.055% on VDD (1.965%)
+     - unchanged to the shown digits: the top draws 8.52 mW at full load,
+       and its IR drop at 1.25 times full load is 2.056% on VDD (2.055%)
 
 Outline and pins
 ----------------
@@ -53,7 +57,7 @@ at y = 90.18 um, and the lower row (ports 4 to 7) at y = 4.32 um, mirrored
 about the x axis. The spine runs between them, from y = 65.34 to 90.18 um.
 The tile columns start at x = 4.32, 100.224, 196.128 and 292.032 um.
 
-.. list-table:: Pins of ``xbar_top``, from the final layouts of runs 024 and 026
+.. list-table:: Pins of ``xbar_top``, from the final layouts of runs 024, 026 and 028
    :header-rows: 1
 
    * - ports
@@ -477,7 +481,7 @@ through a stack every 5.4 um. The specification derives the pitch (section
 Top grid by region). The spine's cells are kept from under its M3 straps
 and the channels' M3 pairs, which cover the M3 above them.
 
-At full load the block draws 40.262 mW at TT (run 026), which is 57.5 mA at
+At full load the block draws 40.263 mW at TT (run 028), which is 57.5 mA at
 0.70 V. The eight tiles take 31.75 mW of it (3.93 to 4.02 mW each) and the
 top's cells 8.52 mW. At 1.25 times full load, the load at which the IR
 budget is set, the block draws 50.3 mW or 71.9 mA.
@@ -491,7 +495,7 @@ package and the bumps is therefore the chip's. At full load the 3% becomes
 2.4%, and the specification splits it between the levels, because their
 drops add. Each level's sign-off limit holds it to its share at full load.
 
-.. list-table:: Static IR drop, percent of 0.70 V, run 026
+.. list-table:: Static IR drop, percent of 0.70 V, run 028
    :header-rows: 1
 
    * - level
@@ -507,19 +511,20 @@ drops add. Each level's sign-off limit holds it to its share at full load.
    * - ``xbar_top``, bumps to the tile pins
      - 1.8
      - 2.25
-     - 2.055
-     - 1.654
+     - 2.056
+     - 1.655
    * - both
      - 2.4
      - 3
      - 2.71
      - 2.30
 
-These figures come from the project's IR-drop check on run 026. At full
-load the top drops 11.51 mV on VDD and 9.26 mV on VSS, and the tile 3.65 and
+These figures come from the project's IR-drop check on run 028. At full
+load the top drops 11.51 mV on VDD and 9.27 mV on VSS, and the tile 3.65 and
 3.61 mV. The worst VDD spot of the top lies at the lower edge of the spine
-beside tile 5, under an inverter of setup repair. In release 1.2.1 (run 024)
-the top dropped 11.00 and 8.94 mV. The tile's worst spot is
+beside tile 5, under an inverter of setup repair. In release 1.2.2 (run 026)
+the top dropped 11.51 and 9.26 mV, and in release 1.2.1 (run 024) 11.00 and
+8.94 mV. The tile's worst spot is
 its root clock buffer, which now stands at the clock pin inside the
 reserved band, 19.5 um from the nearest M6 strap. In release 1.2 (run 021)
 the top dropped 9.34 and 9.12 mV and the tile 3.27 and 3.14 mV, in release
@@ -527,12 +532,12 @@ the top dropped 9.34 and 9.12 mV and the tile 3.27 and 3.14 mV, in release
 and 6.85 mV. The spine's stacks stand
 every 5.4 um, as in release 1.1, because stacks every 2.7 um did not route
 (specification, section Top grid by region). The IR check of the sign-off
-at full load read 1.36% for the top and 0.42% for the tile, in run 026.
+at full load read 1.36% for the top and 0.42% for the tile, in run 028.
 
 Power by workload
 -----------------
 
-.. list-table:: Block power at TT, routed netlists, run 026
+.. list-table:: Block power at TT, routed netlists, run 028
    :header-rows: 1
 
    * - testbench run
@@ -540,7 +545,7 @@ Power by workload
      - share of full load
      - specification's limit
    * - ``workload`` (full load)
-     - 40.262 mW
+     - 40.263 mW
      - 100%
      -
    * - ``partial``
@@ -557,7 +562,7 @@ netlists of both levels, with extracted wires. At full load the power
 splits as below. The clock tree is every cell that drives a clock net, clock
 gates included, and registers are the other flops and latches.
 
-.. list-table:: Full-load power at TT in mW, by level and part, run 026
+.. list-table:: Full-load power at TT in mW, by level and part, run 028
    :header-rows: 1
 
    * - level
@@ -569,13 +574,13 @@ gates included, and registers are the other flops and latches.
      - logic
      - total
    * - top
-     - 4.183
-     - 4.307
+     - 4.182
+     - 4.309
      - 0.026
-     - 1.799
+     - 1.798
      - 2.725
-     - 3.992
-     - 8.516
+     - 3.993
+     - 8.517
    * - eight tiles
      - 21.314
      - 10.365
@@ -585,13 +590,13 @@ gates included, and registers are the other flops and latches.
      - 5.638
      - 31.746
    * - block
-     - 25.497
-     - 14.672
+     - 25.496
+     - 14.674
      - 0.093
      - 9.502
      - 21.130
-     - 9.631
-     - 40.262
+     - 9.632
+     - 40.263
 
 The tiles' registers take 18.4 mW, almost half of the full load. In
 ``idle`` the root clock gates stop the tiles, which draw 0.104 mW together,
@@ -694,7 +699,7 @@ Every corner carries 5% on-chip variation, early and late, on cells and
 nets. The kit has one set of extraction rules, and one extraction serves all
 three corners. Sign-off checks setup and hold at all three, in both modes.
 
-.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check, run 026
+.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check, run 028
    :header-rows: 1
 
    * - view
@@ -712,41 +717,47 @@ three corners. Sign-off checks setup and hold at all three, in both modes.
      - +17.0
      - +8.8
    * - ``xbar_top`` with tile models (sign-off)
-     - +61.1
-     - +206.9
-     - +284.4
+     - +77.8
+     - +215.7
+     - +289.3
      - +27.9
-     - +21.8
-     - +7.9
+     - +24.4
+     - +9.9
    * - ``xbar_top`` with tile models (layout flow)
-     - +61.3
+     - +73.4
      -
-     - +282.1
-     - +27.3
+     - +292.0
+     - +23.6
      -
-     - +10.6
+     - +12.1
    * - flat across the hierarchy
-     - +61.9
+     - +73.3
      -
-     - +285.5
+     - +290.5
      - +22.1
      -
-     - +9.5
+     - +9.9
 
 For the top the table gives both the sign-off and the layout flow's own
 timing after the ECO stage, which checks SS and FF only. The flow counts
 each port budget from the register that the sign-off picks at that corner
 (specification, section Partition budgets), so at the inputs the two agree
-within about 2 ps. It times the output ports on the tighter side of their
-reference register's clock arrival, as the hand-off constraints do (section
-Port budgets in the hand-off constraints), and the sign-off on the looser
-one. Flat timing of run 026 in ``shift`` keeps +725.5 ps of setup at SS and
-+9.5 ps of hold at FF. The tile is release 1.2.1's. Against release 1.2.1
-(run 024) the top's setup is 0.1 ps lower and its hold at SS 10.7 ps lower,
-since the band sources' wires are longer, and flat hold at FF rose from
-+8.9 to +9.5 ps. Against release 1.2 (run 021) setup rose in the tile
-(+64.9 ps) and fell at the top (+77.0 ps) and flat (+73.4 ps); the cause
-is under Open items and known weaknesses.
+within about 2 ps. Its ECO stage picks those registers again on extracted
+wires and repairs hold to 12 ps, since the sign-off still read hold at the
+stream inputs about 2 ps lower. The flow times the output ports on the
+tighter side of their reference register's clock arrival, as the hand-off
+constraints do (section Port budgets in the hand-off constraints), and the
+sign-off on the looser one. The two also extract the band sources' long
+wires apart: source 6's drop to tile 0 reads +73.4 ps in the flow and flat
+timing, and +79.4 ps at sign-off. Flat timing of run 028 in ``shift`` keeps
++725.5 ps of setup at SS and +9.9 ps of hold at FF. The tile is release
+1.2.1's. Against release 1.2.2 (run 026) the top's setup rose by 16.7 ps
+and its hold at FF by 2.0 ps, since the ECO stage traded the surplus hold
+of the cells in front of the tiles' ``m_axis_tready`` pins for setup
+(run record "Hold surplus traded for setup in the top's ECO"), and flat
+timing rose from +61.9 to +73.3 ps of setup and from +9.5 to +9.9 ps of
+hold. The remaining shortfall against the aims is under Open items and
+known weaknesses.
 
 Which view to use
 ~~~~~~~~~~~~~~~~~
@@ -1328,10 +1339,10 @@ Hold inside the tile
 
 The tile's models hide its internal paths, and timing the block through them
 relies on the tile's sign-off for those. The tile's sign-off meets hold by
-+8.8 ps at FF (runs 024 and 026; +10.0 ps in run 021). Hold repair in both levels works to
-a 10 ps margin at FF on top of the 5% derates, so that sign-off extraction
-and the few picoseconds that flat timing loses inside a block leave hold
-met.
++8.8 ps at FF (runs 024, 026 and 028; +10.0 ps in run 021). Hold repair in
+both levels works to a 10 ps margin at FF on top of the 5% derates, and the
+top's ECO stage to 12 ps, so that sign-off extraction and the few
+picoseconds that flat timing loses inside a block leave hold met.
 
 Release 1.1's flat timing read +1.6 ps of hold at FF (run 018), on the
 stream inputs into the tiles' ingress registers, where the top's sign-off
@@ -1344,10 +1355,11 @@ tile 2 that is clocked 9.5 ps earlier at FF than the top's own pick
 more hold than flat, so the model was the pessimistic side. Flat timing now
 reads the parasitics first and picks the reference register among the top's
 own registers, as the top's sign-off and the hand-off constraints do. It
-read +10.2 ps of hold at FF in release 1.2, +8.9 ps in release 1.2.1 and
-+9.5 ps in release 1.2.2. Where the session of the top through the tile models is at hand,
-flat timing now takes that session's registers, which are the sign-off's,
-since the two picks had differed at FF on one trial (run 022).
+read +10.2 ps of hold at FF in release 1.2, +8.9 ps in release 1.2.1,
++9.5 ps in release 1.2.2 and +9.9 ps in release 1.2.3. Where the session
+of the top through the tile models is at hand, flat timing now takes that
+session's registers, which are the sign-off's, since the two picks had
+differed at FF on one trial (run 022).
 
 The project's tile model check times the top through the tile's Liberty
 models and compares the worst setup and hold slack at every port group of
@@ -1358,9 +1370,9 @@ buffer, 33 um inside, into the pin's capacitance. The tile's root clock
 buffer now stands at the pin, and every output of the model carries a load
 limit of 8 fF, since beyond about 10 fF of the top's wire the top read an
 output up to 4 ps looser through the model than flat timing did (run 022).
-In release 1.2.2 (run 026) no port group is more than 0.03 ps looser
-through the model than flat (0.04 ps in release 1.2.1), and no tile output
-drives more than 6 fF.
+In release 1.2.3 (run 028) no port group is more than 0.03 ps looser
+through the model than flat (0.03 ps in release 1.2.2, 0.04 ps in release
+1.2.1), and no tile output drives more than 6 fF.
 The top's own hand-off Liberty is written the same way, one corner a
 session, from constraints without driving cells. It was not compared with
 flat timing, since that needs a chip around the block.
@@ -1373,7 +1385,7 @@ Cell make-up of the top
 -----------------------
 
 The logic of the top synthesizes to 9,332 cells, against about 11,000
-planned. In layout it grows to 17,994 placed cells (run 026), with 5,713 taps
+planned. In layout it grows to 18,020 placed cells (run 028), with 5,713 taps
 and endcaps and the eight tiles beside them. The growth is the placement
 and port buffers, the setup and hold repair, the clock tree and the
 ``scan_en`` tree.
@@ -1384,7 +1396,7 @@ Cell account by class
 The cell account of the final database sorts every placed cell of the top
 into one class, and it stops on any cell that drives no load.
 
-.. list-table:: Cells of ``xbar_top`` by class, final layout of run 026
+.. list-table:: Cells of ``xbar_top`` by class, final layout of run 028
    :header-rows: 1
 
    * - class
@@ -1401,7 +1413,7 @@ into one class, and it stops on any cell that drives no load.
      - 9.7%
    * - port buffers
      - 1,335
-     - 1.6%
+     - 1.4%
    * - slew and load buffers
      - 148
      - 25.7%
@@ -1415,8 +1427,8 @@ into one class, and it stops on any cell that drives no load.
      - 2,236
      - 21.7%
    * - hold buffers
-     - 497
-     - 0%
+     - 523
+     - 0.2%
    * - ready gate delay cells
      - 2
      - 0%
@@ -1424,7 +1436,7 @@ into one class, and it stops on any cell that drives no load.
      - 270
      - 0%
    * - all cells
-     - 17,994
+     - 18,020
      - 9.6%
    * - taps and endcaps (not counted as cells)
      - 5,713
@@ -1434,8 +1446,12 @@ Repair does not buffer nets into and over the tiles for coupling noise, and
 hold repair mends only the ends that miss its margin, as the run record "Top
 rows, repair cells and global-route overflow" describes. The scan stitch
 removes every cell that it leaves without a load, 275 cells of the top in
-runs 024 and 026 (244 in run 021). Release 1.2.2's ECO stage added three
-hold buffers more than release 1.2.1's, and the other classes are the same.
+runs 024, 026 and 028 (244 in run 021). Release 1.2.3's ECO stage repairs
+hold to 12 ps and added 36 hold buffers, 26 more than release 1.2.2's.
+The port buffers' SLVT share fell from 1.6% to 1.4% and the hold buffers'
+rose from 0% to 0.2%, as that repair and the hold-cell trade changed the
+cells in front of the tiles' ``m_axis_tready`` pins. The other classes are
+release 1.2.2's.
 Against release 1.2 (run 021, 17,663 cells, 5.4%
 SLVT) the setup buffers and rebuilt logic rose from 1,992 to 2,236 and the
 hold buffers from 375 to 494, of which 253 stand on the stream inputs into
@@ -1450,11 +1466,11 @@ Open items and known weaknesses
 -------------------------------
 
 Both levels are signed off, and the sign-off's pending list is empty.
-Release 1.2.2 is commit ``33f5e24``. Its release run (run 026, run record
-"Release 1.2.2"), from a fresh clone with ``build/`` on an empty folder, ran
+Release 1.2.3 is commit ``0da0004``. Its release run (run 028, run record
+"Release 1.2.3"), from a fresh clone with ``build/`` on an empty folder, ran
 four steps, and each ended without error:
 
-.. list-table:: Release run of release 1.2.2 (run 026)
+.. list-table:: Release run of release 1.2.3 (run 028)
    :header-rows: 1
 
    * - step
@@ -1479,40 +1495,42 @@ four steps, and each ended without error:
      - ``SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna,
        rebuilt, faults``
    * - ``make handoff``
-     - 36 files of stage ``9_eco`` and commit ``33f5e24``, twelve read-back
+     - 36 files of stage ``9_eco`` and commit ``0da0004``, twelve read-back
        sessions passed, and the port-group comparison passed (140 rows
        tighter, 4 with no path, none equal or looser)
 
-Release 1.2.1 is commit ``8b1d41c`` (run 024), release 1.2 commit
-``a31e7b1`` (run 021), release 1.1 commit ``9d2a284`` (run 018) and release
-1.0 commit ``74eb42a`` (run 015). Each release run gave ``SIGNOFF PASS`` at
-both levels in both steps and passed the hand-off read-back; release 1.2's
-own tile model check failed at SS by 0.14 ps beyond its tolerance (run
-records "Release 1.2.1", "Release 1.2", "Release 1.1" and "Release 1.0").
+Release 1.2.2 is commit ``33f5e24`` (run 026), release 1.2.1 commit
+``8b1d41c`` (run 024), release 1.2 commit ``a31e7b1`` (run 021), release
+1.1 commit ``9d2a284`` (run 018) and release 1.0 commit ``74eb42a`` (run
+015). Each release run gave ``SIGNOFF PASS`` at both levels in both steps
+and passed the hand-off read-back; release 1.2's own tile model check
+failed at SS by 0.14 ps beyond its tolerance (run records "Release 1.2.2",
+"Release 1.2.1", "Release 1.2", "Release 1.1" and "Release 1.0").
 
 Known weaknesses:
 
-- The top's setup at sign-off is +61.1 ps and flat setup +61.9 ps, against
-  +77.0 and +73.4 ps in release 1.2. The worst path runs from
-  ``m_axis_tready`` into the tiles, behind a 68 ps hold cell in front of
-  each tile's pin, since the tile's registers behind that pin need that
-  hold at FF and the same registers end its longest paths. The layout flow
-  counts the port budgets from the registers that the sign-off picks at
-  each corner since release 1.2.1, so it repairs the stream inputs' hold to
-  its margin where it had read them looser before. Hold is +7.9 ps in the
-  top, +8.8 ps in the tile and +9.5 ps flat.
+- The top's setup at sign-off is +77.8 ps and flat setup +73.3 ps,
+  against about +85 and +80 ps aimed at, and hold is +9.9 ps in the top and
+  flat and +8.8 ps in the tile. The hold cells in front of the tiles'
+  ``m_axis_tready`` pins have their least delay for the hold margin, since
+  the tile's registers behind that pin need that hold at FF and the same
+  registers end its longest paths. The top's worst paths lie within 2 ps of
+  each other, on ``m_axis_tready``, on ``s_axis_tvalid[6]`` and on source
+  6's drop to tile 0 (run record "Hold surplus traded for setup in the
+  top's ECO").
 - The row buses keep to the specification's split in the detailed route,
-  but for 7 to 8% of the band sources' wires, which still run along the
-  spine. The global route keeps about a quarter of them there, and the
-  detailed route follows guides drawn from the plan for these nets instead
-  of the global route's (run record "Row-bus guides drawn from the plan").
+  but for 6 to 8% of the band sources' wires, which still run along the
+  spine. The detailed router's repair rounds take them off the guides drawn
+  from the plan, and the global route keeps about a quarter of them there
+  (run records "Row-bus guides drawn from the plan" and "Hold surplus
+  traded for setup in the top's ECO").
 - No global route of either level overflows in this layout. The router's
   overflow swings widely with small changes, so a change to the netlist,
   the placement or the row-bus guides of either level must check it again.
 - The IR margin is smaller than in earlier releases. Both levels drop 2.71%
-  on VDD at 1.25 times full load against 3% (2.62% in release 1.2.1, 2.25%
-  in release 1.2, 1.75% in release 1.0), and the top alone 2.055% against
-  its 2.25% (run 026). The tile's worst spot is its root clock buffer,
+  on VDD at 1.25 times full load against 3% (2.71% in release 1.2.2, 2.62%
+  in release 1.2.1, 2.25% in release 1.2, 1.75% in release 1.0), and the
+  top alone 2.056% against its 2.25% (run 028). The tile's worst spot is its root clock buffer,
   which stands in the reserved band far from the tile's M6 straps.
 - A chip flow that times the block through the tile models should keep the
   tile's outputs within the models' 8 fF load limit, as the top does;
@@ -1522,10 +1540,10 @@ Known weaknesses:
   chip's own timer was not run on the views.
 - The block is smaller than planned. By the sign-off's count, buffers and
   ties aside, it holds 100,023 cells (9,327 in the top and 11,337 in each
-  tile, runs 024 and 026) against about 195,000 planned (eight tiles of
+  tile, runs 024, 026 and 028) against about 195,000 planned (eight tiles of
   23,000 and 11,000 in the top). The crosspoint depth is 8, the largest
-  allowed, and still leaves each tile at 17,120 placed cells (runs 024 and
-  026).
+  allowed, and still leaves each tile at 17,120 placed cells (runs 024,
+  026 and 028).
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
   RTL there, would see that state before the reset reaches them.
@@ -1533,7 +1551,7 @@ Known weaknesses:
   apart from the design by any test, because the four-cycle minimum idle
   threshold or the reset length hides them. The README lists them under
   Open items and known weaknesses.
-- 9.6% of the top's cells are SLVT (run 026), and the whole block holds
+- 9.6% of the top's cells are SLVT (run 028), and the whole block holds
   2.30%, within the specification's limit. The idle power carries their
   leakage.
 - The sign-off's DRC checks a sample of windows, 125 of the top's 624 and 36

@@ -510,7 +510,7 @@ The least R-to-E0 slack is +110.6 ps, against +127.3 ps in release 1.1. With
 every band source's trunk over its band (release 1.2.2, run 026) the far
 paths lost up to 58 ps against release 1.2.1, and the least R-to-E0 slack is
 +73.7 ps, from source 6 to tile 0, whose drop crosses the spine about 150 um
-west of its repeaters.
+west of its repeaters (+73.4 ps in release 1.2.3, run 027).
 
 Keeping the router to the plan
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -594,8 +594,9 @@ the most free M6 tracks over the net's span, counting the other nets'
 guides, and nearer the spine on a tie. The script that draws them
 (``flow/row_bus_guides.py``) reports the gcells that the guides fill beyond
 their tracks. The global route itself, and its overflow count, are as
-before, and the ECO stage routes the few nets that its repair changes with
-the global router's guides.
+before. The ECO stage routes again the few nets that its repair changes,
+and draws the guides of the band sources' nets among them from the plan as
+well.
 
 The plan costs M7. Every buffer of a band source's tree stands in the
 spine, so each of its nets rises to the band at one buffer and comes down
@@ -605,6 +606,12 @@ along it between the straps. By the script's count the guides fill about
 3,500 gcells of M7 beyond their tracks, near the bands' edges and the
 tiles' pins, where the global router's own guides fill 27. The detailed
 router spreads them, and its first call closes in ten rounds (trial 025n).
+Its first rounds route every band source's net inside its guides. The
+later rounds repair the violations, 93% of which lie in the bands, where
+the trunks take 80% of the M6 tracks and every riser and drop adds a V6
+cut, and they take about 5% of the band sources' wires off their guides and
+along the spine's open M6 (run record "Hold surplus traded for setup in the
+top's ECO").
 A second call follows if the first leaves violations, as one did on other
 guides (trial 025i). Run record "Row-bus guides drawn from the plan" counts
 the wires of each source and region before and after.
@@ -1087,7 +1094,10 @@ sign-off measures it, so the tile's own clock tree is not part of any budget.
 Sign-off picks the register nearest that mean at each corner. The layout
 flow times SS and FF in one session, so it counts each latest arrival from
 the register that sign-off picks at SS and each earliest arrival from the
-one at FF, with the wires estimated (run 022).
+one at FF, with the wires estimated (run 022). The ECO stage picks them
+again on extracted wires, where the two timers' hold at the stream inputs
+still differs by about 2 ps, so that stage repairs hold to 12 ps where the
+earlier stages aim for 10 ps (run 027).
 
 The figures below are estimates made before the first placement. They should
 be checked against the placed tile's clock latency and the top's first global

@@ -21,16 +21,16 @@ xbar_top,bench_cycles,3497
 xbar_top,bench_throughput_gbps,512
 xbar_top,bench_traffic_end_ns,3031
 xbar_top,bench_traffic_start_ns,31
-xbar_top,cell_area_um2,2124.79
+xbar_top,cell_area_um2,2126.14
 xbar_top,core_area_um2,59612.6
 xbar_top,die_area_um2,60197.4
 xbar_top,excepted_endpoints,8
 xbar_top,exceptions,6
-xbar_top,hold_slack_ns,0.007928
+xbar_top,hold_slack_ns,0.009945
 xbar_top,max_delays_ns,1
 xbar_top,period_ns,1
-xbar_top,power_mw,35.5988
-xbar_top,setup_slack_ns,0.06109
+xbar_top,power_mw,35.5998
+xbar_top,setup_slack_ns,0.077768
 xbar_top,synth_cells,9332
 xbar_top,timed_endpoints,21364
-xbar_top,wire_length_um,441183
+xbar_top,wire_length_um,441657

@@ -13,26 +13,26 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 
 ## Targets
 
-Measured by the release run of release 1.2.2 (run 026): `make signoff`
-from a fresh clone of commit `33f5e24` with `build/` on an empty folder
-(run record "Release 1.2.2"). The RTL is frozen at commit `59f02f7`, with
-the outline below. Release 1.2.1's figures (run 024) stand beside them.
+Measured by the release run of release 1.2.3 (run 028): `make signoff`
+from a fresh clone of commit `0da0004` with `build/` on an empty folder
+(run record "Release 1.2.3"). The RTL is frozen at commit `59f02f7`, with
+the outline below. Release 1.2.2's figures (run 026) stand beside them.
 
-| target | limit | measured (release 1.2.2) | release 1.2.1 | where | state |
+| target | limit | measured (release 1.2.3) | release 1.2.2 | where | state |
 |---|---|---|---|---|---|
-| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +77.5 ps, hold +8.8 ps; top: setup +61.1 ps, hold +7.9 ps; flat across the hierarchy: setup +61.9 ps, hold +9.5 ps | tile: +77.5 / +8.8 ps; top: +61.2 / +8.0 ps; flat: +61.9 / +8.9 ps | sign-off of each level; flat timing | met |
-| tile model against flat timing | no looser than flat timing (0.5 ps allowed) | at most 0.03 ps looser, at every port group | 0.04 ps | tile model check, every port group, both modes, SS and FF | met |
+| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +77.5 ps, hold +8.8 ps; top: setup +77.8 ps, hold +9.9 ps; flat across the hierarchy: setup +73.3 ps, hold +9.9 ps | tile: +77.5 / +8.8 ps; top: +61.1 / +7.9 ps; flat: +61.9 / +9.5 ps | sign-off of each level; flat timing | met |
+| tile model against flat timing | no looser than flat timing (0.5 ps allowed) | at most 0.03 ps looser, at every port group | 0.03 ps | tile model check, every port group, both modes, SS and FF | met |
 | bypass latency | at most 7 cycles | 6 cycles | 6 cycles | testbench `latency` run, RTL and netlists | met |
 | throughput, distinct outputs | 512 Gb/s | 512 Gb/s, also at depth 4 | 512 Gb/s | testbench `permutation` run | met |
-| SLVT share | at most 32% | tile 1.34%, top 9.61%, whole block 2.30% | tile 1.34%, top 9.62%, block 2.30% | SLVT check, final layouts | met |
-| idle power | at most 18% of full load | 7.1% (2.88 of 40.26 mW) | 7.2% | power check, TT, routed netlists | met |
-| partial-load power | at most 35% of full load | 28.8% (11.58 of 40.26 mW) | 28.9% | power check | met |
-| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.651% + 2.055% = 2.71%, VSS 0.645% + 1.654% = 2.30% | VDD 2.62%, VSS 2.24% | IR-drop check; sign-off at full load: tile 0.42%, top 1.36% | met |
+| SLVT share | at most 32% | tile 1.34%, top 9.59%, whole block 2.30% | tile 1.34%, top 9.61%, block 2.30% | SLVT check, final layouts | met |
+| idle power | at most 18% of full load | 7.1% (2.88 of 40.26 mW) | 7.1% | power check, TT, routed netlists | met |
+| partial-load power | at most 35% of full load | 28.8% (11.58 of 40.26 mW) | 28.8% | power check | met |
+| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.651% + 2.056% = 2.71%, VSS 0.645% + 1.655% = 2.30% | VDD 2.71%, VSS 2.30% | IR-drop check; sign-off at full load: tile 0.42%, top 1.36% | met |
 | global route | no overflowed gcell | top 0, 0 and 0; tile 0, 0 and 0 | the same | congestion reports of the first route, after repair and in the ECO stage | met |
-| row buses | three sources over each band, two in the spine | the band sources' long routed wires in the spine: 42 at x = 125 to 145 um and 35 at x = 240 to 260 um, of 504 each, and almost none in the other band; the global route still splits them in part | 135 and 161 | run record "Row-bus guides drawn from the plan" | met in the detailed route but for 7 to 8% of the band sources' wires |
+| row buses | three sources over each band, two in the spine | the band sources' long routed wires in the spine: 40 at x = 125 to 145 um and 33 at x = 240 to 260 um, of 504 each, and almost none in the other band; the global route still splits them in part | 42 and 35 | run records "Row-bus guides drawn from the plan" and "Hold surplus traded for setup in the top's ECO" | met in the detailed route but for 6 to 8% of the band sources' wires |
 | die area | at most 5,536 um2 tile, 60,198 um2 top | 5,536 um2 (90.72 x 61.02 um), 60,197 um2 (387.072 x 155.52 um) | the same | sign-off goals | met |
 | tile size | about 23,000 placed instances | 17,120 placed (11,342 cells synthesized), depth 8 | 17,120 | final tile | below plan; depth 8 is the nearest |
-| top size | about 11,000 own cells | 9,332 synthesized, 17,994 placed with port, repair and hold buffers, besides 5,713 taps | 17,991 | cell account | |
+| top size | about 11,000 own cells | 9,332 synthesized, 18,020 placed with port, repair and hold buffers, besides 5,713 taps | 17,994 | cell account | |
 
 The crosspoint depth is 8, the largest allowed, because every depth from 4 to
 8 synthesizes well below the planned tile size (run record "First synthesis
@@ -44,7 +44,7 @@ cell counts").
 | `xbar_top` | 387.072 x 155.52 um | 385.992 x 154.44 um |
 
 Power at TT on the routed netlists, with each tile's own activity from the
-testbench runs, in mW (run 026; `build/power/block_9_eco/report/summary.txt`):
+testbench runs, in mW (run 028; `build/power/block_9_eco/report/summary.txt`):
 
 | run | tiles | top | block | internal | switching | leakage | clock tree | registers | logic | of full load |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -116,60 +116,64 @@ signoff`, then `signoff run --release` at each level, then `make handoff`.
 | 1.2 | `a31e7b1` | "Release 1.2" (run 021) | `SIGNOFF PASS` at both levels, also with `--release`; own checks pass but the tile model check; hand-off read-back and its comparison with the sign-off pass | row buses over the reserved bands, no global-route overflow at either level, flat timing's reference register mended, the tile model compared with flat timing (run records "Tile band overflow" and "Row buses in the reserved bands") |
 | 1.2.1 | `8b1d41c` | "Release 1.2.1" (run 024) | `SIGNOFF PASS` at both levels, also with `--release`; every own check passes, the tile model check too; hand-off read-back and its comparison with the sign-off pass | the tile's root clock buffer at its pin and an output load limit in its model, the flow's port budgets counted from the registers that the sign-off picks, higher ECO aims (run record "Tile model, port budgets in the flow, and both levels laid out again") |
 | 1.2.2 | `33f5e24` | "Release 1.2.2" (run 026) | `SIGNOFF PASS` at both levels, also with `--release`; every own check passes; hand-off read-back and its comparison with the sign-off pass | the band sources' row buses routed over their bands by guides drawn from the plan, and the ECO's setup repair free to size any cell (run record "Row-bus guides drawn from the plan") |
+| 1.2.3 | `0da0004` | "Release 1.2.3" (run 028) | `SIGNOFF PASS` at both levels, also with `--release`; every own check passes; hand-off read-back and its comparison with the sign-off pass | the top's ECO stage counts the port budgets on extracted wires, repairs hold to 12 ps, trades the surplus of hold cells on short paths for setup, and routes its repaired band nets on guides drawn from the plan (run record "Hold surplus traded for setup in the top's ECO") |
 
-Release 1.2.2 keeps the RTL of release 1.0 (frozen at `59f02f7`) and the
+Release 1.2.3 keeps the RTL of release 1.0 (frozen at `59f02f7`) and the
 tile of release 1.2.1, whose layout its release run rebuilt exactly. The
-top differs from release 1.2.1's from its detailed route on, where the band
-sources' row buses follow guides drawn from the plan. Releases 1.0 to 1.2.1
-were built from their own commits in earlier release runs and were not
-built again for release 1.2.2.
+top is release 1.2.2's up to its ECO stage, and its release layout is the
+one of trial 027e to the checksum. Releases 1.0 to 1.2.2 were built from
+their own commits in earlier release runs and were not built again for
+release 1.2.3.
 
 ## Open items and known weaknesses
 
 The pending list (`signoff/pending`) is empty and every own check passes
-(release run of release 1.2.2, run 026).
+(release run of release 1.2.3, run 028).
 Some of the release's aims are met only in part:
 
-- The top's setup at sign-off is +61.1 ps and flat setup +61.9 ps, against
-  +77.0 and +73.4 ps in release 1.2 and about +85 ps aimed at. The worst
-  path runs from `m_axis_tready` into the tiles, behind a 68 ps hold cell
-  that the top's hold repair put in front of each tile's pin: the tile's
-  registers behind that pin need the hold at FF, and the same registers end
-  its longest paths. The flow sees the port budgets as the sign-off does
-  since release 1.2.1, so the margins of release 1.2, which the flow had
-  reached against other reference registers, are not comparable one for
-  one (run record "Tile model, port budgets in the flow, and both levels
-  laid out again"). A hold budget on the tile's side of that pin cost the
-  tile more than the top gained (trial 023t3). Release 1.1's +86.6 ps came
-  with a tile model that read hold at these pins about 9 ps looser than
-  flat timing did (+10.3 against +1.6 ps, run 018), so its hold repair put
-  less delay on them. We read the aim of about +85 ps as set from that
-  model. No release has had that setup together with flat hold near
-  +10 ps. Hold is +7.9 ps in the top, +8.8 ps in the tile and +9.5 ps
-  flat, against the 10 ps that repair aims at.
+- The top's setup at sign-off is +77.8 ps and flat setup +73.3 ps,
+  against about +85 and +80 ps aimed at, and hold is +9.9 ps in the top and
+  flat and +8.8 ps in the tile. Release 1.2.3's ECO stage gave the hold
+  cells in front of the tiles' `m_axis_tready` pins their least delay for
+  the hold margin (run record "Hold surplus traded for setup in the top's
+  ECO"). The tile's registers behind that pin need the hold at FF and end
+  its longest paths, so each picosecond of hold there costs about two of
+  setup. The top's worst paths now lie within 2 ps of each other:
+  `m_axis_tready` into tiles 0, 1 and 3, `s_axis_tvalid[6]` into tile 6,
+  and source 6's drop to the far tile 0, which flat timing reads at
+  +73.3 ps and the sign-off at +79.4 ps. A higher setup aim in the ECO did
+  not move them (trial 027d). A hold budget on the tile's side of the pin
+  cost the tile more than the top gained (trial 023t3). Release 1.1's
+  +86.6 ps came with a tile model that read hold at these pins about 9 ps
+  looser than flat timing did (+10.3 against +1.6 ps, run 018), and we read
+  the aim of about +85 ps as set from that model.
 - The band sources' row buses run over their bands in the detailed route,
-  but 7 to 8% of their wires at the two cuts of the run records still run
-  along the spine (run record "Row-bus guides drawn from the plan"). These
-  belong to nets whose pins lie less than 20 um apart, which keep the
-  global router's guides, and to the nets that the ECO stage routes again.
-  The global route itself still keeps about a quarter of the band sources'
-  wires in the spine, since it takes their layers only as a preference, so
-  its overflow count is that of a route the detailed route does not follow
-  for these nets. Closing the spine's M6 to them by rows or whole, and
-  placing their cells at the spine's edges, did not move them (trials 025a
-  to 025f). The guides cost M7: by the guide script's count they fill about
-  3,500 gcells of M7 beyond their tracks, which the detailed router spreads
-  to a clean route. The band sources' far paths lost up to 58 ps, and the
-  least R-to-E0 slack is +73.7 ps (source 6 to tile 0).
+  but 6 to 8% of their wires at the two cuts of the run records still run
+  along the spine (40 and 33 of 504). The detailed router's first rounds
+  keep every band net inside the guides drawn from the plan. Its repair
+  rounds, whose violations lie 93% in the bands, where the trunks take 80%
+  of the M6 tracks, take about 5% of the wires off their guides and along
+  the spine's open M6 (run record "Hold surplus traded for setup in the
+  top's ECO"). Choosing the risers' columns to ease the bands' M7 put more
+  of them into the spine (trials 027a and 027b). The global route itself
+  still keeps about a quarter of the band sources' wires in the spine,
+  since it takes their layers only as a preference, so its overflow count
+  is that of a route the detailed route does not follow for these nets.
+  Closing the spine's M6 to them by rows or whole, and placing their cells
+  at the spine's edges, did not move them (trials 025a to 025f). The guides
+  cost M7: by the guide script's count they fill about 3,500 gcells of M7
+  beyond their tracks, which the detailed router spreads to a clean route.
+  The band sources' far paths lost up to 58 ps, and the least R-to-E0 slack
+  is +73.4 ps (source 6 to tile 0).
 - The spine's supply stacks stay at 5.4 um. Stacks every 2.7 um did not
   route after repair (trial 020g), and the global route still sees the
   spine's east-west load of release 1.2, so the pitch was not derived
-  again. The top's IR drop at 1.25 times full load is 2.055% on VDD by the
-  project's check (1.965% in release 1.2.1, 1.668% in release 1.2, 1.17% in
-  release 1.0), with the top drawing 8.52 mW at full load, 7.5% more than
-  in release 1.2. The tile's worst spot is its root clock buffer, at the
-  clock pin in the reserved band, 19.5 um from the nearest M6 strap
-  (0.651%).
+  again. The top's IR drop at 1.25 times full load is 2.056% on VDD by the
+  project's check (2.055% in release 1.2.2, 1.965% in release 1.2.1, 1.668%
+  in release 1.2, 1.17% in release 1.0), with the top drawing 8.52 mW at
+  full load, 7.5% more than in release 1.2. The tile's worst spot is its
+  root clock buffer, at the clock pin in the reserved band, 19.5 um from
+  the nearest M6 strap (0.651%).
 - The router's overflow swings widely with small changes upstream (trials
   020e, 020g, 022a-s65, 023c and 025m), and so does the setup repair behind
   the top's tree. The zero overflow holds for this layout, which the
@@ -228,8 +232,9 @@ sign-off of the placed tile and of the synthesized top.
 `make signoff` builds every level from a clean checkout to GDS, runs the
 whole sign-off of the tile and then of the top with their figures recorded
 in `runs/signoff.csv`, and runs the project's own checks, the tile model
-check last. It took 61 and 69 minutes on two build machines (the two runs of run
-026) and runs outside CI. `make handoff` comes after it.
+check last. It took 61 and 69 minutes on two build machines (the two
+runs of run 026) and 39 minutes on a third (run 028), and runs outside CI.
+`make handoff` comes after it.
 
 Other targets: `make bench` (the testbench in Verilator and in the
 simulator), `make model` (protocol models), `make synth`, `make layout-tile`,
