@@ -1555,8 +1555,9 @@ Known weaknesses:
   2.30%, within the specification's limit. The idle power carries their
   leakage.
 - The sign-off's DRC checks a sample of windows, 125 of the top's 624 and 36
-  of the tile's 70, in run 026 as in every run before. Further draws with
-  other seeds on earlier layouts found no violation either. None was made
-  on the layouts of runs 024 and 026. Together they cover an unknown part of each
-  die, and the markers of the deck's stock rule classes are not judged.
-  Chip DRC must cover the whole block.
+  of the tile's 70, in run 028 as in every run before. Further draws with
+  other seeds found no violation either, on earlier layouts, on those of
+  run 026 (top seed 3, tile seed 4) and on the top of run 028 (seed 5).
+  Together they cover an unknown part of each die, and the markers of the
+  deck's stock rule classes are not judged. Chip DRC must cover the whole
+  block.

@@ -219,3 +219,14 @@ spine as before, since the guides replace its own only after it
 (specification, section Top grid by region). The routed top of release
 1.2.3 differs from release 1.2.2's only in the cells and nets of its ECO
 stage, and no other part of the flow was run in a trial for this release.
+
+After the release run, the sign-off's DRC check alone drew other windows of
+the top's release layout (``--only drc --seed 5``, in a folder of its
+own), 125 of its 624. It passed, 3 of 3 items, with no marker outside the
+rules that stock blocks break too::
+
+    PASS  drc          3 of 3 items passed, 758 s
+            note: 123604 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The tile's layout is release 1.2.2's, whose seed 4 was drawn in run 026.
+The whole die of either level has not been checked.

@@ -187,8 +187,8 @@ Some of the release's aims are met only in part:
   sign-off's. The chip's own timer was not run on the views.
 - The sign-off's DRC checks a sample of windows: 125 of the top's 624 and 36
   of the tile's 70. Further draws found nothing (top seed 3 and tile seed
-  4 on the release 1.2.2 layouts, run 026), but chip DRC must cover the
-  whole block.
+  4 on the release 1.2.2 layouts, run 026, and top seed 5 on release
+  1.2.3's, run 028), but chip DRC must cover the whole block.
 - Mutant survivors. Three that the sign-off's mutant runs left alive
   cannot be told apart from the design by any test, because the four-cycle
   minimum idle threshold or the reset length hides them: the tile's idle
