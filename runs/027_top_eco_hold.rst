@@ -144,6 +144,19 @@ least +111.2 ps from every band source but source 6, whose drops to the far
 tiles 0 and 4 keep +73.4 and +77.5 ps, and at least +197.2 ps from the
 spine sources.
 
+Source 6's drop to tile 0, which limits flat timing at +73.3 ps, runs
+through six ``BUFx2`` repeaters of the placement's rebuffering, three of
+them on 18 to 21 fF of band wire with 140 to 170 ps of slew at SS. In a
+scratch session on trial 027e's ECO stage, those three as ``BUFx3`` took
+the path from +73.4 to +164.8 ps in the flow's timing, and as ``BUFx4f``
+to +199.7 ps. The ECO's setup repair does not size them: on trial 027d,
+and again with ``-skip_cell_moves`` left out and an aim of 85 ps (trial
+027h, flow slack +73.4 / +12.1 ps), it changed eleven cells' threshold
+voltage and none's size, reporting that further steps gained less than
+they cost. Sizing these repeaters by a step of the ECO stage of its own
+would leave flat timing bound by ``m_axis_tready`` at about +77.5 ps. It was
+not made for release 1.2.3.
+
 Band sources' wires off their guides
 ------------------------------------
 

@@ -142,7 +142,11 @@ Some of the release's aims are met only in part:
   `m_axis_tready` into tiles 0, 1 and 3, `s_axis_tvalid[6]` into tile 6,
   and source 6's drop to the far tile 0, which flat timing reads at
   +73.3 ps and the sign-off at +79.4 ps. A higher setup aim in the ECO did
-  not move them (trial 027d). A hold budget on the tile's side of the pin
+  not move them (trials 027d and 027h). Source 6's drop runs through
+  `BUFx2` repeaters on about 20 fF of band wire each, which the ECO's
+  repair swaps in threshold voltage but does not size; sized by a step of
+  their own they would leave flat timing bound by `m_axis_tready` at about
+  +77.5 ps (run record "Hold surplus traded for setup in the top's ECO"). A hold budget on the tile's side of the pin
   cost the tile more than the top gained (trial 023t3). Release 1.1's
   +86.6 ps came with a tile model that read hold at these pins about 9 ps
   looser than flat timing did (+10.3 against +1.6 ps, run 018), and we read
