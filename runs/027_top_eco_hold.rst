@@ -153,9 +153,17 @@ to +199.7 ps. The ECO's setup repair does not size them: on trial 027d,
 and again with ``-skip_cell_moves`` left out and an aim of 85 ps (trial
 027h, flow slack +73.4 / +12.1 ps), it changed eleven cells' threshold
 voltage and none's size, reporting that further steps gained less than
-they cost. Sizing these repeaters by a step of the ECO stage of its own
-would leave flat timing bound by ``m_axis_tready`` at about +77.5 ps. It was
-not made for release 1.2.3.
+they cost. Trial 027i added such a step after the setup repair: each
+buffer on a path short of 85 ps, worst first, took the larger size of its
+own threshold voltage with the most setup slack. It sized 35 of 40
+buffers, and the larger ones broke hold on other paths by up to 33.7 ps at
+FF, which hold repair mended with 76 cells. The sign-off's slack check then
+read +77.4 ps of setup (``s_axis_tvalid[6]``) and +8.9 ps of hold, and its
+electrical check failed on three pins whose slew rose to 349 ps against
+320 ps, where a larger buffer's input loaded a long wire behind a small
+one. The step was not kept. A sizing of the repeaters that keeps their
+wires' slews and the hold margin in view would leave flat timing bound by
+``m_axis_tready`` at about +77.5 ps.
 
 Band sources' wires off their guides
 ------------------------------------

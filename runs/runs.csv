@@ -125,5 +125,6 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 027d,2026-12-22,xbar_top,9_eco,6d6c277,73.4,0.0,12.1,0,0,2126.2,18020,"as 027c with a setup aim of 85 ps; twelve cells traded; sign-off slack +78.5 ps and +9.9 ps; not kept"
 027e,2026-12-22,xbar_top,9_eco,4d80b38,73.4,0.0,12.1,0,0,2126.1,18020,"make signoff on the build of 027base: sign-off PASS (setup +77.8 ps and hold +9.9 ps extracted); flat timing +73.3 ps and +9.9 ps; own checks PASS"
 027h,2026-12-22,xbar_top,9_eco,4d80b38,73.4,0.0,12.1,0,0,2126.2,18020,"ECO stage of 027base with a setup aim of 85 ps and without -skip_cell_moves: eleven threshold-voltage swaps and no sizing, as 027d; not kept"
+027i,2026-12-22,xbar_top,9_eco,2ee3746,79.0,0.0,11.5,0,0,2133.0,18060,"as 027e with every buffer on a path short of 85 ps sized up, worst first (trial code, not committed): 35 of 40 sized, 76 hold cells; sign-off slack +77.4 ps and +8.9 ps, electrical check failed on three slews up to 349 ps; not kept"
 028t,2026-12-22,xbar_tile,9_eco,0da0004,48.5,0.0,9.7,0,0,3219.2,17120,"release 1.2.3 run from a fresh clone: the tile of release 1.2.1 exactly; no overflow after repair or in the ECO stage; no load-free cell; sign-off PASS (setup +77.5 ps and hold +8.8 ps extracted) and PASS with --release"
 028,2026-12-22,xbar_top,9_eco,0da0004,73.4,0.0,12.1,0,0,2126.1,18020,"release 1.2.3 run from a fresh clone: the layout of trial 027e to the checksum; no overflow at any route; sign-off PASS (setup +77.8 ps and hold +9.9 ps extracted) and PASS with --release; own checks PASS, flat timing +73.3 ps and +9.9 ps; hand-off read-back and comparison PASS"

@@ -144,9 +144,12 @@ Some of the release's aims are met only in part:
   +73.3 ps and the sign-off at +79.4 ps. A higher setup aim in the ECO did
   not move them (trials 027d and 027h). Source 6's drop runs through
   `BUFx2` repeaters on about 20 fF of band wire each, which the ECO's
-  repair swaps in threshold voltage but does not size; sized by a step of
-  their own they would leave flat timing bound by `m_axis_tready` at about
-  +77.5 ps (run record "Hold surplus traded for setup in the top's ECO"). A hold budget on the tile's side of the pin
+  repair swaps in threshold voltage but does not size. Sizing every buffer
+  on a short path by a step of its own broke three slew limits and gained
+  nothing at sign-off (trial 027i); a sizing that keeps the wires' slews
+  and the hold margin in view would leave flat timing bound by
+  `m_axis_tready` at about +77.5 ps (run record "Hold surplus traded for
+  setup in the top's ECO"). A hold budget on the tile's side of the pin
   cost the tile more than the top gained (trial 023t3). Release 1.1's
   +86.6 ps came with a tile model that read hold at these pins about 9 ps
   looser than flat timing did (+10.3 against +1.6 ps, run 018), and we read
