@@ -198,20 +198,22 @@ changes.
 tile is clock-gated (see below) and while the ingress skid is full. With the
 destination free, an ingress port accepts one flit in every cycle.
 
-When the destination's egress is held off (``m_axis_tready`` low) and no
-other source sends to it, the port accepts exactly D + 6 flits of a packet
-before ``s_axis_tready`` stays low, at crosspoint depth D: two in the
-destination's egress skid, D in its crosspoint buffer, and one each in I2,
-I1, I0 and the ingress skid. The count is the same whatever gaps the MAC
-leaves between the flits.
+When the destination's egress is held off (``m_axis_tready`` low) and no other
+source sends to it, the port accepts exactly D + 6 flits, of one packet or
+several, before ``s_axis_tready`` stays low, at crosspoint depth D: two in the
+destination's egress skid, D in its crosspoint buffer, and one each in I2, I1,
+I0 and the ingress skid. The count is the same whatever gaps the MAC leaves
+between the flits.
 
 A packet may be sent to its own port, in which case it leaves on the egress
 port with the same number, like any other packet.
 
 A packet whose destination port is disabled in ``PORT_ENABLE`` is accepted
-flit by flit at the normal rate and dropped whole. Each of its flits adds one
-to the ``DROPS`` counter of the ingress port. The enable is read once, for the
-first flit, so a packet is either delivered whole or dropped whole.
+flit by flit at the normal rate and dropped whole. Its flits wait only behind
+flits ahead of them in the ingress, never for I2 or a credit. Each of its
+flits adds one to the ``DROPS`` counter of the ingress port. The enable is
+read once, for the first flit, so a packet is either delivered whole or
+dropped whole.
 
 Egress
 ~~~~~~
@@ -298,7 +300,7 @@ is 1. A tile is idle when no flit is valid at its ingress port, none of its
 pipeline registers, crosspoint buffers or egress registers holds a flit, all
 of its credits are home, no credit or counter event is on its way out, and no
 flit for it is at any source's I2 register, in the repeaters or in its own E0
-registers.
+registers. The idle count runs whatever ``GATE_CTRL.enable`` is.
 
 While a tile is gated its ``s_axis_tready`` is low and ``GATE_STATUS`` shows
 a 1 for it. A flit offered on its ingress port, or a flit for it at any
@@ -340,8 +342,8 @@ ignore writes. ``wstrb`` applies per byte to every writable register.
      - ``IDLE_THRESHOLD``
      - RW
      - ``0x0000_0010``
-     - [15:0] idle cycles before a tile's clock stops; a value below 4 is
-       stored as 4
+     - [15:0] idle cycles before a tile's clock stops; a value below 4
+       after the byte strobes apply is stored as 4
    * - ``0x010``
      - ``GATE_STATUS``
      - RO
@@ -361,7 +363,8 @@ ignore writes. ``wstrb`` applies per byte to every writable register.
      - ``BYPASS[p]``
      - RO
      - 0
-     - flits that cut through to egress port ``p``
+     - flits that enter the egress register of port ``p`` by bypass, later
+       flits of a packet that started from its buffer included
    * - ``0x10C + 16*p``
      - ``DROPS[p]``
      - RO
@@ -374,8 +377,9 @@ are 32 bits, wrap at 2\ :sup:`32`, and are cleared only by the core reset.
 A counter counts its event a few cycles after the handshake that makes it:
 a read returns every event that happened at least four ``clk`` cycles before
 the edge that loads its data, and none after that edge. The ``BYPASS`` event
-is the flit entering the egress register by cut-through, one edge before it
-can leave.
+is the flit entering the egress register by bypass, one edge before it
+can leave. The ``DROPS`` event is the dropped flit leaving I1, two edges after
+its handshake when no flit waits ahead of it.
 A write to a read-only register or to an unmapped address changes nothing and
 returns SLVERR. A read of an unmapped address returns 0 with SLVERR. Every
 other access returns OKAY.
