@@ -1482,6 +1482,23 @@ module xbar_tb;
     $display("FIGURE %s %0d", name, $rtoi($realtime));
   endtask
 
+  // Every input must take one flit on every edge of the window.
+  task automatic check_line_rate(int edges);
+    int total;
+    real throughput;
+    total = 0;
+    for (int s = 0; s < port_count; s++) begin
+      total += window_accepts[s];
+      $display("FIGURE accepted_flits_port%0d %0d of %0d", s, window_accepts[s], edges);
+    end
+    throughput = real'(total) * 64.0 / (real'(edges) * period_ns);
+    $display("FIGURE throughput_gbps %0.1f", throughput);
+    for (int s = 0; s < port_count; s++)
+      if (window_accepts[s] < edges)
+        fail($sformatf("ingress %0d took %0d flits in the %0d-edge window, below line rate",
+                       s, window_accepts[s], edges));
+  endtask
+
   // Full load: every input offered at line rate. Permutation phases keep every
   // output busy, and many-to-one phases write every crosspoint buffer.
   task automatic run_workload();
@@ -1495,6 +1512,8 @@ module xbar_tb;
     print_window("traffic_start_ns");
     start = edge_now;
     stop = start + 3000;
+    window_from = start;
+    window_to = stop;
     while (edge_now < stop) begin
       phase = (edge_now - start) / 200;
       for (int s = 0; s < port_count; s++)
@@ -1512,6 +1531,7 @@ module xbar_tb;
     end
     print_window("traffic_end_ns");
     wait_drained();
+    check_line_rate(stop - start);
     for (int s = 0; s < port_count; s++)
       for (int q = 0; q < port_count; q++)
         if (pair_flits[s][q] == 0)
