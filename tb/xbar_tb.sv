@@ -198,6 +198,7 @@ module xbar_tb;
   int window_to = NEVER;
   int window_flits[PORTS];
   int window_accepts[PORTS];
+  int window_pair_accepts[PORTS][PORTS];
 
   // sinks
   int sink_mode[PORTS];
@@ -317,6 +318,8 @@ module xbar_tb;
       drops_count[p] = 0;
       window_flits[p] = 0;
       window_accepts[p] = 0;
+      for (int q = 0; q < PORTS; q++)
+        window_pair_accepts[p][q] = 0;
       sink_mode[p] = SINK_ON;
       sink_single_permille[p] = 0;
       sink_long_permille[p] = 0;
@@ -803,8 +806,10 @@ module xbar_tb;
     last_accept_edge[s] = edge_now;
     ingress_open[s] = !s_axis_tlast[s];
     source_accepted_now[s] = 1'b1;
-    if (edge_now > window_from && edge_now <= window_to)
+    if (edge_now > window_from && edge_now <= window_to) begin
       window_accepts[s]++;
+      window_pair_accepts[s][source_plan[s].destination]++;
+    end
 
     if (s_axis_tlast[s]) begin
       source_active[s] = 1'b0;
@@ -1478,8 +1483,8 @@ module xbar_tb;
     return packet_key(source, send(source, p));
   endfunction
 
-  task automatic print_window(string name);
-    $display("FIGURE %s %0d", name, $rtoi($realtime));
+  task automatic print_window(string name, int edges_back = 0);
+    $display("FIGURE %s %0d", name, $rtoi($realtime - edges_back * period_ns));
   endtask
 
   // Every input must take one flit on every edge of the window.
@@ -1499,43 +1504,68 @@ module xbar_tb;
                        s, window_accepts[s], edges));
   endtask
 
-  // Full load: every input offered at line rate. Permutation phases keep every
-  // output busy, and many-to-one phases write every crosspoint buffer.
+  // Full load: every input takes a flit on every edge, and every source writes
+  // every crosspoint buffer. Traffic comes in slots of 8 * B edges, with B from
+  // 2 to 4 and the same for every source, so the slots stay aligned. In each
+  // slot every source sends one B-flit packet to each output: first to the
+  // slot's hot output, an eight-to-one burst, then to the others in a rotation
+  // that is a permutation at every step. Every output gets one slot's worth,
+  // so about B flits stay queued at each output. With B of 5 or more the
+  // burst outlasts the credits and the sources stall.
   task automatic run_workload();
-    int destination;
     packet_plan_t p;
     int start;
     int stop;
-    int phase;
+    int hot;
+    int rotation;
+    int destination;
+    int length;
+    int planned;
     int unused;
+    int window_edges = 3000;
     start_run();
-    print_window("traffic_start_ns");
-    start = edge_now;
-    stop = start + 3000;
-    window_from = start;
-    window_to = stop;
-    while (edge_now < stop) begin
-      phase = (edge_now - start) / 200;
-      for (int s = 0; s < port_count; s++)
-        while (backlog(s) < 2) begin
-          if ((edge_now - start) % 200 < 150) begin
-            p = plan((s + phase) % PORTS, stimulus_range(4, 24));
-          end else begin
-            destination = stimulus_chance(60) ? phase % PORTS : stimulus_range(0, PORTS - 1);
-            p = plan(destination, stimulus_range(2, 12));
+
+    // Traffic runs on past the window, so that no input is idle inside it. The
+    // window's end is set once the first flit is in.
+    window_from = edge_now;
+    window_to = edge_now + 2 * window_edges;
+    planned = 0;
+    hot = stimulus_range(0, PORTS - 1);
+    while (planned < window_edges + 40) begin
+      length = stimulus_range(2, 4);
+      rotation = stimulus_range(0, PORTS - 1);
+      for (int s = 0; s < port_count; s++) begin
+        p = plan(hot, length);
+        p.random_keep = stimulus_chance(10);
+        unused = send(s, p);
+        for (int i = 0; i < PORTS; i++) begin
+          destination = (s + i + rotation) % PORTS;
+          if (destination != hot) begin
+            p = plan(destination, length);
+            p.random_keep = stimulus_chance(10);
+            unused = send(s, p);
           end
-          p.random_keep = stimulus_chance(10);
-          unused = send(s, p);
         end
-      wait_edges(1);
+      end
+      planned += PORTS * length;
+      hot = (hot + 1 + stimulus_range(0, PORTS - 2)) % PORTS;
     end
+
+    // the window opens at the edge that takes the first flit
+    while (source_accepted[0] == 0)
+      wait_edges(1);
+    print_window("traffic_start_ns", 1);
+    start = edge_now - 1;
+    stop = start + window_edges;
+    window_to = stop;
+    wait_until(stop);
     print_window("traffic_end_ns");
     wait_drained();
     check_line_rate(stop - start);
     for (int s = 0; s < port_count; s++)
       for (int q = 0; q < port_count; q++)
-        if (pair_flits[s][q] == 0)
-          fail($sformatf("the workload sent nothing from source %0d to egress %0d", s, q));
+        if (window_pair_accepts[s][q] == 0)
+          fail($sformatf("the workload sent nothing from source %0d to egress %0d in its window", s, q));
     finish_run(1'b0, 1'b1);
   endtask
 
@@ -1612,6 +1642,10 @@ module xbar_tb;
           p.timed = 1'b1;
           unused = send(s, p);
         end
+      if (edge_now == window_from)
+        print_window("traffic_start_ns");
+      if (edge_now == window_to)
+        print_window("traffic_end_ns");
       wait_edges(1);
     end
     wait_drained();
