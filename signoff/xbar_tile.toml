@@ -7,6 +7,12 @@ synth = "build/synth/xbar_tile/synth.v"
 def = "build/layout/xbar_tile/9_eco.def"
 gds = "build/layout/xbar_tile/9_eco.gds"
 
+# full load: the workload run's traffic window, every input at line rate
+[power]
+workload = "+test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xbar_tile_func.sdc"]

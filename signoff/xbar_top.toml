@@ -23,10 +23,14 @@ sdc = ["constraints/xbar_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/xbar_top_shift.sdc"]
 
-# Supply enters from the bump array, 50 um apart in both directions with VDD
-# and VSS alternating, each bump on the M9 strap of its net (the floorplan's
-# power grid stage lists them).
+# Full load is the workload run's traffic window, in which every input takes
+# a flit on every edge. Supply enters from the bump array, 50 um apart in both
+# directions with VDD and VSS alternating, each bump on the M9 strap of its
+# net (the floorplan's power grid stage lists them).
 [power]
+workload = "+test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 sources.VDD = [
   ["M9", 25.500, 25.000], ["M9", 25.500, 125.000], ["M9", 75.500, 75.000], ["M9", 125.500, 25.000],
   ["M9", 125.500, 125.000], ["M9", 175.500, 75.000], ["M9", 225.500, 25.000], ["M9", 225.500, 125.000],
