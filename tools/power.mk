@@ -23,7 +23,8 @@ POWER_TOP_BLOCKS = BLOCK_LEFS=$(POWER_TILE_LEF) $(POWER_TILE_LIBS)
 # Routed levels get extracted parasitics, a placed top estimated ones.
 power_parasitics = $(if $(filter 5_% 4_% 3_%,$(1)),estimated,extracted)
 
-POWER_RUNS := workload partial idle
+POWER_RUNS := workload permutation partial idle
+POWER_LINE_RATE_RUNS := workload permutation
 POWER_PERIOD_NS := 1.0
 
 .PHONY: power power-tiles ir-drop ir-maps flat-timing
@@ -76,7 +77,7 @@ $(POWER_DIR)/$(1)/%/xbar_tile/done: $(POWER_DIR)/$(1)/%/activity.saif $(POWER_TI
 	@mkdir -p $$(@D)
 	set -o pipefail; DESIGN=xbar_tile RESULTS_DIR=$$(@D) THREADS=$(POWER_THREADS) SDC=constraints/xbar_tile_func.sdc \
 	  POWER_DEF=$(POWER_TILE_DEF) POWER_SAIF=$$< POWER_SCOPES=$(POWER_DIR)/$(1)/sim/scopes.txt POWER_OUT=$$(@D) \
-	  POWER_PARASITICS=$(call power_parasitics,$(POWER_TILE_STAGE)) POWER_INSTANCES=$$(if $$(filter workload,$$*),1,0) \
+	  POWER_PARASITICS=$(call power_parasitics,$(POWER_TILE_STAGE)) POWER_INSTANCES=$$(if $$(filter $(POWER_LINE_RATE_RUNS),$$*),1,0) \
 	  $(LAYPNR) -threads $(POWER_THREADS) -exit checks/power.tcl 2>&1 | tee $$(@D)/power.log
 	touch $$@
 
@@ -85,7 +86,7 @@ $(POWER_DIR)/$(1)/%/xbar_top/done: $(POWER_DIR)/$(1)/%/activity.saif $(POWER_TOP
 	set -o pipefail; DESIGN=xbar_top RESULTS_DIR=$$(@D) THREADS=$(POWER_THREADS) SDC=constraints/xbar_top_func.sdc \
 	  $(POWER_TOP_BLOCKS) POWER_DEF=$(POWER_TOP_DEF) POWER_SAIF=$$< POWER_SCOPES=$(POWER_DIR)/$(1)/sim/scopes.txt \
 	  POWER_OUT=$$(@D) POWER_PARASITICS=$(call power_parasitics,$(POWER_TOP_STAGE)) \
-	  POWER_INSTANCES=$$(if $$(filter workload,$$*),1,0) \
+	  POWER_INSTANCES=$$(if $$(filter $(POWER_LINE_RATE_RUNS),$$*),1,0) \
 	  $(LAYPNR) -threads $(POWER_THREADS) -exit checks/power.tcl 2>&1 | tee $$(@D)/power.log
 	touch $$@
 endef
@@ -115,31 +116,43 @@ power-tiles: $(call power_done,$(POWER_TILES),xbar_tile)
 
 # Static IR drop at full load and 1.25 times it: the tile with its most
 # loaded instance's activity, fed along its M6 supply pins, and the top with
-# every tile at its own power, fed at the bumps. The top needs the block's
-# power; the tile can take the tiles' own check (IR_POWER_LEVEL=tiles_9_eco).
+# every tile at its own power, fed at the bumps. Full load is the line-rate
+# run that draws the most at the level whose power is taken; its name is kept
+# in full_load there. The top needs the block's power; the tile can take the
+# tiles' own check (IR_POWER_LEVEL=tiles_9_eco).
 POWER_VOLTS = $(shell $(PYTHON) checks/power.py voltage --corner TT)
 IR_DIR = $(POWER_DIR)/ir_$(POWER_TOP_STAGE)
 IR_POWER_LEVEL ?= $(POWER_BLOCK)
 
-$(IR_DIR)/xbar_tile/done: $(POWER_DIR)/$(IR_POWER_LEVEL)/workload/xbar_tile/done $(call hashed,checks/ir_drop.tcl checks/ir_drop.py flow/common.tcl)
+$(POWER_DIR)/%/full_load: $(foreach run,$(POWER_LINE_RATE_RUNS),$(POWER_DIR)/%/$(run)/xbar_tile/done) \
+    $(call hashed,checks/power.py)
+	$(PYTHON) checks/power.py full-load --results $(@D) --scopes $(@D)/sim/scopes.txt > $@.new
+	mv $@.new $@
+
+# the top's part needs the top's power too
+$(POWER_DIR)/$(POWER_BLOCK)/full_load: $(foreach run,$(POWER_LINE_RATE_RUNS),$(POWER_DIR)/$(POWER_BLOCK)/$(run)/xbar_top/done)
+
+$(IR_DIR)/xbar_tile/done: $(POWER_DIR)/$(IR_POWER_LEVEL)/full_load $(call hashed,checks/ir_drop.tcl checks/ir_drop.py flow/common.tcl)
 	@mkdir -p $(@D)
-	$(PYTHON) checks/ir_drop.py inputs --level xbar_tile --power $(POWER_DIR)/$(IR_POWER_LEVEL)/workload \
+	run=$$(cat $<); \
+	$(PYTHON) checks/ir_drop.py inputs --level xbar_tile --power $(POWER_DIR)/$(IR_POWER_LEVEL)/$$run \
 	  --scopes $(POWER_DIR)/$(IR_POWER_LEVEL)/sim/scopes.txt --def $(POWER_TILE_DEF) --volts $(POWER_VOLTS) --out $(@D)
-	set -o pipefail; DESIGN=xbar_tile RESULTS_DIR=$(@D) THREADS=$(POWER_THREADS) SDC=constraints/xbar_tile_func.sdc \
+	set -o pipefail; run=$$(cat $<); DESIGN=xbar_tile RESULTS_DIR=$(@D) THREADS=$(POWER_THREADS) SDC=constraints/xbar_tile_func.sdc \
 	  IR_DEF=$(POWER_TILE_DEF) IR_OUT=$(@D) IR_PARASITICS=$(call power_parasitics,$(POWER_TILE_STAGE)) \
-	  IR_SAIF=$(POWER_DIR)/$(IR_POWER_LEVEL)/workload/activity.saif IR_SCOPE="$$(cat $(@D)/scope.txt)" IR_VOLTS=$(POWER_VOLTS) \
+	  IR_SAIF=$(POWER_DIR)/$(IR_POWER_LEVEL)/$$run/activity.saif IR_SCOPE="$$(cat $(@D)/scope.txt)" IR_VOLTS=$(POWER_VOLTS) \
 	  IR_SOURCES_VDD=$(@D)/sources_VDD.csv IR_SOURCES_VSS=$(@D)/sources_VSS.csv \
 	  $(LAYPNR) -threads $(POWER_THREADS) -exit checks/ir_drop.tcl 2>&1 | tee $(@D)/ir.log
 	touch $@
 
-$(IR_DIR)/xbar_top/done: $(POWER_DIR)/$(POWER_BLOCK)/workload/xbar_top/done $(POWER_DIR)/$(POWER_BLOCK)/workload/xbar_tile/done $(POWER_BUMPS) \
+$(IR_DIR)/xbar_top/done: $(POWER_DIR)/$(POWER_BLOCK)/full_load $(POWER_BUMPS) \
     $(call hashed,checks/ir_drop.tcl checks/ir_drop.py flow/common.tcl)
 	@mkdir -p $(@D)
-	$(PYTHON) checks/ir_drop.py inputs --level xbar_top --power $(POWER_DIR)/$(POWER_BLOCK)/workload \
+	run=$$(cat $<); \
+	$(PYTHON) checks/ir_drop.py inputs --level xbar_top --power $(POWER_DIR)/$(POWER_BLOCK)/$$run \
 	  --scopes $(POWER_DIR)/$(POWER_BLOCK)/sim/scopes.txt --bumps $(POWER_BUMPS) --volts $(POWER_VOLTS) --out $(@D)
-	set -o pipefail; DESIGN=xbar_top RESULTS_DIR=$(@D) THREADS=$(POWER_THREADS) SDC=constraints/xbar_top_func.sdc \
+	set -o pipefail; run=$$(cat $<); DESIGN=xbar_top RESULTS_DIR=$(@D) THREADS=$(POWER_THREADS) SDC=constraints/xbar_top_func.sdc \
 	  $(POWER_TOP_BLOCKS) IR_DEF=$(POWER_TOP_DEF) IR_OUT=$(@D) IR_PARASITICS=$(call power_parasitics,$(POWER_TOP_STAGE)) \
-	  IR_SAIF=$(POWER_DIR)/$(POWER_BLOCK)/workload/activity.saif IR_SCOPE="$$(cat $(@D)/scope.txt)" IR_VOLTS=$(POWER_VOLTS) \
+	  IR_SAIF=$(POWER_DIR)/$(POWER_BLOCK)/$$run/activity.saif IR_SCOPE="$$(cat $(@D)/scope.txt)" IR_VOLTS=$(POWER_VOLTS) \
 	  IR_BLOCK_POWER=$(@D)/block_power.txt IR_SOURCES_VDD=$(@D)/sources_VDD.csv IR_SOURCES_VSS=$(@D)/sources_VSS.csv \
 	  $(LAYPNR) -threads $(POWER_THREADS) -exit checks/ir_drop.tcl 2>&1 | tee $(@D)/ir.log
 	touch $@
@@ -239,8 +252,9 @@ power-bad-inputs: $(call power_done,$(POWER_BLOCK),xbar_tile xbar_top) $(IR_DIR)
     $(FLAT_RESULTS)
 	rm -rf $(POWER_BAD)
 	mkdir -p $(POWER_BAD)/power $(POWER_BAD)/groups $(POWER_BAD)/flat
-	cp -r $(POWER_DIR)/$(POWER_BLOCK)/workload $(POWER_DIR)/$(POWER_BLOCK)/partial $(POWER_BAD)/power/
-	cp -r $(POWER_DIR)/$(POWER_BLOCK)/workload $(POWER_BAD)/power/idle
+	cp -r $(POWER_DIR)/$(POWER_BLOCK)/workload $(POWER_DIR)/$(POWER_BLOCK)/permutation $(POWER_DIR)/$(POWER_BLOCK)/partial \
+	  $(POWER_BAD)/power/
+	cp -r $(POWER_DIR)/$(POWER_BLOCK)/$$(cat $(POWER_DIR)/$(POWER_BLOCK)/full_load) $(POWER_BAD)/power/idle
 	$(call power_expect_fail,$(PYTHON) checks/power.py report --level block --results $(POWER_BAD)/power \
 	  --scopes $(POWER_DIR)/$(POWER_BLOCK)/sim/scopes.txt,power,^power idle/full FAIL)
 	for run in $(POWER_RUNS); do for level in xbar_tile xbar_top; do \
