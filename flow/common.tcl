@@ -64,19 +64,20 @@ set m6_strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_spacing 0.16
 set m7_strap_pitch 10.8
-set m8_strap_width 1.6
+# M8 and M9 carry nothing but supply, so they take what their rules allow:
+# M8 its largest width (2.0 um) with the spacing that width needs between
+# the pair and to the next pair, and M9 a pair every quarter bump pitch, one
+# under each bump column and three between.
+set m8_strap_width 2.0
 set m8_strap_spacing 1.0
-# The top's first full-load map dropped 1.87% on VDD, about as much at the
-# tiles' pins as in the spine, so most of it lay on the way from the bump
-# columns, 50 um apart, along M8. M8 carries nothing else, and at a quarter
-# of the pitch the drop fell to 1.03% (1.45% at half).
-set m8_strap_pitch 6.25
+set m8_strap_pitch 6.0
 # The spine's rails reach M7 through a stack every spine_stack_pitch along
 # each M7 strap, and through an M3 strap in between (0: a stack on every
 # rail). The pitch is derived in the specification, section Power grid. The
 # stacks stand at the same heights under every strap: a stagger from strap
 # to strap left no gcell row free of them and overflowed far more.
 set spine_stack_pitch [flow_setting SPINE_STACK_PITCH 5.4]
+set spine_edge_zone [flow_setting SPINE_EDGE_ZONE 2.7]
 set spine_stack_stagger [flow_setting SPINE_STACK_STAGGER 0]
 set spine_strap_keepout [flow_setting SPINE_STRAP_KEEPOUT 1]
 set m9_strap_width 1.6

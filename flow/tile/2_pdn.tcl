@@ -46,8 +46,10 @@ pdngen
 # pairs there. It runs from the bottom of the stock straps up over the first
 # two M6 pairs north of the band, which feed it. pdngen draws no strap over
 # part of the core, so the straps are drawn here and pdngen adds their vias.
+# At line rate the band's foot dropped 0.65% with straps 0.216 um wide, and
+# 0.44% at this width.
 set m5 [[ord::get_db_tech] findLayer M5]
-set band_strap_width 0.216
+set band_strap_width 0.36
 set strap_bottom ""
 set m5_pairs {}
 set m6_bottoms {}

@@ -11,7 +11,8 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # Bumps sit at bump_pitch in both directions, VDD and VSS alternating, with
 # the first column and row half a pitch in from the die's lower left corner.
-# Each bump column has an M9 pair under it, centred on the column.
+# Each bump column has an M9 pair under it, centred on the column, and three
+# more pairs stand between two columns.
 set core [[block] getCoreArea]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
@@ -25,8 +26,9 @@ add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spa
   -pitch $m7_strap_pitch -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
   -pitch $m8_strap_pitch -offset 2.0
+set m9_pitch [expr {$bump_pitch / 4}]
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
-  -pitch $bump_pitch -offset $m9_offset -extend_to_boundary
+  -pitch $m9_pitch -offset [expr {fmod($m9_offset, $m9_pitch)}] -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 
 # No M7 strap falls in a channel, so the rails of the channel and side rows
@@ -66,7 +68,9 @@ pdngen
 # along the strap, one net's stacks halfway between the other's. The edge
 # strips and the channel rows keep a stack on every rail, since they are fed
 # from their ends. The pitch is derived in the specification, section Power
-# grid.
+# grid. The rails within spine_edge_zone of the tiles keep whole stacks too.
+# The drivers of the tiles' inputs sit there, and at line rate those rows
+# draw 4.6 uA per um2 where the spine is densest, against 3.3 between them.
 set die [[block] getDieArea]
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set spine_bottom [$die yMin]
@@ -82,6 +86,7 @@ foreach inst [[block] getInsts] {
   }
 }
 set rails_per_stack [expr {max(1, round($spine_stack_pitch / (2 * $row_height)))}]
+set edge_zone [dbu $spine_edge_zone]
 set removed_cuts 0
 set spine_m3_straps 0
 set net_index 0
@@ -147,7 +152,8 @@ foreach net_name {VDD VSS} {
     if {$rail < 0} {
       error "pdn: a pad at y [microns $centre_y] has no stack"
     }
-    set keep [expr {($rail + $column * $spine_stack_stagger) % $rails_per_stack == $offset}]
+    set next_to_tiles [expr {$centre_y < $spine_bottom + $edge_zone || $centre_y > $spine_top - $edge_zone}]
+    set keep [expr {($rail + $column * $spine_stack_stagger) % $rails_per_stack == $offset || $next_to_tiles}]
     if {$bottom eq "M2"} {
       dict lappend straps $column [list [$swire_box xMin] [$swire_box yMin] [$swire_box xMax] [$swire_box yMax]]
     } elseif {!$keep} {
