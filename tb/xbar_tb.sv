@@ -1494,7 +1494,7 @@ module xbar_tb;
     total = 0;
     for (int s = 0; s < port_count; s++) begin
       total += window_accepts[s];
-      $display("FIGURE accepted_flits_port%0d %0d of %0d", s, window_accepts[s], edges);
+      $display("FIGURE accepted_flits_port%0d %0d", s, window_accepts[s]);
     end
     throughput = real'(total) * 64.0 / (real'(edges) * period_ns);
     $display("FIGURE throughput_gbps %0.1f", throughput);
