@@ -74,12 +74,11 @@ column names the test or run that covers each finding, and whether it passes.
        row (72% of its tracks); the rest runs in a taller spine.
      - floorplan check of the band blockage and the spine height (passes);
        top global route with the row buses steered into the bands by plan,
-       no overflowed gcell, and a clean detailed route (runs 020, 021, 024,
-       026 and 028); the bands carry six sources' trunks, and in the
-       detailed route of release 1.2.3 all but 6 to 8% of their wires run
-       over their own band (run records "Row buses in the reserved bands",
-       "Row-bus guides drawn from the plan" and "Hold surplus traded for
-       setup in the top's ECO")
+       no overflowed gcell after repair, and a clean detailed route (run
+       030); the bands carry six sources' trunks, and in the detailed route
+       all but 6 to 13% of their wires run over their own band (run records
+       "Row buses in the reserved bands", "Row-bus guides drawn from the
+       plan" and "Line-rate full load")
    * - DR-8
      - serious
      - The clock trunk and east-west credit wires were planned on M7, which
@@ -93,8 +92,9 @@ column names the test or run that covers each finding, and whether it passes.
      - serious
      - The E0 band, which clocks every cycle, had the sparsest grid.
      - Wider, denser M5 straps feed the band from the M6 straps north of it.
-     - tile sign-off IR drop at full load, 0.38% against 0.6%, and the own
-       map, 0.47% on VDD and 0.46% on VSS (run 007); both pass
+     - tile sign-off IR drop at full load, 0.40% against 0.6%, and the own
+       map, 0.437% on VDD and 0.436% on VSS at the line-rate full load (run
+       030); both pass
    * - DR-10
      - minor
      - Top chains could not match the tile chains in length.

@@ -8,45 +8,48 @@ work as its interface document says, and the figures needed to place, supply,
 clock, test and time it. Chip integration checks each condition. What the
 ports carry is given in the interface document and is not repeated here.
 
-Figures come from the release run of release 1.2.3 (run 028), which built
-and signed off both levels from a fresh clone of commit ``0da0004``. A figure
+Figures come from the release run of release 1.3 (run 030), which built
+and signed off both levels from a fresh clone of commit ``7df8110``. A figure
 that this run did not measure again names the run it comes from, and each
 table names the run behind it. Tables that name run 018 or run 021
 describe the layouts of release 1.1 or 1.2 and were not measured again on
-release 1.2.3's. The tile of release 1.2.3 is release 1.2.1's (run 024),
-rebuilt exactly, and the top differs from release 1.2.2's (run 026) in its
-ECO stage alone. The state of the block's sign-off is given under Open
-items and known weaknesses.
+release 1.3's. The state of the block's sign-off is given under Open items
+and known weaknesses.
 
-Changes since release 1.2.2
+Changes since release 1.2.3
 ---------------------------
 
-Release 1.2.3 keeps the RTL, the outline, every pin, the tile, the port
-budgets and the top's placement, tree and routes of release 1.2.2. What
-chip integration sees change is below, from the release run of release
-1.2.3 (run 028) against release 1.2.2's (run 026). Release 1.2.2's own
-changes against release 1.2.1 are in run record "Release 1.2.2".
+Release 1.3 keeps the RTL, the outline and the floorplan scripts of release
+1.2.3, and the tile's pins as placed in its floorplan, which a floorplan
+built from commit ``0da0004`` gave to the checksum. It lays out both levels
+again with a stronger power grid, for a full load that carries every input
+at line rate. What chip integration sees change is
+below (run record "Release 1.3").
 
-.. list-table:: Release 1.2.3 against release 1.2.2
+.. list-table:: Release 1.3
    :header-rows: 1
 
    * - item
-     - release 1.2.3
+     - release 1.3
+   * - full load
+     - the testbench's ``workload`` run carries every input at line rate,
+       and full load is the line-rate run that draws the most: 52.74 mW at
+       TT for the block, 11.63 mW of it in the top (section Power by
+       workload)
+   * - power grid
+     - M8 straps of 2.0 um every 6.0 um, M9 every 12.5 um, a stack on every
+       spine rail within 2.7 um of the tiles, and the tile's M5 straps over
+       the reserved band 0.36 um wide (section Supply)
+   * - IR drop at 1.25 times full load
+     - 2.36% on VDD and 2.24% on VSS across both levels (section IR-drop
+       budget)
    * - timing
-     - the top signs off at +77.8 ps of setup and +9.9 ps of hold (+61.1 and
-       +7.9 ps), and flat timing reads +73.3 and +9.9 ps (+61.9 and
-       +9.5 ps)
-   * - the top's cells
-     - the ECO stage repairs hold to 12 ps, which added 36 hold buffers and
-       resized 67 cells, and it gave seven cells in front of the tiles'
-       ``m_axis_tready`` pins another size or threshold voltage; 18,020
-       placed cells (17,994)
-   * - the top's wires over the tiles
-     - the band sources' wires in the spine at x = 125 to 145 um fell from
-       42 to 40, and at x = 240 to 260 um from 35 to 33
-   * - power and IR drop
-     - unchanged to the shown digits: the top draws 8.52 mW at full load,
-       and its IR drop at 1.25 times full load is 2.056% on VDD (2.055%)
+     - the tile signs off at +59.8 ps of setup and +10.2 ps of hold, the top
+       at +74.3 and +11.2 ps, and flat timing reads +59.1 and +11.1 ps
+       (section Timing views)
+   * - cells
+     - 16,439 placed cells in each tile and 18,272 in the top (section Cell
+       make-up of the top)
 
 Outline and pins
 ----------------
@@ -356,8 +359,9 @@ Supply
 
 The block takes VDD and VSS from 24 bumps at 50 um pitch over its area,
 VDD and VSS in a checkerboard. Its supply pins are M9 straps across the full
-die height, one VDD and one VSS strap 1.6 um wide under each bump column,
-and each bump lands on the strap of its net. The chip's bump array must put
+die height, a VDD and a VSS strap 1.6 um wide every 12.5 um, one pair under
+each bump column and three pairs between, and each bump lands on the strap
+of its net under it. The chip's bump array must put
 a bump of the right net at every point of the map below. The feed point of a
 VDD bump lies 0.5 um east of the bump centre and that of a VSS bump 2.1 um
 west.
@@ -406,7 +410,7 @@ west.
 The nominal supply is 0.70 V, with the kit's corners at 0.63 V and 0.77 V
 (see Timing views). There is one supply domain and no power switch.
 
-.. list-table:: Power grid as built, run 018
+.. list-table:: Power grid as built, run 030
    :header-rows: 1
 
    * - layer
@@ -442,7 +446,7 @@ The nominal supply is 0.70 V, with the kit's corners at 0.63 V and 0.77 V
      - 0.12
      - 0.072
      - 5.4
-     - vertical straps, and a second pair 0.216 um wide between them over
+     - vertical straps, and a second pair 0.36 um wide between them over
        the reserved band
    * - M6
      - tile
@@ -456,35 +460,37 @@ The nominal supply is 0.70 V, with the kit's corners at 0.63 V and 0.77 V
      - 0.16
      - 10.8
      - vertical straps down to the tiles' M6, to every rail of the edge
-       strips, and to the spine's M3 straps through a stack every 5.4 um
+       strips and of the spine's rows within 2.7 um of the tiles, and to the
+       spine's M3 straps through a stack every 5.4 um
    * - M8
      - top
-     - 1.6
+     - 2.0
      - 1.0
-     - 6.25
+     - 6.0
      - horizontal straps, power only
    * - M9
      - top
      - 1.6
      - 1.0
-     - 50
-     - one pair under each bump column, the block's supply pins
+     - 12.5
+     - one pair under each bump column and three between, the block's
+       supply pins
 
 The V6 cuts of the spine's stacks and from the tiles' M6 straps to M7 are
 drawn at a cut pitch of 0.078 um, and the V8 cuts at 0.114 um.
 
-Release 1.1 changed the grid in the spine only. Release 1.0 joined every
-spine rail to each M7 strap by its own stack, and those stacks took the
-horizontal tracks that the spine's east-west wires need. The spine's rails
-now meet an M3 strap under each M7 strap, and that strap reaches M7
-through a stack every 5.4 um. The specification derives the pitch (section
-Top grid by region). The spine's cells are kept from under its M3 straps
-and the channels' M3 pairs, which cover the M3 above them.
+The spine's rails meet an M3 strap under each M7 strap, and that strap
+reaches M7 through a stack every 5.4 um, because a stack on every rail takes
+the horizontal tracks that the spine's east-west wires need. The rails
+within 2.7 um of the tiles, where the drivers of the tiles' inputs sit, have
+a stack each. The specification derives both (section Top grid by region).
+The spine's cells are kept from under its M3 straps and the channels' M3
+pairs, which cover the M3 above them.
 
-At full load the block draws 40.263 mW at TT (run 028), which is 57.5 mA at
-0.70 V. The eight tiles take 31.75 mW of it (3.93 to 4.02 mW each) and the
-top's cells 8.52 mW. At 1.25 times full load, the load at which the IR
-budget is set, the block draws 50.3 mW or 71.9 mA.
+At full load the block draws 52.740 mW at TT (run 030), which is 75.3 mA at
+0.70 V. The eight tiles take 41.12 mW of it (5.14 to 5.15 mW each) and the
+top's cells 11.63 mW. At 1.25 times full load, the load at which the IR
+budget is set, the block draws 65.9 mW or 94.2 mA.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -495,7 +501,7 @@ package and the bumps is therefore the chip's. At full load the 3% becomes
 2.4%, and the specification splits it between the levels, because their
 drops add. Each level's sign-off limit holds it to its share at full load.
 
-.. list-table:: Static IR drop, percent of 0.70 V, run 028
+.. list-table:: Static IR drop, percent of 0.70 V, run 030
    :header-rows: 1
 
    * - level
@@ -506,38 +512,32 @@ drops add. Each level's sign-off limit holds it to its share at full load.
    * - ``xbar_tile``, inside the tile
      - 0.6
      - 0.75
-     - 0.651
-     - 0.645
+     - 0.547
+     - 0.545
    * - ``xbar_top``, bumps to the tile pins
      - 1.8
      - 2.25
-     - 2.056
-     - 1.655
+     - 1.811
+     - 1.696
    * - both
      - 2.4
      - 3
-     - 2.71
-     - 2.30
+     - 2.358
+     - 2.241
 
-These figures come from the project's IR-drop check on run 028. At full
-load the top drops 11.51 mV on VDD and 9.27 mV on VSS, and the tile 3.65 and
-3.61 mV. The worst VDD spot of the top lies at the lower edge of the spine
-beside tile 5, under an inverter of setup repair. In release 1.2.2 (run 026)
-the top dropped 11.51 and 9.26 mV, and in release 1.2.1 (run 024) 11.00 and
-8.94 mV. The tile's worst spot is
-its root clock buffer, which now stands at the clock pin inside the
-reserved band, 19.5 um from the nearest M6 strap. In release 1.2 (run 021)
-the top dropped 9.34 and 9.12 mV and the tile 3.27 and 3.14 mV, in release
-1.1 (run 018) the top 9.71 and 8.16 mV, and in release 1.0 (run 015) 6.53
-and 6.85 mV. The spine's stacks stand
-every 5.4 um, as in release 1.1, because stacks every 2.7 um did not route
-(specification, section Top grid by region). The IR check of the sign-off
-at full load read 1.36% for the top and 0.42% for the tile, in run 028.
+These figures come from the project's IR-drop check on run 030, at the
+power of the testbench's ``workload`` run, in which every input takes a
+flit on every edge. At full load the top drops 10.14 mV on VDD and 9.50 mV
+on VSS, and the tile 3.06 and 3.05 mV. The top's worst spot lies in the
+spine's row next to tile 5, at a setup buffer at (146.7, 66.7) um. The
+tile's worst spot is a clock buffer in the reserved band, 15 um south of
+the nearest M6 strap. The IR check of the sign-off at full load read
+1.55% for the top and 0.40% for the tile, in run 030.
 
 Power by workload
 -----------------
 
-.. list-table:: Block power at TT, routed netlists, run 028
+.. list-table:: Block power at TT, routed netlists, run 030
    :header-rows: 1
 
    * - testbench run
@@ -545,24 +545,34 @@ Power by workload
      - share of full load
      - specification's limit
    * - ``workload`` (full load)
-     - 40.263 mW
+     - 52.740 mW
      - 100%
      -
+   * - ``permutation``
+     - 46.911 mW
+     - 88.9%
+     -
    * - ``partial``
-     - 11.581 mW
-     - 28.8%
+     - 11.072 mW
+     - 21.0%
      - 35%
    * - ``idle``
-     - 2.878 mW
-     - 7.1%
+     - 2.821 mW
+     - 5.3%
      - 18%
 
 The power check takes the activity of each testbench run on the routed
-netlists of both levels, with extracted wires. At full load the power
-splits as below. The clock tree is every cell that drives a clock net, clock
-gates included, and registers are the other flops and latches.
+netlists of both levels, with extracted wires, over the run's traffic
+window. Full load is whichever of the two runs that carry every input at
+line rate draws more. In ``workload`` every input takes a flit on every
+edge of a 3,000-edge window, and every source sends to every output in
+eight-to-one bursts, so most flits wait in a crosspoint buffer and are read
+from it. In ``permutation`` every input sends to a distinct output and most
+flits cut through. At full load the power splits as below. The clock tree
+is every cell that drives a clock net, clock gates included, and registers
+are the other flops and latches.
 
-.. list-table:: Full-load power at TT in mW, by level and part, run 028
+.. list-table:: Full-load power at TT in mW, by level and part, run 030
    :header-rows: 1
 
    * - level
@@ -574,40 +584,37 @@ gates included, and registers are the other flops and latches.
      - logic
      - total
    * - top
-     - 4.182
-     - 4.309
-     - 0.026
-     - 1.798
-     - 2.725
-     - 3.993
-     - 8.517
+     - 4.777
+     - 6.823
+     - 0.024
+     - 1.675
+     - 2.897
+     - 7.052
+     - 11.625
    * - eight tiles
-     - 21.314
-     - 10.365
-     - 0.067
-     - 7.703
-     - 18.404
-     - 5.638
-     - 31.746
+     - 26.027
+     - 15.046
+     - 0.042
+     - 6.657
+     - 23.636
+     - 10.823
+     - 41.115
    * - block
-     - 25.496
-     - 14.674
-     - 0.093
-     - 9.502
-     - 21.130
-     - 9.632
-     - 40.263
+     - 30.804
+     - 21.870
+     - 0.066
+     - 8.332
+     - 26.533
+     - 17.875
+     - 52.740
 
-The tiles' registers take 18.4 mW, almost half of the full load. In
-``idle`` the root clock gates stop the tiles, which draw 0.104 mW together,
-while the top's clock tree and registers keep running and draw 2.71 of the
-top's 2.774 mW. In ``partial`` tiles 2 and 5 draw 2.31 and 2.23 mW and the
-other six 0.46 to 0.66 mW each. Leakage stays below 0.12 mW in every run.
-Against release 1.2.1 (run 024, 40.065 mW) the full load rose by 0.5%, all
-of it in the top (8.52 against 8.32 mW), whose band sources' wires grew
-longer over the bands. Against release 1.2 (run 021, 39.667 mW) the top
-had also grown with the buffers at the tiles' outputs and the enable
-registers' clock buffers of release 1.2.1.
+The tiles' registers take 23.6 mW, almost half of the full load, and the
+top's logic 7.1 mW, most of it the buffers that drive the row buses into the
+tiles. In ``idle`` the root clock gates stop the tiles, which draw 0.073 mW
+together, while the top's clock tree and registers keep running and draw
+2.68 of the top's 2.748 mW. In ``partial`` tiles 2 and 5 draw 2.17 and
+2.10 mW and the other six 0.43 to 0.62 mW each. Leakage stays below 0.08 mW
+in every run.
 
 Test
 ----
@@ -699,7 +706,7 @@ Every corner carries 5% on-chip variation, early and late, on cells and
 nets. The kit has one set of extraction rules, and one extraction serves all
 three corners. Sign-off checks setup and hold at all three, in both modes.
 
-.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check, run 028
+.. list-table:: Worst slack in ``func`` in ps, sign-off, layout flow and flat timing check, run 030
    :header-rows: 1
 
    * - view
@@ -710,54 +717,50 @@ three corners. Sign-off checks setup and hold at all three, in both modes.
      - hold TT
      - hold FF
    * - ``xbar_tile`` alone (sign-off)
-     - +77.5
-     - +123.8
-     - +148.4
-     - +26.1
-     - +17.0
-     - +8.8
+     - +59.8
+     - +118.9
+     - +146.7
+     - +38.5
+     - +22.7
+     - +10.2
    * - ``xbar_top`` with tile models (sign-off)
-     - +77.8
-     - +215.7
-     - +289.3
-     - +27.9
-     - +24.4
-     - +9.9
+     - +74.3
+     - +226.8
+     - +305.8
+     - +35.5
+     - +22.2
+     - +11.2
    * - ``xbar_top`` with tile models (layout flow)
-     - +73.4
+     - +71.8
      -
-     - +292.0
-     - +23.6
+     - +305.1
+     - +36.2
      -
      - +12.1
    * - flat across the hierarchy
-     - +73.3
+     - +59.1
      -
-     - +290.5
-     - +22.1
+     - +304.9
+     - +35.5
      -
-     - +9.9
+     - +11.1
 
 For the top the table gives both the sign-off and the layout flow's own
 timing after the ECO stage, which checks SS and FF only. The flow counts
 each port budget from the register that the sign-off picks at that corner
 (specification, section Partition budgets), so at the inputs the two agree
 within about 2 ps. Its ECO stage picks those registers again on extracted
-wires and repairs hold to 12 ps, since the sign-off still read hold at the
-stream inputs about 2 ps lower. The flow times the output ports on the
+wires and repairs hold to 12 ps. The flow times the output ports on the
 tighter side of their reference register's clock arrival, as the hand-off
 constraints do (section Port budgets in the hand-off constraints), and the
-sign-off on the looser one. The two also extract the band sources' long
-wires apart: source 6's drop to tile 0 reads +73.4 ps in the flow and flat
-timing, and +79.4 ps at sign-off. Flat timing of run 028 in ``shift`` keeps
-+725.5 ps of setup at SS and +9.9 ps of hold at FF. The tile is release
-1.2.1's. Against release 1.2.2 (run 026) the top's setup rose by 16.7 ps
-and its hold at FF by 2.0 ps, since the ECO stage traded the surplus hold
-of the cells in front of the tiles' ``m_axis_tready`` pins for setup
-(run record "Hold surplus traded for setup in the top's ECO"), and flat
-timing rose from +61.9 to +73.3 ps of setup and from +9.5 to +9.9 ps of
-hold. The remaining shortfall against the aims is under Open items and
-known weaknesses.
+sign-off on the looser one. The tile's least setup slack lies on its
+``credit_in`` input paths, which cross the reserved band, and the top's on
+``s_axis_tvalid`` into tiles 0 and 1 (+74.3 and +76.3 ps). Flat timing is
+bound inside the tiles, by the arbiter's path from ``buffer_ok_q[0]`` to
+``bypass_ok_q[4]``, which it reads at +59.1 ps, below the tile's own
+worst slack at sign-off. In ``shift`` flat
+timing keeps +743.2 ps of setup at SS and +11.1 ps of hold at FF. The
+shortfall against the aims is under Open items and known weaknesses.
 
 Which view to use
 ~~~~~~~~~~~~~~~~~
@@ -1339,40 +1342,29 @@ Hold inside the tile
 
 The tile's models hide its internal paths, and timing the block through them
 relies on the tile's sign-off for those. The tile's sign-off meets hold by
-+8.8 ps at FF (runs 024, 026 and 028; +10.0 ps in run 021). Hold repair in
-both levels works to a 10 ps margin at FF on top of the 5% derates, and the
-top's ECO stage to 12 ps, so that sign-off extraction and the few
-picoseconds that flat timing loses inside a block leave hold met.
++10.2 ps at FF (run 030). Hold repair in both levels works to a 10 ps margin
+at FF on top of the 5% derates, and the top's ECO stage to 12 ps, so that
+sign-off extraction and the few picoseconds that flat timing loses inside a
+block leave hold met.
 
-Release 1.1's flat timing read +1.6 ps of hold at FF (run 018), on the
-stream inputs into the tiles' ingress registers, where the top's sign-off
-read +10.3 ps through the tile's model. The model was not what lost the
-difference. The project's flat timing read the constraints before the
-parasitics and let the reference register of the port budgets be picked
-among every register of the block, and it picked a crosspoint register of
-tile 2 that is clocked 9.5 ps earlier at FF than the top's own pick
-(228.1 against 237.6 ps). Through the model the same path needs 0.5 ps
-more hold than flat, so the model was the pessimistic side. Flat timing now
-reads the parasitics first and picks the reference register among the top's
-own registers, as the top's sign-off and the hand-off constraints do. It
-read +10.2 ps of hold at FF in release 1.2, +8.9 ps in release 1.2.1,
-+9.5 ps in release 1.2.2 and +9.9 ps in release 1.2.3. Where the session
-of the top through the tile models is at hand, flat timing now takes that
-session's registers, which are the sign-off's, since the two picks had
-differed at FF on one trial (run 022).
+Flat timing reads the parasitics first and picks the reference register of
+the port budgets among the top's own registers, as the top's sign-off and
+the hand-off constraints do; where the session of the top through the tile
+models is at hand, it takes that session's registers, which are the
+sign-off's. It reads +11.1 ps of hold at FF (run 030). Picking among every
+register of the block had once taken a crosspoint register of tile 2 that
+is clocked 9.5 ps earlier at FF, and read hold at the stream inputs 8.7 ps
+too low (run 018).
 
 The project's tile model check times the top through the tile's Liberty
 models and compares the worst setup and hold slack at every port group of
 the tile, in both modes at SS and FF, with flat timing at the same pins of
-all eight tiles. In release 1.2 the model was up to 0.64 ps looser at SS,
-because it lumped the wire from the tile's clock pin to its first clock
-buffer, 33 um inside, into the pin's capacitance. The tile's root clock
-buffer now stands at the pin, and every output of the model carries a load
-limit of 8 fF, since beyond about 10 fF of the top's wire the top read an
-output up to 4 ps looser through the model than flat timing did (run 022).
-In release 1.2.3 (run 028) no port group is more than 0.03 ps looser
-through the model than flat (0.03 ps in release 1.2.2, 0.04 ps in release
-1.2.1), and no tile output drives more than 6 fF.
+all eight tiles. The tile's root clock buffer stands at its clock pin, so
+that the model does not lump the wire to it into the pin's capacitance, and
+every output of the model carries a load limit of 8 fF, since beyond about
+10 fF of the top's wire the top read an output up to 4 ps looser through the
+model than flat timing did (run 022). In run 030 no port group is more than
+0.05 ps looser through the model than flat.
 The top's own hand-off Liberty is written the same way, one corner a
 session, from constraints without driving cells. It was not compared with
 flat timing, since that needs a chip around the block.
@@ -1385,7 +1377,7 @@ Cell make-up of the top
 -----------------------
 
 The logic of the top synthesizes to 9,332 cells, against about 11,000
-planned. In layout it grows to 18,020 placed cells (run 028), with 5,713 taps
+planned. In layout it grows to 18,272 placed cells (run 030), with 5,713 taps
 and endcaps and the eight tiles beside them. The growth is the placement
 and port buffers, the setup and hold repair, the clock tree and the
 ``scan_en`` tree.
@@ -1396,48 +1388,45 @@ Cell account by class
 The cell account of the final database sorts every placed cell of the top
 into one class, and it stops on any cell that drives no load.
 
-.. list-table:: Cells of ``xbar_top`` by class, final layout of run 028
+.. list-table:: Cells of ``xbar_top`` by class, final layout of run 030
    :header-rows: 1
 
    * - class
      - cells
      - SLVT
    * - synthesized flops and logic, root clock gates
-     - 9,012
-     - 8.4%
+     - 9,220
+     - 8.9%
    * - scan lockup latches and ``scan_en`` tree
-     - 66
+     - 76
      - 0%
    * - placement buffers
-     - 4,395
-     - 9.7%
+     - 4,959
+     - 8.0%
    * - port buffers
-     - 1,335
-     - 1.4%
+     - 1,334
+     - 1.1%
    * - slew and load buffers
-     - 148
-     - 25.7%
+     - 173
+     - 18.5%
    * - capacitance buffers behind the tiles' outputs
-     - 10
-     - 30.0%
+     - 13
+     - 23.1%
    * - tie copies
      - 23
      - 0%
    * - setup buffers and rebuilt logic
-     - 2,236
-     - 21.7%
+     - 1,705
+     - 20.5%
    * - hold buffers
      - 523
-     - 0.2%
-   * - ready gate delay cells
-     - 2
-     - 0%
+     - 0.6%
    * - clock tree, ``clk`` trunk, ``axil_clk`` delay and enable clocks
-     - 270
+     - 246
      - 0%
    * - all cells
-     - 18,020
-     - 9.6%
+     - 18,272
+     - 8.8%
    * - taps and endcaps (not counted as cells)
      - 5,713
      - 0%
@@ -1445,32 +1434,20 @@ into one class, and it stops on any cell that drives no load.
 Repair does not buffer nets into and over the tiles for coupling noise, and
 hold repair mends only the ends that miss its margin, as the run record "Top
 rows, repair cells and global-route overflow" describes. The scan stitch
-removes every cell that it leaves without a load, 275 cells of the top in
-runs 024, 026 and 028 (244 in run 021). Release 1.2.3's ECO stage repairs
-hold to 12 ps and added 36 hold buffers, 26 more than release 1.2.2's.
-The port buffers' SLVT share fell from 1.6% to 1.4% and the hold buffers'
-rose from 0% to 0.2%, as that repair and the hold-cell trade changed the
-cells in front of the tiles' ``m_axis_tready`` pins. The other classes are
-release 1.2.2's.
-Against release 1.2 (run 021, 17,663 cells, 5.4%
-SLVT) the setup buffers and rebuilt logic rose from 1,992 to 2,236 and the
-hold buffers from 375 to 494, of which 253 stand on the stream inputs into
-the tiles. The flow now sees the stream inputs' hold as the sign-off does,
-so its hold repair works on them to its 10 ps margin. The clock cells rose
-by the enable registers' eight delay buffers, and the capacitance buffers
-are new, for the tile model's output load limit. The SLVT share rose from
-5.4% to 9.6%, mostly on synthesized gates and placement buffers that the
-repairs resized.
+removes every cell that it leaves without a load, 276 cells of the top in
+run 030. Of the 523 hold buffers, 304 stand between the top's stream inputs
+and the tile pins and 129 on scan links
+(``build/layout/xbar_top/reports/cell_account.txt``).
 
 Open items and known weaknesses
 -------------------------------
 
 Both levels are signed off, and the sign-off's pending list is empty.
-Release 1.2.3 is commit ``0da0004``. Its release run (run 028, run record
-"Release 1.2.3"), from a fresh clone with ``build/`` on an empty folder, ran
+Release 1.3 is commit ``7df8110``. Its release run (run 030, run record
+"Release 1.3"), from a fresh clone with ``build/`` on an empty folder, ran
 four steps, and each ended without error:
 
-.. list-table:: Release run of release 1.2.3 (run 028)
+.. list-table:: Release run of release 1.3 (run 030)
    :header-rows: 1
 
    * - step
@@ -1486,7 +1463,7 @@ four steps, and each ended without error:
        check at RTL, on the synthesized and on the layout netlists, SLVT
        share, power ratios, IR drop at both levels, flat timing in both
        modes at SS and FF, no load-free cell in the tile or in the top's
-       cell account, and the tile model check (at most 0.03 ps looser than
+       cell account, and the tile model check (at most 0.05 ps looser than
        flat timing at any port group)
    * - ``signoff run --release``, tile
      - ``SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros,
@@ -1495,55 +1472,52 @@ four steps, and each ended without error:
      - ``SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna,
        rebuilt, faults``
    * - ``make handoff``
-     - 36 files of stage ``9_eco`` and commit ``0da0004``, twelve read-back
+     - 36 files of stage ``9_eco`` and commit ``7df8110``, twelve read-back
        sessions passed, and the port-group comparison passed (140 rows
        tighter, 4 with no path, none equal or looser)
 
-Release 1.2.2 is commit ``33f5e24`` (run 026), release 1.2.1 commit
-``8b1d41c`` (run 024), release 1.2 commit ``a31e7b1`` (run 021), release
-1.1 commit ``9d2a284`` (run 018) and release 1.0 commit ``74eb42a`` (run
-015). Each release run gave ``SIGNOFF PASS`` at both levels in both steps
-and passed the hand-off read-back; release 1.2's own tile model check
-failed at SS by 0.14 ps beyond its tolerance (run records "Release 1.2.2",
-"Release 1.2.1", "Release 1.2", "Release 1.1" and "Release 1.0").
+Earlier releases and their runs are listed in the README, section Status.
 
 Known weaknesses:
 
-- The top's setup at sign-off is +77.8 ps and flat setup +73.3 ps,
-  against about +85 and +80 ps aimed at, and hold is +9.9 ps in the top and
-  flat and +8.8 ps in the tile. The hold cells in front of the tiles'
-  ``m_axis_tready`` pins have their least delay for the hold margin, since
-  the tile's registers behind that pin need that hold at FF and the same
-  registers end its longest paths. The top's worst paths lie within 2 ps of
-  each other, on ``m_axis_tready``, on ``s_axis_tvalid[6]`` and on source
-  6's drop to tile 0 (run record "Hold surplus traded for setup in the
-  top's ECO").
+- The tile signs off at +59.8 ps of setup, the top at +74.3 ps and flat
+  timing at +59.1 ps, against about +85 and +80 ps aimed at for the top and
+  flat timing, and hold is +10.2 ps in the tile, +11.2 ps in the top and
+  +11.1 ps flat. The tile's least slack lies on its ``credit_in`` input
+  paths, which cross the reserved band, where its M5 supply straps are
+  0.36 um wide for the IR drop at line rate; flat timing is bound inside the
+  tiles, on the arbiter's ``buffer_ok_q`` to ``bypass_ok_q`` paths (run
+  record "Line-rate full load").
 - The row buses keep to the specification's split in the detailed route,
-  but for 6 to 8% of the band sources' wires, which still run along the
-  spine. The detailed router's repair rounds take them off the guides drawn
-  from the plan, and the global route keeps about a quarter of them there
-  (run records "Row-bus guides drawn from the plan" and "Hold surplus
+  but for 6 to 13% of the band sources' wires, which still run along the
+  spine (65 and 31 of 504 at the two cuts of the run records). The
+  detailed router's repair rounds take them off the guides drawn from the
+  plan (run records "Row-bus guides drawn from the plan" and "Hold surplus
   traded for setup in the top's ECO").
-- No global route of either level overflows in this layout. The router's
-  overflow swings widely with small changes, so a change to the netlist,
-  the placement or the row-bus guides of either level must check it again.
-- The IR margin is smaller than in earlier releases. Both levels drop 2.71%
-  on VDD at 1.25 times full load against 3% (2.71% in release 1.2.2, 2.62%
-  in release 1.2.1, 2.25% in release 1.2, 1.75% in release 1.0), and the
-  top alone 2.056% against its 2.25% (run 028). The tile's worst spot is its root clock buffer,
-  which stands in the reserved band far from the tile's M6 straps.
+- The top's first global route overflows 2,568 gcells, all in the spine,
+  by 2,679 tracks;
+  after repair and in the ECO stage no gcell of either level overflows.
+  The router's overflow swings widely with small changes, so a change to
+  the netlist, the placement or the row-bus guides of either level must
+  check it again.
+- Both levels drop 2.36% on VDD at 1.25 times full load against 3%, and the
+  top alone 1.811% against its 2.25% (run 030). The tile's worst spot is a
+  leaf clock buffer in the reserved band, 15 um from the tile's M6 straps.
 - A chip flow that times the block through the tile models should keep the
   tile's outputs within the models' 8 fF load limit, as the top does;
   beyond it the models read up to 4 ps looser than flat timing.
+- The hand-off constraints count each output budget on the tighter side of
+  the reference register's clock arrival, so the read-back of the top's
+  stream outputs keeps +0.7 ps of hold at FF, where the sign-off reads
+  +35.0 ps (run 030).
 - The hand-off's margin of 1 ps for differences between timers is a fixed
   figure. It is checked only between our timer and the sign-off's. The
   chip's own timer was not run on the views.
 - The block is smaller than planned. By the sign-off's count, buffers and
   ties aside, it holds 100,023 cells (9,327 in the top and 11,337 in each
-  tile, runs 024, 026 and 028) against about 195,000 planned (eight tiles of
-  23,000 and 11,000 in the top). The crosspoint depth is 8, the largest
-  allowed, and still leaves each tile at 17,120 placed cells (runs 024,
-  026 and 028).
+  tile, run 030) against about 195,000 planned (eight tiles of 23,000 and
+  11,000 in the top). The crosspoint depth is 8, the largest allowed, and
+  still leaves each tile at 16,439 placed cells (run 030).
 - The design's assertions are checked from the end of the first reset. A
   netlist simulation starts its flops at random, and the tiles, which run as
   RTL there, would see that state before the reset reaches them.
@@ -1551,13 +1525,12 @@ Known weaknesses:
   apart from the design by any test, because the four-cycle minimum idle
   threshold or the reset length hides them. The README lists them under
   Open items and known weaknesses.
-- 9.6% of the top's cells are SLVT (run 028), and the whole block holds
-  2.30%, within the specification's limit. The idle power carries their
-  leakage.
+- 8.8% of the top's cells and 0.15% of the tile's are SLVT (run 030), and
+  the whole block holds 1.21%, within the specification's limit. The idle
+  power carries their leakage.
 - The sign-off's DRC checks a sample of windows, 125 of the top's 624 and 36
-  of the tile's 70, in run 028 as in every run before. Further draws with
-  other seeds found no violation either, on earlier layouts, on those of
-  run 026 (top seed 3, tile seed 4) and on the top of run 028 (seed 5).
-  Together they cover an unknown part of each die, and the markers of the
-  deck's stock rule classes are not judged. Chip DRC must cover the whole
-  block.
+  of the tile's 70. A further draw with seed 6 on each release layout (run
+  030) found no violation, nor did draws with other seeds on earlier
+  layouts. Together they cover an unknown part of
+  each die, and the markers of the deck's stock rule classes are not
+  judged. Chip DRC must cover the whole block.

@@ -29,12 +29,12 @@ memory wrapper.
      - contents
    * - ``xbar_tile``
      - planned at 23,000 placed instances, eight copies; 11,342 cells at
-       synthesis and 13,029 placed instances with taps (depth 8)
+       synthesis and 16,439 placed cells besides 780 taps (depth 8, run 030)
      - ingress pipeline and credit counters, E0 row-bus registers, eight
        crosspoint buffers, output arbiter, egress skid
    * - ``xbar_top``
-     - planned at 11,000 own cells; 9,332 at synthesis and 17,430 placed
-       with port, repair and hold buffers, besides 5,713 taps (run 013)
+     - planned at 11,000 own cells; 9,332 at synthesis and 18,272 placed
+       with port, repair and hold buffers, besides 5,713 taps (run 030)
      - row-bus repeaters, credit wiring, per-port counters, configuration
        registers, AXI4-Lite slave, idle controllers with the root clock
        gates, reset synchronizers
@@ -508,9 +508,10 @@ lost more, up to 54 ps on the longest (source 0 to tile 7, from +164.7 to
 and each stretch between two buffers rises to the band and comes back down.
 The least R-to-E0 slack is +110.6 ps, against +127.3 ps in release 1.1. With
 every band source's trunk over its band (release 1.2.2, run 026) the far
-paths lost up to 58 ps against release 1.2.1, and the least R-to-E0 slack is
-+73.7 ps, from source 6 to tile 0, whose drop crosses the spine about 150 um
-west of its repeaters (+73.4 ps in release 1.2.3, run 027).
+paths lost up to 58 ps against release 1.2.1. The least R-to-E0 slack is
++73.9 ps (run 030, ``runs/020/r_to_e0.tcl`` on the ECO stage), from source
+6 to tile 0, whose drop crosses the spine about 150 um west of its
+repeaters.
 
 Keeping the router to the plan
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -620,11 +621,12 @@ Power grid
 ----------
 
 Supply enters from a bump array at 50 um pitch over the whole block, VDD and
-VSS in a checkerboard. The top grid has M9 straps under each bump column, M8
-straps across them, and M7 straps down to the tiles' M6 straps, which are the
-tiles' supply pins. The tile grid is M1 and M2 rails with M5 and M6 straps.
-The reserved band has no M6 strap, so it is fed by wider, denser M5 straps
-from the M6 straps just north of it (review finding DR-9).
+VSS in a checkerboard. The top grid has M9 straps under each bump column and
+between them, M8 straps across them, and M7 straps down to the tiles' M6
+straps, which are the tiles' supply pins. The tile grid is M1 and M2 rails
+with M5 and M6 straps. The reserved band has no M6 strap, so it is fed by
+wider, denser M5 straps from the M6 straps just north of it (review finding
+DR-9).
 
 .. list-table:: Straps
    :header-rows: 1
@@ -635,7 +637,7 @@ from the M6 straps just north of it (review finding DR-9).
      - pitch of the VDD and VSS pair
    * - M5
      - tile
-     - 0.12 um, 0.216 um over the band
+     - 0.12 um, 0.36 um over the band
      - 5.4 um, halved over the band
    * - M6
      - tile
@@ -647,29 +649,33 @@ from the M6 straps just north of it (review finding DR-9).
      - 10.8 um
    * - M8
      - top
-     - 1.6 um
-     - 6.25 um
+     - 2.0 um
+     - 6.0 um
    * - M9
      - top
      - 1.6 um
-     - 50 um, one pair under each bump column
+     - 12.5 um, one pair under each bump column and three between
 
-The top's first full-load map dropped 1.87% on VDD with M8 at 25 um, about
-as much at the tiles' pins as in the spine, so most of the drop lay along
-M8 between the bump columns. M8 carries power only, and at 6.25 um the same
-map read 1.03% with estimated wires (run 008) and the final top 1.16% (run
-011). The tile's first map was one VSS strap short next to the band, which
-the grid's offset now prevents (run 007). Both levels together drop 2.04%
-on VDD and 1.92% on VSS at 1.25 times full load, against 3%.
+M8 and M9 carry supply alone, so they take what their rules allow: M8 its
+largest width, with the 1.0 um spacing that width needs, and M9 a pair every
+quarter bump pitch. Most of the top's drop lies below M7, so this moved the
+spine's worst spot by about 0.1% (trial 029h); in the edge strips it took
+the worst drop from 1.16% to 0.87%. The band's straps are 0.36 um wide
+because the tile's drop runs down them, from the M6 straps to the spine edge
+19.5 um south. At 0.216 um the band's foot dropped 0.65% at full load
+(trial 029a), against the tile's 0.6%.
 
-Full load draws the most in the E0 band, whose registers clock every cycle,
-and in the select band. The crosspoint entries toggle only when written,
-behind their clock gates. Idle power is mostly leakage, so SLVT cells go only
-on paths that need them.
+Full load is the testbench's ``workload`` run, in which every input takes a
+flit on every edge and every source sends to every output. It draws the most
+in the E0 band, whose registers clock every cycle, and in the spine's rows
+next to the tiles, which hold the drivers of the tiles' inputs. Crosspoint
+entries toggle only when written, behind their clock gates. Idle power is
+mostly leakage, so SLVT cells go only on paths that need them.
 
 The IR-drop limit of 3% at 1.25 times full-load power is 2.4% at full-load
 power. It is split as 0.6% inside the tile and 1.8% from the bumps to the tile
-pins, because the two drops add.
+pins, because the two drops add. Both levels together drop 2.36% on VDD and
+2.24% on VSS at 1.25 times full load (run 030).
 
 Top grid by region
 ~~~~~~~~~~~~~~~~~~
@@ -694,7 +700,10 @@ that each region draws and the tracks that its wires need.
    * - channel rows
      - the M3 pairs in the channels, from the spine and the edge strips
      - none of their own (no M7 strap falls in a channel)
-   * - spine
+   * - spine, within 2.7 um of the tiles
+     - the M7 straps above it
+     - a stack on every rail
+   * - spine, between
      - the M7 straps above it
      - V2 cuts on every rail, an M3 strap under each M7 strap, and a whole
        stack every 5.4 um along the strap
@@ -706,69 +715,62 @@ The edge strips keep their stacks because their rows are fed from the side
 and hold the stream ports' gates. In run 016, which took them away, VDD
 dropped 2.51% at the lower edge strip against the top's 1.8%.
 
-In the spine the pitch of the whole stacks comes from the current. The
-spine's own cells drew 6.75 mW at full load in run 015, and the densest
-25 um of it (x = 125 to 150 um) 0.92 mW, which is 2.32 uA per um2 at 0.70 V.
-Each M7 strap of a net gathers the rails of 10.8 um of spine, so its M3
-strap carries 25.1 uA per um of its length into the stacks. A stack from M3
-to M7 has 7 cuts on V3, V4 and V6 and one on V5, which is 17.1 ohm at the
-sign-off's cut resistances, so each micrometre of stack pitch costs 0.43 mV
-at the densest spot. The M3 strap (0.5 um wide) adds 0.12 mV at a pitch of
-5.4 um, and the stacks on every rail of release 1.0 cost 0.23 mV.
+In the spine the pitch of the whole stacks comes from the current. At full
+load the spine's own cells draw 11.23 mW, and the densest 25 um of it (x =
+123 to 148 um) 1.56 mW, which is 3.60 uA per um2 at 0.70 V (run 029). Each
+M7 strap of a net gathers the rails of 10.8 um of spine, so its M3 strap
+carries 38.9 uA per um of its length into the stacks. A stack from M3 to M7
+has 7 cuts on V3, V4 and V6 and one on V5, which is 17.1 ohm at the
+sign-off's cut resistances, so each micrometre of stack pitch costs 0.67 mV
+at the densest spot. The kit's V5 takes one cut on a stack's pads, since
+its wide cuts need a 0.288 um M6 strap.
 
 .. list-table:: Stack pitch in the spine, densest spot at full load
    :header-rows: 1
 
    * - pitch (um)
-     - drop added to release 1.0's (mV)
-     - worst spine drop on VSS, from run 015's 7.41 mV
+     - drop added to a stack on every rail (mV)
      - gcells holding a stack, per strap
-   * - 0.54 (every rail, release 1.0)
+   * - 0.54 (every rail)
      - 0
-     - 7.4 mV, 1.06%
      - every one
    * - 2.7
-     - 1.0
-     - 8.4 mV, 1.20%
+     - 1.5
      - one in five
    * - 5.4
-     - 2.2
-     - 9.6 mV, 1.37%
+     - 3.4
      - one in ten
    * - 10.8
-     - 4.9
-     - 12.3 mV, 1.76%
+     - 7.6
      - one in nineteen
 
-The top's share is 1.8% (12.6 mV), so 10.8 um would leave 0.3 mV, and 5.4 um
-is taken. The sign-off's map of release 1.1 (run 018) reads 8.64 mV (1.23%)
-on VSS and 7.74 mV (1.11%) on VDD as the spine's worst, 1.2 and 2.3 mV above
-release 1.0's. The stacks of all straps stand at the same heights, so
-that most gcell rows hold none. Trial 017d staggered them from strap to
-strap, which left no gcell row free of them, and overflowed ten times as
-many gcells as trial 017c. Cells are kept from under the spine's M3 straps
-and the channels' M3 pairs, which cover the M3 above them, because gates
-packed there reached their pins on M2 alone and shorted (trial 017f).
+Spliced into the layout of release 1.2.3 at line rate, a stack on every spine
+rail took the worst VDD drop from 16.6 to 13.1 mV (trial 029b), as the table
+gives for 5.4 um. That is still above the top's 12.6 mV, and the worst spots
+lay in the rows next to the tiles, whose density is 4.6 uA per um2 where the
+spine is densest, against 3.3 between them. Those rows, within 2.7 um of the
+tiles, therefore keep a stack on every rail, and the rest of the spine a
+stack every 5.4 um. With the M8 and M9 above, the spliced trial read 12.2 mV
+(trial 029j), and the layout built with it 10.1 mV (1.449%, runs 029 and 030). The
+stacks of all straps stand at the same heights, so that most gcell rows
+hold none. Trial 017d staggered them from strap to strap, which left no
+gcell row free of them, and overflowed ten times as many gcells as trial
+017c. Cells are kept from under the spine's M3 straps and the channels' M3
+pairs, which cover the M3 above them, because gates packed there reached
+their pins on M2 alone and shorted (trial 017f).
 
-With six row buses over the bands, the spine's east-west demand fell, and
-the pitch was derived again from the tracks that were then free. At x = 125
-to 145 um the first global route carries 556 wires longer than 20 um in the
-spine, against 808 before (run 020). The spine's M6 now keeps a quarter of
-its tracks for trunks, so the spine offers about 870 horizontal tracks
-instead of 1,040, and the wires fill 64% of them instead of 78%, which
-frees about 120 tracks. Stacks every 2.7 um take about 40 more tracks at
-each strap than stacks every 5.4 um, so on paper the spine can afford them,
-and they would bring the spine's drop back by about 1.2 mV (table above).
-In trial 020g, the layout with stacks every 2.7 um, the first global route
-had no overflowed gcell, but the route after repair overflowed 1,872 gcells,
-and 2,950 when the repaired design was routed again in full. The spine at
-that pitch no longer converges once repair has added its buffers, so 5.4 um
-is kept, and the top's IR drop stays at release 1.1's level. The guides
-drawn from the plan took a further 95 long wires out of the spine's
-detailed route at that cut (trial 025n), but the global route still sees
-the band sources' nets where it put them, since the guides replace its own
-only afterwards, so the spine offers it no more tracks than before and the
-pitch was not derived again.
+Stacks every 2.7 um along the whole spine did not route: in trial 020g the
+route after repair overflowed 1,872 gcells, and 2,950 when the repaired
+design was routed again in full. A second M7 pair over the spine, halfway
+between the grid's, halves the rails' walk to a strap and gave 9.6 mV
+spliced (trial 029d), but its stacks and M3 straps took the spine's
+horizontal tracks, and its first route overflowed by 2,084 tracks with a
+detailed route that stalled (trial 029m). The same halfway straps only over
+the 2.7 um next to the tiles gave 8.8 mV spliced, but their stacks block M3
+and M5 where the nets to the tiles' pins come down, and setup at global
+route fell by 90 ps (trial 029n). A stack on every rail within 4.05 um of
+the tiles gained 0.4 mV and left an overflow of one and nine tracks after
+repair and in the ECO stage (trial 029p), against none at 2.7 um.
 
 The spine's placement density comes from the same track budget. Of the 26
 tracks of a gcell edge the east-west wires take 15 to 17, and the local

@@ -128,3 +128,7 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 027i,2026-12-22,xbar_top,9_eco,2ee3746,79.0,0.0,11.5,0,0,2133.0,18060,"as 027e with every buffer on a path short of 85 ps sized up, worst first (trial code, not committed): 35 of 40 sized, 76 hold cells; sign-off slack +77.4 ps and +8.9 ps, electrical check failed on three slews up to 349 ps; not kept"
 028t,2026-12-22,xbar_tile,9_eco,0da0004,48.5,0.0,9.7,0,0,3219.2,17120,"release 1.2.3 run from a fresh clone: the tile of release 1.2.1 exactly; no overflow after repair or in the ECO stage; no load-free cell; sign-off PASS (setup +77.5 ps and hold +8.8 ps extracted) and PASS with --release"
 028,2026-12-22,xbar_top,9_eco,0da0004,73.4,0.0,12.1,0,0,2126.1,18020,"release 1.2.3 run from a fresh clone: the layout of trial 027e to the checksum; no overflow at any route; sign-off PASS (setup +77.8 ps and hold +9.9 ps extracted) and PASS with --release; own checks PASS, flat timing +73.3 ps and +9.9 ps; hand-off read-back and comparison PASS"
+029t,2026-12-23,xbar_tile,9_eco,974ade7,48.3,0.0,11.1,0,0,3165.2,16439,"band straps of 0.36 um over the reserved band; IR at 1.25 times the line-rate full load 0.547% on VDD; sign-off slack +59.8 ps and +10.2 ps"
+029,2026-12-23,xbar_top,9_eco,974ade7,71.8,0.0,12.1,2568,0,2128.4,18272,"grid of trial 029j (M8 2.0 um every 6.0 um, M9 every 12.5 um, stacks on every spine rail within 2.7 um of the tiles) with tile 029t; 2568 overflowed gcells (2679 tracks) at the first route, 0 after repair and in the ECO stage; IR at 1.25 times full load VDD 0.547% + 1.811% = 2.358%, VSS 2.241%; flat timing +59.1 ps and +11.1 ps"
+030t,2026-12-23,xbar_tile,9_eco,7df8110,48.3,0.0,11.1,0,0,3165.2,16439,"release 1.3 run from a fresh clone: the tile of run 029 to the checksum; no overflow after repair or in the ECO stage; no load-free cell; sign-off PASS (setup +59.8 ps and hold +10.2 ps extracted)"
+030,2026-12-23,xbar_top,9_eco,7df8110,71.8,0.0,12.1,2568,0,2128.4,18272,"release 1.3 run from a fresh clone: the top of run 029 to the checksum; 2568 overflowed gcells (2679 tracks) at the first route, 0 after repair and in the ECO stage; sign-off PASS (setup +74.3 ps and hold +11.2 ps extracted); own checks PASS, flat timing +59.1 ps and +11.1 ps"

@@ -13,26 +13,28 @@ counters, the AXI4-Lite configuration and the tiles' root clock gates.
 
 ## Targets
 
-Measured by the release run of release 1.2.3 (run 028): `make signoff`
-from a fresh clone of commit `0da0004` with `build/` on an empty folder
-(run record "Release 1.2.3"). The RTL is frozen at commit `59f02f7`, with
-the outline below. Release 1.2.2's figures (run 026) stand beside them.
+Measured by the release run of release 1.3 (run 030): `make signoff`
+from a fresh clone of commit `7df8110` with `build/` on an empty folder
+(run record "Release 1.3"). The RTL is frozen at commit `59f02f7`, with
+the outline below. Full load is the testbench's `workload` run, in which
+every input takes a flit on every edge and every source sends to every
+output in eight-to-one bursts (run record "Line-rate full load").
 
-| target | limit | measured (release 1.2.3) | release 1.2.2 | where | state |
-|---|---|---|---|---|---|
-| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +77.5 ps, hold +8.8 ps; top: setup +77.8 ps, hold +9.9 ps; flat across the hierarchy: setup +73.3 ps, hold +9.9 ps | tile: +77.5 / +8.8 ps; top: +61.1 / +7.9 ps; flat: +61.9 / +9.5 ps | sign-off of each level; flat timing | met |
-| tile model against flat timing | no looser than flat timing (0.5 ps allowed) | at most 0.03 ps looser, at every port group | 0.03 ps | tile model check, every port group, both modes, SS and FF | met |
-| bypass latency | at most 7 cycles | 6 cycles | 6 cycles | testbench `latency` run, RTL and netlists | met |
-| throughput, distinct outputs | 512 Gb/s | 512 Gb/s, also at depth 4 | 512 Gb/s | testbench `permutation` run | met |
-| SLVT share | at most 32% | tile 1.34%, top 9.59%, whole block 2.30% | tile 1.34%, top 9.61%, block 2.30% | SLVT check, final layouts | met |
-| idle power | at most 18% of full load | 7.1% (2.88 of 40.26 mW) | 7.1% | power check, TT, routed netlists | met |
-| partial-load power | at most 35% of full load | 28.8% (11.58 of 40.26 mW) | 28.8% | power check | met |
-| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.651% + 2.056% = 2.71%, VSS 0.645% + 1.655% = 2.30% | VDD 2.71%, VSS 2.30% | IR-drop check; sign-off at full load: tile 0.42%, top 1.36% | met |
-| global route | no overflowed gcell | top 0, 0 and 0; tile 0, 0 and 0 | the same | congestion reports of the first route, after repair and in the ECO stage | met |
-| row buses | three sources over each band, two in the spine | the band sources' long routed wires in the spine: 40 at x = 125 to 145 um and 33 at x = 240 to 260 um, of 504 each, and almost none in the other band; the global route still splits them in part | 42 and 35 | run records "Row-bus guides drawn from the plan" and "Hold surplus traded for setup in the top's ECO" | met in the detailed route but for 6 to 8% of the band sources' wires |
-| die area | at most 5,536 um2 tile, 60,198 um2 top | 5,536 um2 (90.72 x 61.02 um), 60,197 um2 (387.072 x 155.52 um) | the same | sign-off goals | met |
-| tile size | about 23,000 placed instances | 17,120 placed (11,342 cells synthesized), depth 8 | 17,120 | final tile | below plan; depth 8 is the nearest |
-| top size | about 11,000 own cells | 9,332 synthesized, 18,020 placed with port, repair and hold buffers, besides 5,713 taps | 17,994 | cell account | |
+| target | limit | measured (release 1.3) | where | state |
+|---|---|---|---|---|
+| setup and hold, `func` and `shift`, SS and FF, 5% OCV | met | tile: setup +59.8 ps, hold +10.2 ps; top: setup +74.3 ps, hold +11.2 ps; flat across the hierarchy: setup +59.1 ps, hold +11.1 ps | sign-off of each level; flat timing | met |
+| tile model against flat timing | no looser than flat timing (0.5 ps allowed) | at most 0.05 ps looser, at every port group | tile model check, every port group, both modes, SS and FF | met |
+| bypass latency | at most 7 cycles | 6 cycles | testbench `latency` run, RTL and netlists | met |
+| throughput | 512 Gb/s, every input at line rate | 512 Gb/s in the full-load run (3,000 of 3,000 flits at every input) and with distinct outputs, also at depth 4 | testbench `workload` and `permutation` runs | met |
+| SLVT share | at most 32% | tile 0.15%, top 8.84%, whole block 1.21% | SLVT check, final layouts | met |
+| idle power | at most 18% of full load | 5.3% (2.82 of 52.74 mW) | power check, TT, routed netlists | met |
+| partial-load power | at most 35% of full load | 21.0% (11.07 of 52.74 mW) | power check | met |
+| static IR drop at 1.25 x full load | 3% (0.75% tile, 2.25% top) | VDD 0.547% + 1.811% = 2.36%, VSS 0.545% + 1.696% = 2.24% | IR-drop check; sign-off at full load: tile 0.40%, top 1.55% | met |
+| global route | no overflowed gcell | top 2,568 (2,679 tracks over capacity), 0 and 0; tile 0, 0 and 0 | congestion reports of the first route, after repair and in the ECO stage | met after repair; the top's first route overflows |
+| row buses | three sources over each band, two in the spine | the band sources' long routed wires in the spine: 65 at x = 125 to 145 um and 31 at x = 240 to 260 um, of 504 each | run records "Row-bus guides drawn from the plan" and "Line-rate full load" | met in the detailed route but for 6 to 13% of the band sources' wires |
+| die area | at most 5,536 um2 tile, 60,198 um2 top | 5,536 um2 (90.72 x 61.02 um), 60,197 um2 (387.072 x 155.52 um) | sign-off goals | met |
+| tile size | about 23,000 placed instances | 16,439 placed (11,342 cells synthesized), depth 8 | final tile | below plan; depth 8 is the nearest |
+| top size | about 11,000 own cells | 9,332 synthesized, 18,272 placed with port, repair and hold buffers, besides 5,713 taps | cell account | |
 
 The crosspoint depth is 8, the largest allowed, because every depth from 4 to
 8 synthesizes well below the planned tile size (run record "First synthesis
@@ -44,13 +46,16 @@ cell counts").
 | `xbar_top` | 387.072 x 155.52 um | 385.992 x 154.44 um |
 
 Power at TT on the routed netlists, with each tile's own activity from the
-testbench runs, in mW (run 028; `build/power/block_9_eco/report/summary.txt`):
+testbench runs, over each run's traffic window, in mW (run 030;
+`build/power/block_9_eco/report/summary.txt`). Full load is the line-rate
+run that draws the most:
 
 | run | tiles | top | block | internal | switching | leakage | clock tree | registers | logic | of full load |
 |---|---|---|---|---|---|---|---|---|---|---|
-| full load | 31.75 | 8.52 | 40.26 | 25.50 | 14.67 | 0.09 | 9.50 | 21.13 | 9.63 | 100% |
-| partial (two ports at 25%) | 7.88 | 3.71 | 11.58 | 8.32 | 3.16 | 0.11 | 3.95 | 6.73 | 0.91 | 28.8% (limit 35%) |
-| idle | 0.10 | 2.77 | 2.88 | 2.11 | 0.66 | 0.11 | 1.00 | 1.77 | 0.11 | 7.1% (limit 18%) |
+| full load (`workload`) | 41.12 | 11.63 | 52.74 | 30.80 | 21.87 | 0.07 | 8.33 | 26.53 | 17.88 | 100% |
+| `permutation` | 36.64 | 10.27 | 46.91 | 28.35 | 18.49 | 0.07 | 8.33 | 24.72 | 13.86 | 88.9% |
+| partial (two ports at 25%) | 7.41 | 3.66 | 11.07 | 7.92 | 3.07 | 0.08 | 3.45 | 6.73 | 0.90 | 21.0% (limit 35%) |
+| idle | 0.07 | 2.75 | 2.82 | 2.08 | 0.66 | 0.08 | 0.96 | 1.77 | 0.09 | 5.3% (limit 18%) |
 
 ## Hand-off views
 
@@ -117,85 +122,63 @@ signoff`, then `signoff run --release` at each level, then `make handoff`.
 | 1.2.1 | `8b1d41c` | "Release 1.2.1" (run 024) | `SIGNOFF PASS` at both levels, also with `--release`; every own check passes, the tile model check too; hand-off read-back and its comparison with the sign-off pass | the tile's root clock buffer at its pin and an output load limit in its model, the flow's port budgets counted from the registers that the sign-off picks, higher ECO aims (run record "Tile model, port budgets in the flow, and both levels laid out again") |
 | 1.2.2 | `33f5e24` | "Release 1.2.2" (run 026) | `SIGNOFF PASS` at both levels, also with `--release`; every own check passes; hand-off read-back and its comparison with the sign-off pass | the band sources' row buses routed over their bands by guides drawn from the plan, and the ECO's setup repair free to size any cell (run record "Row-bus guides drawn from the plan") |
 | 1.2.3 | `0da0004` | "Release 1.2.3" (run 028) | `SIGNOFF PASS` at both levels, also with `--release`; every own check passes; hand-off read-back and its comparison with the sign-off pass | the top's ECO stage counts the port budgets on extracted wires, repairs hold to 12 ps, trades the surplus of hold cells on short paths for setup, and routes its repaired band nets on guides drawn from the plan (run record "Hold surplus traded for setup in the top's ECO") |
+| 1.3 | `7df8110` | "Release 1.3" (run 030) | `SIGNOFF PASS` at both levels, also with `--release`; every own check passes; hand-off read-back and its comparison with the sign-off pass | full load at line rate in the testbench's `workload` run, the power check's full load the line-rate run that draws the most, and both levels laid out again with a stronger grid: M8 at 2.0 um, M9 every 12.5 um, whole stacks next to the tiles and wider band straps in the tile (run record "Line-rate full load") |
 
-Release 1.2.3 keeps the RTL of release 1.0 (frozen at `59f02f7`) and the
-tile of release 1.2.1, whose layout its release run rebuilt exactly. The
-top is release 1.2.2's up to its ECO stage, and its release layout is the
-one of trial 027e to the checksum. Releases 1.0 to 1.2.2 were built from
-their own commits in earlier release runs and were not built again for
-release 1.2.3.
+Release 1.3 keeps the RTL of release 1.0 (frozen at `59f02f7`). Releases
+1.0 to 1.2.3 were built from their own commits in earlier release runs and
+were not built again for release 1.3.
 
 ## Open items and known weaknesses
 
 The pending list (`signoff/pending`) is empty and every own check passes
-(release run of release 1.2.3, run 028).
+(release run of release 1.3, run 030).
 Some of the release's aims are met only in part:
 
-- The top's setup at sign-off is +77.8 ps and flat setup +73.3 ps,
-  against about +85 and +80 ps aimed at, and hold is +9.9 ps in the top and
-  flat and +8.8 ps in the tile. Release 1.2.3's ECO stage gave the hold
-  cells in front of the tiles' `m_axis_tready` pins their least delay for
-  the hold margin (run record "Hold surplus traded for setup in the top's
-  ECO"). The tile's registers behind that pin need the hold at FF and end
-  its longest paths, so each picosecond of hold there costs about two of
-  setup. The top's worst paths now lie within 2 ps of each other:
-  `m_axis_tready` into tiles 0, 1 and 3, `s_axis_tvalid[6]` into tile 6,
-  and source 6's drop to the far tile 0, which flat timing reads at
-  +73.3 ps and the sign-off at +79.4 ps. A higher setup aim in the ECO did
-  not move them (trials 027d and 027h). Source 6's drop runs through
-  `BUFx2` repeaters on about 20 fF of band wire each, which the ECO's
-  repair swaps in threshold voltage but does not size. Sizing every buffer
-  on a short path by a step of its own broke three slew limits and gained
-  nothing at sign-off (trial 027i); a sizing that keeps the wires' slews
-  and the hold margin in view would leave flat timing bound by
-  `m_axis_tready` at about +77.5 ps (run record "Hold surplus traded for
-  setup in the top's ECO"). A hold budget on the tile's side of the pin
-  cost the tile more than the top gained (trial 023t3). Release 1.1's
-  +86.6 ps came with a tile model that read hold at these pins about 9 ps
-  looser than flat timing did (+10.3 against +1.6 ps, run 018), and we read
-  the aim of about +85 ps as set from that model.
+- The tile signs off at +59.8 ps of setup, the top at +74.3 ps and flat
+  timing at +59.1 ps, against about +85 and +80 ps aimed at for the top
+  and flat timing; hold is +10.2 ps in the tile, +11.2 ps in the top and
+  +11.1 ps flat. The tile's least slack lies on its `credit_in` input
+  paths, which cross the reserved band. Its M5 straps there are 0.36 um
+  wide for the IR drop at line rate, and at 0.216 um the same flow gave
+  +77.5 ps. Flat timing is bound inside the tiles, on the arbiter's
+  `buffer_ok_q` to `bypass_ok_q` paths, and the top's own worst paths are
+  `s_axis_tvalid` into tiles 0 and 1 (+74.3 and +76.3 ps) and
+  `m_axis_tready` into tiles 5 and 0 (run record "Line-rate full load").
+- The top's first global route overflows 2,568 gcells, all in the spine,
+  by 2,679 tracks, 2,669 of them on M6. Repair and the ECO stage route
+  with none at either level. Release 1.2.3's top grid with the new tile
+  overflowed by 2,776 tracks at its first route (trial 029q), so the count
+  moved with the tile's new timing models, which steer the top's
+  placement, and not with the top's grid. The router's overflow swings
+  widely with small changes upstream (trials 020e, 020g, 022a-s65, 023c and 025m), so a change to
+  either level's netlist, placement or row-bus guides must check it again.
 - The band sources' row buses run over their bands in the detailed route,
-  but 6 to 8% of their wires at the two cuts of the run records still run
-  along the spine (40 and 33 of 504). The detailed router's first rounds
-  keep every band net inside the guides drawn from the plan. Its repair
-  rounds, whose violations lie 93% in the bands, where the trunks take 80%
-  of the M6 tracks, take about 5% of the wires off their guides and along
-  the spine's open M6 (run record "Hold surplus traded for setup in the
-  top's ECO"). Choosing the risers' columns to ease the bands' M7 put more
-  of them into the spine (trials 027a and 027b). The global route itself
-  still keeps about a quarter of the band sources' wires in the spine,
-  since it takes their layers only as a preference, so its overflow count
-  is that of a route the detailed route does not follow for these nets.
-  Closing the spine's M6 to them by rows or whole, and placing their cells
-  at the spine's edges, did not move them (trials 025a to 025f). The guides
-  cost M7: by the guide script's count they fill about 3,500 gcells of M7
-  beyond their tracks, which the detailed router spreads to a clean route.
-  The band sources' far paths lost up to 58 ps, and the least R-to-E0 slack
-  is +73.4 ps (source 6 to tile 0).
-- The spine's supply stacks stay at 5.4 um. Stacks every 2.7 um did not
-  route after repair (trial 020g), and the global route still sees the
-  spine's east-west load of release 1.2, so the pitch was not derived
-  again. The top's IR drop at 1.25 times full load is 2.056% on VDD by the
-  project's check (2.055% in release 1.2.2, 1.965% in release 1.2.1, 1.668%
-  in release 1.2, 1.17% in release 1.0), with the top drawing 8.52 mW at
-  full load, 7.5% more than in release 1.2. The tile's worst spot is its
-  root clock buffer, at the clock pin in the reserved band, 19.5 um from
-  the nearest M6 strap (0.651%).
-- The router's overflow swings widely with small changes upstream (trials
-  020e, 020g, 022a-s65, 023c and 025m), and so does the setup repair behind
-  the top's tree. The zero overflow holds for this layout, which the
-  release run rebuilt exactly, and a change to either level's netlist,
-  placement or row-bus guides must check it again.
+  but 6 to 13% of their wires at the two cuts of the run records still run
+  along the spine (65 and 31 of 504, run 030). The detailed router's
+  repair rounds take them off the guides drawn from the plan, and in runs
+  025 to 027 the global route kept about a quarter of them in the spine,
+  since it takes their layers only as a preference (run records "Row-bus guides drawn
+  from the plan" and "Hold surplus traded for setup in the top's ECO").
+  The least R-to-E0 slack is +73.9 ps, source 6 to tile 0.
+- The IR drop at 1.25 times full load is 2.36% on VDD against 3%, 0.547%
+  in the tile and 1.811% in the top against their 0.75% and 2.25%. The
+  top's worst spot is a setup buffer in the spine's row next to tile 5,
+  and the tile's a leaf clock buffer in the reserved band, 15 um from the
+  nearest M6 strap.
 - The layout flow reads output ports on the tighter side of their reference
   register's clock arrival and the sign-off on the looser one, so the
-  flow's output slack is up to 30 ps below the sign-off's; at inputs the two
-  agree within 2 ps. The hand-off's margin of 1 ps for differences between
-  timers is a fixed figure, checked only between our timer and the
-  sign-off's. The chip's own timer was not run on the views.
+  flow's output slack lies below the sign-off's; at inputs the two agree
+  within 2 ps. The hand-off constraints count the same way, and their
+  read-back lies up to 57 ps below the sign-off at the top's scan outputs
+  in `shift` and 34 ps at its stream outputs, which keep +0.7 ps of hold at
+  FF where the sign-off reads +35.0 ps (run 030). The hand-off's margin of
+  1 ps for differences between timers is a fixed figure, checked only
+  between our timer and the sign-off's. The chip's own timer was not run on
+  the views.
 - The sign-off's DRC checks a sample of windows: 125 of the top's 624 and 36
-  of the tile's 70. Further draws found nothing (top seed 3 and tile seed
-  4 on the release 1.2.2 layouts, run 026, and top seed 5 on release
-  1.2.3's, run 028), but chip DRC must cover the whole block.
+  of the tile's 70. A further draw on each release layout (seed 6, run
+  030) found nothing, nor did draws on earlier layouts, but chip DRC must
+  cover the whole block.
 - Mutant survivors. Three that the sign-off's mutant runs left alive
   cannot be told apart from the design by any test, because the four-cycle
   minimum idle threshold or the reset length hides them: the tile's idle
@@ -239,9 +222,8 @@ sign-off of the placed tile and of the synthesized top.
 `make signoff` builds every level from a clean checkout to GDS, runs the
 whole sign-off of the tile and then of the top with their figures recorded
 in `runs/signoff.csv`, and runs the project's own checks, the tile model
-check last. It took 61 and 69 minutes on two build machines (the two
-runs of run 026) and 39 minutes on a third (run 028), and runs outside CI.
-`make handoff` comes after it.
+check last. It took 34 minutes on a build machine of 15 cores (run 030) and runs
+outside CI. `make handoff` comes after it.
 
 Other targets: `make bench` (the testbench in Verilator and in the
 simulator), `make model` (protocol models), `make synth`, `make layout-tile`,
